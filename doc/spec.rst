@@ -1,0 +1,551 @@
+Velvetleaf-VC arithmetic cluster specification
+==============================================
+
+The cluster ``vc_cluster`` is one lane of the Velvetleaf-VC vision DSP. Eight
+copies run in lockstep under one sequencer, which broadcasts a decoded 256-bit
+instruction word and a 32-bit immediate to every cluster each cycle. The cluster
+holds three ALUs, two multipliers, a scratchpad unit, an exchange unit and four
+stream buffers, each unit input with its own register file, and a writeback
+switch that writes any unit output into any register file in one cycle. There is
+no interlock, so the compiler schedules every operation and every switch route
+from the latencies given here.
+
+The block is hardened once, flat, on ASAP7 at 900 MHz (1.111 ns), and placed
+eight times. The clustered organization follows *Custom-Fit Processors*
+(section 2, on register ports as the cycle limit) and the *Lx customizable VLIW
+platform* paper (section 3, on clusters and intercluster copies).
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - the whole core: units, register files, switch, stream engine, SRAMs,
+       configuration registers
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - the control ring node and its side of the two crossings
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``), taken
+through a two-stage reset synchronizer and applied synchronously, because no
+ASAP7 scan flip-flop has an asynchronous reset. The internal reset is asserted
+two edges after the pin falls and released two edges after it rises. A reset
+clears only its own domain.
+
+In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock
+gate passes the clock through its test enable. There are eight scan chains on
+``clk`` and one on ``ring_clk``.
+
+Instruction word
+----------------
+
+The instruction register (IR) captures ``seq_instr`` and ``seq_imm`` at the end
+of every cycle in which ``seq_stall`` is low. The word in the IR is said to be
+in its RD cycle. Bits that are not listed are reserved, must be zero and are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4f+3 .. 4f (f = 0 .. 12)
+     - ``rd_addr[f]``
+     - read address of register file f
+   * - 52+8f+3 .. 52+8f
+     - ``src[f]``
+     - switch source written into register file f, 0 for no write
+   * - 52+8f+7 .. 52+8f+4
+     - ``wr_addr[f]``
+     - entry of register file f that the switch writes
+   * - 159 .. 156
+     - ``so_src[0]``
+     - switch source pushed into stream-out buffer SO0, 0 for no push
+   * - 163 .. 160
+     - ``so_src[1]``
+     - switch source pushed into SO1
+   * - 164+9u+4 .. 164+9u (u = 0 .. 2)
+     - ``alu_op[u]``
+     - ALU u operation
+   * - 164+9u+6 .. 164+9u+5
+     - ``alu_lanes[u]``
+     - 0: one 32-bit lane, 1: two 16-bit lanes, 2: four 8-bit lanes, 3: as 0
+   * - 164+9u+7
+     - ``alu_sat[u]``
+     - saturate instead of wrap, for the operations that say so
+   * - 164+9u+8
+     - ``alu_bimm[u]``
+     - operand B is the immediate instead of register file B
+   * - 192+2u+1 .. 192+2u (u = 0, 1)
+     - ``mul_mode[u]``
+     - multiplier u: 0 none, 1 two 16x16 lanes, 2 four 8x8 lanes, 3 none
+   * - 197 .. 196
+     - ``sp_op``
+     - scratchpad: 0 none, 1 load, 2 store, 3 none
+   * - 198
+     - ``xch_send``
+     - exchange unit loads ``xch_out`` from register file XD
+   * - 200 .. 199
+     - ``si_pop[1:0]``
+     - pop the head word of SI0, SI1
+   * - 202 .. 201
+     - ``si_end[1:0]``
+     - end of input stream SI0, SI1 (see Streams)
+   * - 204 .. 203
+     - ``so_end[1:0]``
+     - end of output stream SO0, SO1 (see Streams)
+   * - 212 .. 205
+     - ``count[3:0]``
+     - 2-bit look-ahead access counts of SI0, SI1, SO0, SO1 (bits 206..205 for
+       SI0, then upward)
+
+Register files, in field order f: ``A0A``, ``A0B``, ``A1A``, ``A1B``, ``A2A``,
+``A2B`` (ALU operands), ``M0A``, ``M0B``, ``M1A``, ``M1B`` (multiplier
+operands), ``SPA`` (scratchpad address), ``SPD`` (scratchpad store data) and
+``XD`` (exchange send data).
+
+Switch sources: 1 ALU0, 2 ALU1, 3 ALU2, 4 MUL0, 5 MUL1, 6 scratchpad load
+result, 7 exchange receive register, 8 SI0 head word, 9 SI1 head word. Codes 0
+and 10 to 15 write nothing.
+
+The all-zero word is a no-op: it reads, writes, pushes and pops nothing, starts
+no operation and carries zero counts. The IR resets to it.
+
+Register files
+--------------
+
+Each of the 13 files is 1W1R, 32 bits wide and ``RF_DEPTH`` entries deep
+(parameter, 8 to 16, set to 12). Entries are flip-flops, each behind its own
+clock gate. A read address of ``RF_DEPTH`` or more reads zero, and a write
+address of ``RF_DEPTH`` or more writes nothing. A read and a switch write of the
+same entry in the same cycle return the old value. Register files are not reset.
+
+Pipeline and latencies
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of word n
+     - Stage
+     - Work
+   * - 0
+     - port
+     - word and immediate on the pins, captured in the IR at the end of the
+       cycle
+   * - 1
+     - RD
+     - register files read into the unit operand registers; the switch routes
+       the output registers and stream heads into the files and SO buffers named
+       by word n, written at the end of the cycle; SI pops and SO pushes;
+       exchange send loads ``xch_out``
+   * - 2
+     - EX
+     - ALU result into its output register; multiplier partial products;
+       scratchpad SRAM access
+   * - 3
+     - M2
+     - multiplier sum; scratchpad read data into its output register
+   * - 4
+     - M3
+     - multiplier shift, rounding and saturation into its output register
+
+A unit's latency L is the distance in words from the word that starts it to the
+first word whose switch fields can route its result. A file written by the
+switch in word n can be read by word n+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - L
+     - Output register when the unit has no operation
+   * - ALU
+     - 2
+     - holds
+   * - multiplier
+     - 4
+     - holds
+   * - scratchpad load
+     - 3
+     - holds (stores leave it unchanged)
+   * - exchange, partner cluster's receive register
+     - 3
+     - loads the pin every cycle
+   * - SI head word
+     - 0
+     - the oldest word of the buffer, zero when empty
+
+An exchange value read from XD in word n is routed in the partner cluster by
+word n+3 and read there by word n+4, four cycles after the read, the latency
+that the ISA fixes. Operand registers load only for a unit that has an
+operation.
+
+ALU
+---
+
+Operand A comes from the unit's A file and B from its B file or, with
+``alu_bimm``, the immediate. Every operation works lane by lane at the width
+``w`` that ``alu_lanes`` gives. Shift amounts are the low log2(w) bits of the B
+lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``alu_op``
+     - Name
+     - Result lane
+   * - 0
+     - NOP
+     - no operation, the output register holds
+   * - 1
+     - ADD
+     - a + b; with ``alu_sat``, clamped to the signed range
+   * - 2
+     - SUB
+     - a - b; with ``alu_sat``, clamped to the signed range
+   * - 3
+     - ADDU
+     - a + b; with ``alu_sat``, clamped to 0 .. 2^w - 1
+   * - 4
+     - SUBU
+     - a - b; with ``alu_sat``, clamped at 0
+   * - 5
+     - EQ
+     - all ones if a = b, else zero
+   * - 6
+     - LT
+     - all ones if a < b signed, else zero
+   * - 7
+     - LTU
+     - all ones if a < b unsigned, else zero
+   * - 8, 9
+     - MIN, MAX
+     - the smaller or larger lane, signed
+   * - 10, 11
+     - MINU, MAXU
+     - the smaller or larger lane, unsigned
+   * - 12
+     - SHL
+     - a shifted left; with ``alu_sat``, a times 2^s clamped to the signed range
+   * - 13
+     - SHR
+     - a shifted right, zero filled
+   * - 14
+     - SRA
+     - a shifted right, sign filled
+   * - 15, 16, 17
+     - AND, OR, XOR
+     - bitwise
+   * - 18
+     - PASS
+     - a
+   * - 19 .. 31
+     - NOP
+     - as 0
+
+Without ``alu_sat`` every arithmetic result wraps modulo 2^w. ``alu_sat`` is
+ignored by the other operations.
+
+Multiplier
+----------
+
+Each lane forms the signed product of its A and B lanes, adds the rounding
+constant 2^(s-1) when the shift s is not zero, shifts the sum right
+arithmetically by s and saturates it to the signed lane width. Multiplier u
+takes s from ``seq_imm[8u+4:8u]`` of its own word. In ``2x16`` mode s is 0 to
+31 and the result lanes are 16 bits. In ``4x8`` mode s is the low four bits of
+that field and the result lanes are 8 bits. Rounding is half up: -2.5 rounds to
+-2 and 2.5 to 3.
+
+Scratchpad unit
+---------------
+
+A load or store in word n uses ``SPA[7:0]`` as the word address, and a store
+writes ``SPD``. The SRAM (256x32) is accessed at the end of EX. The read data
+goes into the output register at the end of M2. A load and a store of the same
+address in successive words are in order: the load in the later word sees the
+store. The SRAM's output is not held through a stall, so a hold register takes
+the read data in the cycle after every access, and the output register loads
+from the hold register when that cycle was stalled.
+
+Exchange unit
+-------------
+
+``xch_send`` loads ``xch_out`` from the XD file in RD, with no operand register;
+otherwise ``xch_out`` holds. The receive register loads ``xch_in`` at the end of
+every cycle without stall. The exchange network between clusters holds one
+register, which may or may not hold during a stall. A shadow register takes the
+``xch_in`` pin at the end of the first cycle of every stall, and the receive
+register loads from the shadow at the end of the first cycle after the stall,
+so the receive register sees the same sequence of words whether or not the
+network holds.
+
+Stall
+-----
+
+``seq_stall`` freezes, in the cycle in which it is high: the IR, every operand,
+pipeline and output register, every register-file write, every SI pop and SO
+push, the exchange registers (the shadow aside), and the scratchpad SRAM
+enable. A stall is then only a delay: every result equals that of the same
+program without stalls. The stream engine, the SRF banks and the link FIFOs
+keep running, because a stream buffer that waits for data can refill only while
+the stall is high. "Every SRAM enable" in the requirements is read as every
+enable that the instruction stream drives, which is the scratchpad's.
+
+``seq_stall`` arrives 500 ps into the cycle. It drives only clock-gate enables
+and a few SRAM and pointer enables, never per-flop enable muxes. The
+synchronized core reset has priority at every such enable (enable = reset or
+(not stall and local enable)), so every synchronously reset flop sees clock
+edges during reset.
+
+``seq_stall_req`` is registered and is high during a core reset. The sequencer
+ORs the eight requests and registers the result, so ``seq_stall`` follows a
+request by exactly one cycle, and the word in the IR two cycles after a buffer
+decides to request is the first that the stall holds. Each word carries, for
+each stream, a 2-bit count of that stream's accesses in this word and the next
+two on the path actually taken. A stream-in buffer requests when it holds fewer
+words than its count, and a stream-out buffer when it has fewer free entries
+than its count. At full rate the count is 3. At the end of a stream the count
+falls with the accesses left, so a drained buffer does not hold the DSP.
+
+Because a request acts two words late, a stream's first access after a reset
+or after the stream has been idle must follow two words that carry its count
+and access nothing of that stream. The counts must be exact on the path taken:
+at a loop exit the compiler peels the last iteration or the sequencer corrects
+the counts, since a count that names an access that never comes holds the
+stall for ever once the buffer is drained.
+
+Streams and the SRF
+-------------------
+
+The stream register file (SRF) is 16 KB in eight 256x64 SRAM banks, addressed
+by an 11-bit address of 64-bit words, with the bank in bits 2..0 and the bank
+row in bits 10..3. Each stream owns a circular region from its base to its
+limit, inclusive. Pointers wrap from the limit to the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Reset base
+     - Reset limit
+     - Filled by
+     - Emptied by
+   * - SI0
+     - 0x000
+     - 0x1FF
+     - link in, tag 0
+     - SI0 buffer refills
+   * - SI1
+     - 0x200
+     - 0x3FF
+     - link in, tag 1
+     - SI1 buffer refills
+   * - SO0
+     - 0x400
+     - 0x5FF
+     - SO0 buffer drains
+     - link out, tag 0
+   * - SO1
+     - 0x600
+     - 0x7FF
+     - SO1 buffer drains
+     - link out, tag 1
+
+Each stream buffer holds eight 32-bit words and moves 64-bit words to and from
+the SRF, low half first. An SI pop of an empty buffer routes zero, moves
+nothing and sets the stream's error flag. An SO push into a full buffer drops
+the word and sets the flag. ``si_end`` discards the high half of a 64-bit word
+whose low half was the last word popped. ``so_end`` completes a waiting low half
+with a zero high half and sends the pair to the SRF. Both act after the word's
+own pop or push.
+
+Each link-in stream has a four-entry FIFO. ``link_in_ready[s]`` is registered:
+high in cycle t gives permission to present one word for stream s in cycle
+t+1, and is high only while the FIFO has room for that word and for one more
+already permitted. A word that arrives for a full FIFO is dropped and sets the
+stream's link error flag. The link-out side presents one word at a time from a
+register, holds it until ``link_out_ready`` is high at a clock edge, and takes
+the two output streams in turn when both have data.
+
+The stream engine serves up to six bank requests each cycle (one link-in write,
+one link-out read, two refills, two drains). Requests that meet on one bank are
+served one per cycle in a fixed order. The order changes only timing, never
+data, because each stream's region is read and written in pointer order.
+
+A stream's base and limit are written to shadow registers and take effect
+together when the limit is written, and only while the stream is idle: its
+buffer, link FIFO and region are empty, no word of it is in flight and the
+count of the word in the IR is zero. The pointers then restart at the new base.
+A limit write to a busy stream is dropped and sets the stream's descriptor
+error flag.
+
+Control ring
+------------
+
+The ring node passes packets from ``ring_in_*`` to ``ring_out_*`` through one
+register stage on ``ring_clk``. A packet is a valid bit, an operation (0 none,
+1 read, 2 write, 3 enumerate), a cluster index, a register address and 32 bits
+of data. The ring carries one packet at a time.
+
+Enumerate gives the node the packet's cluster field as its index, sets the
+node's enumerated flag, and passes the packet on with the cluster field plus
+one. A read or write whose cluster field equals the index of an enumerated node
+is served there: the node holds the packet, does the access and passes the
+packet on, for a read with the data replaced by the register's value. Every
+other packet passes unchanged. The index and the enumerated flag are in the
+ring domain and are cleared only by the ring reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+   * - 0
+     - cluster index in bits 2..0, enumerated flag in bit 8
+     - read (ring domain); writes are ignored
+     - 0
+   * - 1, 2
+     - SI0 base, limit (bits 10..0)
+     - read, write
+     - 0x000, 0x1FF
+   * - 3, 4
+     - SI1 base, limit
+     - read, write
+     - 0x200, 0x3FF
+   * - 5, 6
+     - SO0 base, limit
+     - read, write
+     - 0x400, 0x5FF
+   * - 7, 8
+     - SO1 base, limit
+     - read, write
+     - 0x600, 0x7FF
+   * - 9
+     - stall-cycle counter: cycles with ``seq_stall`` high outside reset
+     - read; a write loads it
+     - 0
+   * - 10
+     - sticky error flags (below)
+     - read; writing 1 clears a bit
+     - 0
+   * - 11
+     - stream idle bits 3..0 (SI0, SI1, SO0, SO1)
+     - read
+     - 0xF
+   * - 12 .. 15
+     - none
+     - reads zero, writes are ignored
+     -
+
+Error flag bits: 0, 1 pop of an empty SI0, SI1; 2, 3 push into a full SO0, SO1;
+4 to 7 limit write dropped for SI0, SI1, SO0, SO1; 8, 9 link word dropped for
+SI0, SI1.
+
+Base and limit reads return the active values. The configuration has one copy,
+in the core. A core access crosses by a four-phase request and acknowledge: the
+node holds address, data and the write bit in registers, raises the request,
+and the core side, on the synchronized request's rising edge, writes the
+register or takes a snapshot of it, then raises the acknowledge. The node takes
+the snapshot on the synchronized acknowledge, drops the request, and passes the
+packet. It raises no new request until the acknowledge has fallen.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Own domain
+     - Other domain
+   * - core (``rst_n``)
+     - IR to the no-op word, pipeline and output registers cleared, stream
+       buffers, FIFOs and pointers emptied, configuration to reset values, stall
+       counter and flags cleared; ``seq_stall_req`` high, ``link_in_ready`` and
+       ``link_out_valid`` low, ``xch_out`` zero
+     - the ring node keeps its index and passes packets; a packet that needs a
+       core access waits, and the access is done after the core reset ends
+   * - ring (``ring_rst_n``)
+     - index, enumerated flag, packet registers and request cleared;
+       ``ring_out_valid`` low
+     - configuration unchanged; a write that meets the reset is applied whole
+       or not at all, a read is dropped with its packet
+
+Block structure
+---------------
+
+The RTL is in ``rtl/``, one module per file. The core reset inside the block is
+active high (``rst``) and synchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``vc_cluster``
+     - top: port registers, reset synchronizers, the units below
+   * - ``vc_datapath``
+     - IR and decode, 13 register files, writeback switch, ALUs,
+       multipliers, scratchpad unit, exchange unit
+   * - ``vc_stream``
+     - SRF banks and arbitration, stream buffers, link FIFOs and link ports,
+       descriptors, stall request
+   * - ``vc_config``
+     - core side of the ring crossing, stall-cycle counter, error flags,
+       register read mux
+   * - ``vc_ring_node``
+     - ring packet stage, cluster index, ring side of the crossing
+   * - ``vc_clock_gate``
+     - wrapper of the kit's integrated clock gate
+   * - ``vc_sync``, ``vc_reset_sync``
+     - two-stage synchronizer and reset synchronizer
+   * - ``vc_sram_256x64``, ``vc_sram_256x32``
+     - wrappers of ``fakeram_256x64`` and ``fakeram7_256x32``
+
+The interfaces between the partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``stall``
+     - port, all
+     - ``seq_stall`` as it arrives
+   * - ``si_pop[1:0]``, ``si_end[1:0]``, ``so_end[1:0]``, ``count[7:0]``
+     - datapath, stream
+     - IR fields, not qualified by the stall
+   * - ``so_push[1:0]``, ``so_data0[31:0]``, ``so_data1[31:0]``
+     - datapath, stream
+     - push strobes (``so_src`` not zero, not qualified by the stall) and the
+       switch's words for SO0, SO1
+   * - ``si_head0[31:0]``, ``si_head1[31:0]``
+     - stream, datapath
+     - registered head words, zero when empty
+   * - ``desc_we``, ``desc_addr[3:0]``, ``desc_data[10:0]``
+     - config, stream
+     - one-cycle write of ring registers 1 to 8
+   * - ``desc_rdata[10:0]`` for ``desc_addr``, ``stream_idle[3:0]``
+     - stream, config
+     - active base or limit, idle bits
+   * - ``error_set[9:0]``
+     - stream, config
+     - one-cycle pulses that set the error flags
+   * - ``ring_req``, ``ring_we``, ``ring_addr[3:0]``, ``ring_wdata[31:0]``
+     - ring node, config
+     - held request (ring domain)
+   * - ``ring_ack``, ``ring_rdata[31:0]``
+     - config, ring node
+     - acknowledge and held snapshot (core domain)
