@@ -1,0 +1,156 @@
+Design review
+=============
+
+The table lists the faults that were found in the architecture plan before
+design work began (R1 to R10) and the cases found after that (S1 to S5). Each
+row gives the case that fails, its severity, the fix adopted, and the testbench
+run or layout run planned to cover it. Testbench runs are named by their
+plusargs and layout runs by their flow step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A stream-in buffer with a per-stream active bit has three words left and
+       none coming. A stall from another cluster lands on the second-last pop,
+       the buffer sits at one word with its bit set and requests a stall in
+       every cycle, and nothing can refill it. A two-word stream hangs on its
+       first pop.
+     - high
+     - Each word carries a 2-bit look-ahead count per stream of the accesses
+       in that word and the next two. A buffer requests only when its words or
+       free entries are fewer than the count, which falls at the stream's end.
+     - ``test=streams``
+   * - R2
+     - With ``seq_stall`` high or unknown during a core reset, the stall keeps
+       the clock gates closed, and the IR and pipeline registers see no edge.
+       The first cycle without stall replays a stale or unknown word into the
+       register files and the scratchpad enables.
+     - high
+     - The synchronized reset has priority at every clock-gate enable and
+       stall-qualified enable. The IR resets to the all-zero word, which is a
+       no-op.
+     - ``test=resets``, four-state reset simulation (Icarus)
+   * - R3
+     - With one ready for both input streams, SI1 consumed at half the rate of
+       SI0 fills its region and its word blocks the head of the link FIFO.
+       Ready falls for both, SI0 starves and requests a stall, the stall keeps
+       SI1 from draining and the DSP deadlocks.
+     - high
+     - A ready for each input stream (``link_in_ready[1:0]``). The sender
+       presents a word only for a stream whose ready is high.
+     - ``test=streams``
+   * - R4
+     - Configuration copied into the core on a synchronized toggle depends on
+       the parity of earlier ring writes. A core reset alone reloads the copy
+       only after an odd number of writes, and a ring reset alone flips the
+       toggle and loads cleared data under a running stream.
+     - high
+     - One copy of the configuration, in the core. Writes cross as held data
+       with a four-phase request and acknowledge, and reads return by snapshot.
+       The outcome of a transfer that meets either reset is specified.
+     - ``test=resets``
+   * - R5
+     - A running stream is moved to a new region by two packets, base and
+       limit. Between them its pointers run through another stream's region
+       and no error is flagged.
+     - medium
+     - Base and limit go to shadow registers and take effect together on the
+       limit write, only while the stream is idle, and the pointers restart at
+       the base. A limit write to a busy stream is dropped and sets an error
+       flag.
+     - ``test=streams``
+   * - R6
+     - Cluster A sends V then W, and a stall arrives while V is in the network
+       register. A network register that does not hold loads W, V is lost,
+       and B writes W where the run without stall writes V.
+     - high
+     - A shadow register takes ``xch_in`` in the first cycle of every stall
+       and feeds the receive register in the first cycle after it. The
+       received sequence no longer depends on whether the network holds.
+     - ``test=exchange,xnet=hold``, ``test=exchange,xnet=free``
+   * - R7
+     - A per-stream active bit stays set over the last two accesses of a
+       stream, and the draining buffer requests two stalls that protect no
+       access. On a 100-word kernel pass these alone use the whole 2% stall
+       budget.
+     - medium
+     - The look-ahead count of R1, which falls with the accesses left.
+     - ``test=workload``, ``test=streams``
+   * - R8
+     - If a stall froze every SRAM enable, the SRF could not refill the
+       stream-in buffer whose request raised the stall, and the stall would
+       never clear.
+     - medium
+     - "Every SRAM enable" is read as every enable that the instruction stream
+       drives, which is the scratchpad's. The SRF banks, link FIFOs and stream
+       engine keep running through a stall.
+     - ``test=random,seed=1``, ``test=random,seed=2``
+   * - R9
+     - Eight 16.72 um banks and four 10 um channels make a 173.8 um row, wider
+       than the 173.2 um core at 52% utilization and 1.2:1. A bank falls
+       outside the core, which is an illegal macro.
+     - high
+     - 9 um channels give a 169.8 um row, and the core is at least 174 um wide
+       with its height from the area. Hold buffers and bank muxes sit above
+       the row, not in the channels.
+     - floorplan check in CI (``scripts/check_floorplan.py``), global route
+   * - R10
+     - The drops of hierarchy levels add, so a block held to 3% under a top
+       grid with its own drop exceeds 3% in total. The eight instances also
+       meet the bump grid at different offsets.
+     - medium
+     - The block's M8 and M9 mesh is the chip's top power layer over the block
+       and carries the bumps, and its 3% is the whole on-die drop. Feed points
+       sit on M9 at a 40 um pitch per rail, at the worse of two offsets half a
+       pitch apart.
+     - IR analysis at both feed-point offsets (``signoff`` ir check)
+   * - S1
+     - Counts fixed by a loop body name, in the last words of the loop,
+       accesses that the exit path never makes. When another cluster stalls
+       the last word, the buffer drains while the count stays up, and the DSP
+       hangs at the loop exit.
+     - high
+     - Counts are exact on the path taken, by peeling the last iteration or
+       by correction in the sequencer. The *vc_cluster interface*, section
+       Look-ahead counts, states the rule.
+     - ``test=streams``
+   * - S2
+     - A ready that applied in its own cycle would have to leave the cluster,
+       pass the sender's logic and return as valid in the same cycle. The
+       444 ps budgets on both directions leave no time for that.
+     - high
+     - ``link_in_ready`` high in cycle t permits one word in cycle t+1, and the
+       link FIFO raises it only while it has room for that word and for the
+       word already in flight.
+     - ``test=link``
+   * - S3
+     - After a reset or an idle period, the first two words of a program are
+       past the IR before any stall that they cause can arrive. A pop in
+       either of them can meet an empty buffer.
+     - high
+     - A stream's first access after a reset or idle follows two lead-in words
+       that carry its count and access nothing of that stream.
+     - ``test=streams`` (link data arriving late)
+   * - S4
+     - A stream with an odd number of 32-bit words leaves half a 64-bit word
+       in its buffer. The stream never becomes idle, and its base and limit
+       can no longer be changed.
+     - medium
+     - ``si_end`` discards the unused high half of the last input word, and
+       ``so_end`` completes the last output word with a zero high half.
+     - ``test=streams``
+   * - S5
+     - A core reset erased the cluster index that the ring needs to address
+       packets, and the ring compared packets against an index that could
+       change on ``clk``.
+     - high
+     - The index and the enumerated flag are kept in the ring domain and are
+       cleared only by the ring reset. Register 0 is answered there.
+     - ``test=resets``
