@@ -113,7 +113,7 @@ operands), ``SPA`` (scratchpad address), ``SPD`` (scratchpad store data) and
 
 Switch sources: 1 ALU0, 2 ALU1, 3 ALU2, 4 MUL0, 5 MUL1, 6 scratchpad load
 result, 7 exchange receive register, 8 SI0 head word, 9 SI1 head word. Codes 0
-and 10 to 15 write nothing.
+and 10 to 15 write nothing and push nothing.
 
 The all-zero word is a no-op: it reads, writes, pushes and pops nothing, starts
 no operation and carries zero counts. The IR resets to it.
@@ -364,29 +364,43 @@ Each stream buffer holds eight 32-bit words and moves 64-bit words to and from
 the SRF, low half first. An SI pop of an empty buffer routes zero, moves
 nothing and sets the stream's error flag. An SO push into a full buffer drops
 the word and sets the flag. ``si_end`` discards the high half of a 64-bit word
-whose low half was the last word popped. ``so_end`` completes a waiting low half
-with a zero high half and sends the pair to the SRF. Both act after the word's
-own pop or push.
+whose low half was the last word popped, and does nothing otherwise. ``so_end``
+completes a waiting low half with a zero high half and sends the pair to the
+SRF, and does nothing when no low half waits. Both act after the word's own pop
+or push, and a stall holds them as it holds pops and pushes. Neither counts as
+an access in the look-ahead counts.
 
 Each link-in stream has a four-entry FIFO. ``link_in_ready[s]`` is registered:
 high in cycle t gives permission to present one word for stream s in cycle
 t+1, and is high only while the FIFO has room for that word and for one more
 already permitted. A word that arrives for a full FIFO is dropped and sets the
-stream's link error flag. The link-out side presents one word at a time from a
+stream's link error flag. A word that arrives without permission is taken if
+the FIFO has room. Words presented during a core reset are ignored, and
+``link_in_ready`` is low then. The link-out side presents one word at a time from a
 register, holds it until ``link_out_ready`` is high at a clock edge, and takes
 the two output streams in turn when both have data.
 
 The stream engine serves up to six bank requests each cycle (one link-in write,
 one link-out read, two refills, two drains). Requests that meet on one bank are
-served one per cycle in a fixed order. The order changes only timing, never
-data, because each stream's region is read and written in pointer order.
+served one per cycle in a fixed order: the link-in write, then the SI0 and SI1
+refills, the SO0 and SO1 drains, and the link-out read. The link-in write
+comes first because at full rate it cannot make up a lost cycle, while the
+buffers have slack. When both link-in FIFOs hold a word, the engine takes the
+one whose bank no refill or drain wants, else the two in turn. The order
+changes only timing, never data, because each stream's region is read and
+written in pointer order.
+
+A buffer asks for a refill when its words held and in flight are six or fewer
+and its region is not empty, and for a drain when it holds a whole 64-bit word
+and its region has room. A region holds limit - base + 1 words (modulo 2048, so
+a limit below the base wraps past 0x7FF).
 
 A stream's base and limit are written to shadow registers and take effect
 together when the limit is written, and only while the stream is idle: its
 buffer, link FIFO and region are empty, no word of it is in flight and the
 count of the word in the IR is zero. The pointers then restart at the new base.
 A limit write to a busy stream is dropped and sets the stream's descriptor
-error flag.
+error flag. The shadow base keeps its written value either way.
 
 Control ring
 ------------
@@ -413,7 +427,7 @@ ring domain and are cleared only by the ring reset.
      - Reset
    * - 0
      - cluster index in bits 2..0, enumerated flag in bit 8
-     - read (ring domain); writes are ignored
+     - read, answered in the ring stage; a write passes unchanged
      - 0
    * - 1, 2
      - SI0 base, limit (bits 10..0)
@@ -432,16 +446,19 @@ ring domain and are cleared only by the ring reset.
      - read, write
      - 0x600, 0x7FF
    * - 9
-     - stall-cycle counter: cycles with ``seq_stall`` high outside reset
-     - read; a write loads it
+     - stall-cycle counter: cycles with ``seq_stall`` high outside reset,
+       counted one cycle late, wrapping at 2^32
+     - read; a write loads it, and a stall cycle counted in the same cycle is
+       lost
      - 0
    * - 10
      - sticky error flags (below)
-     - read; writing 1 clears a bit
+     - read; writing 1 clears a bit, and a flag set in the same cycle stays
+       set
      - 0
    * - 11
-     - stream idle bits 3..0 (SI0, SI1, SO0, SO1)
-     - read
+     - stream idle: bit 0 SI0, bit 1 SI1, bit 2 SO0, bit 3 SO1
+     - read; writes are ignored
      - 0xF
    * - 12 .. 15
      - none
@@ -458,7 +475,10 @@ node holds address, data and the write bit in registers, raises the request,
 and the core side, on the synchronized request's rising edge, writes the
 register or takes a snapshot of it, then raises the acknowledge. The node takes
 the snapshot on the synchronized acknowledge, drops the request, and passes the
-packet. It raises no new request until the acknowledge has fallen.
+packet. It raises no new request until the acknowledge has fallen. A served
+access takes five ring cycles, during which ``ring_out_valid`` is low. A packet
+that arrives while the node holds another is dropped; the ring carries one
+packet at a time, so this happens only when that rule is broken.
 
 Resets
 ------
@@ -474,13 +494,18 @@ Resets
        buffers, FIFOs and pointers emptied, configuration to reset values, stall
        counter and flags cleared; ``seq_stall_req`` high, ``link_in_ready`` and
        ``link_out_valid`` low, ``xch_out`` zero
-     - the ring node keeps its index and passes packets; a packet that needs a
-       core access waits, and the access is done after the core reset ends
+     - the ring node keeps its index and passes packets; a packet whose core
+       access has not been acknowledged waits, and the access is done after
+       the core reset ends, on the reset configuration; an access already
+       acknowledged counts as done before the reset (a read returns the
+       snapshot, a write is undone by the reset)
    * - ring (``ring_rst_n``)
      - index, enumerated flag, packet registers and request cleared;
        ``ring_out_valid`` low
      - configuration unchanged; a write that meets the reset is applied whole
-       or not at all, a read is dropped with its packet
+       (once the core has seen the request) or not at all, a read is dropped
+       with its packet; the node serves no read or write until an enumerate
+       has passed it
 
 Block structure
 ---------------
