@@ -13,7 +13,7 @@ from vc_case import (LEAD, FOREVER, KERNEL, FIGURES, SEND, SEND_WAIT, GO, WAIT_D
 from vc_kernels import (alu_op, colour_image, colour_inputs, colour_kernel, colour_reference,
                         exchange_kernel, fir_kernel, fir_reference, fir_signal, full_words,
                         idle_fields, peak_kernel, peak_reference, push, random_kernel, read, route)
-from vc_model import ALU_OPS, RESET_BASE, RESET_LIMIT, ModelError, Word, alu, mul
+from vc_model import ALU_OPS, FILES, RESET_BASE, RESET_LIMIT, ModelError, Word, alu, mul
 from vc_schedule import ZERO, Kernel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -310,6 +310,100 @@ def file_words():
     return words
 
 
+RF_DEPTH = 12
+SIDE_A = ('A0A', 'A1A', 'A2A', 'M0A', 'M1A', 'SPA', 'XD')
+SIDE_B = ('A0B', 'A1B', 'A2B', 'M0B', 'M1B', 'SPD')
+
+
+def nonzero_lanes(value):
+    return all((value >> shift) & 0xFF for shift in range(0, 32, 8))
+
+
+def hold_values(rng):
+    # no zero byte, so that a cleared entry changes its read-back; side A also carries a
+    # distinct scratchpad address in its low byte, never 0
+    addresses = rng.sample(range(1, 256), RF_DEPTH)
+    side_a = []
+    side_b = []
+    while len(side_a) < RF_DEPTH:
+        value = (rng.getrandbits(24) << 8) | addresses[len(side_a)]
+        if nonzero_lanes(value):
+            side_a.append(value)
+    while len(side_b) < 2 * RF_DEPTH:
+        value = rng.getrandbits(32)
+        if nonzero_lanes(value):
+            side_b.append(value)
+    return side_a, side_b
+
+
+def hold_words():
+    words = [Word()]
+    words[0].so_end = [1, 1]
+
+    # every entry of every file, with a low half left waiting in each SO buffer
+    for entry in range(RF_DEPTH):
+        word = Word()
+        word.si_pop = [1, 1]
+        for file in SIDE_A:
+            route(word, file, 'SI0', entry)
+        for file in SIDE_B:
+            route(word, file, 'SI1', entry)
+        words.append(word)
+    push(words[1], 0, 'SI0')
+    push(words[1], 1, 'SI1')
+
+    # scratchpad contents, then fresh store data
+    for entry in range(RF_DEPTH):
+        word = Word()
+        word.sp_op = 2
+        read(word, 'SPA', entry)
+        read(word, 'SPD', entry)
+        word.si_pop[1] = 1
+        route(word, 'SPD', 'SI1', entry)
+        words.append(word)
+
+    # words that name each entry but write and push nothing
+    for entry in range(RF_DEPTH):
+        for kind in range(2):
+            word = Word()
+            for f in range(13):
+                word.src[f] = 10 + (f + entry) % 6 if kind else 0
+                word.wr[f] = entry
+            word.so_src = [10 + entry % 6, 15 - entry % 6]
+            words.append(word)
+    words[-1].so_end = [1, 1]
+
+    # read every entry back, four words for each
+    start = len(words)
+    words.extend(Word() for _ in range(4 * RF_DEPTH + 2))
+    for entry in range(RF_DEPTH):
+        group = words[start + 4 * entry:start + 4 * entry + 6]
+        for unit in range(3):
+            alu_op(group[0], unit, 'XOR')
+            read(group[0], FILES[2 * unit], entry)
+            read(group[0], FILES[2 * unit + 1], entry)
+        group[0].mul_mode = [1, 1]
+        for file in ('M0A', 'M0B', 'M1A', 'M1B', 'XD', 'SPA'):
+            read(group[0], file, entry)
+        group[0].xch_send = 1
+        group[0].sp_op = 1
+        group[1].sp_op = 2
+        read(group[1], 'SPA', entry)
+        read(group[1], 'SPD', entry)
+        group[2].sp_op = 1
+        read(group[2], 'SPA', entry)
+        push(group[2], 0, 'ALU0')
+        push(group[2], 1, 'ALU1')
+        push(group[3], 0, 'ALU2')
+        push(group[3], 1, 'SP')
+        push(group[4], 0, 'MUL0')
+        push(group[4], 1, 'MUL1')
+        push(group[5], 0, 'XCH')
+        push(group[5], 1, 'SP')
+    words[-1].so_end = [1, 1]
+    return words
+
+
 def scratchpad_words():
     words = [Word() for _ in range(18)]
     route(words[0], 'SPA', 'SI0', 0)
@@ -360,6 +454,9 @@ def units():
     case.run(segment)
 
     case.run(case.program(file_words(), (pack(random_words(rng, 5)), ())))
+    # entries keep their values through words that name them without writing
+    side_a, side_b = hold_values(random.Random(6))
+    case.run(case.program(hold_words(), (pack(side_a), pack(side_b))))
     # the scratchpad again with a stall on every word, so that the read data waits in its hold register
     for stalls in (False, True):
         address = 0x5A5A5A00 | rng.randrange(256)
@@ -639,6 +736,9 @@ def trap_words():
     words[4].si_pop[0] = 1
     alu_op(words[5], 1, 'PASS')
     read(words[5], 'A1A', 0)
+    # a load last, whose output register the core reset must clear
+    words[6].sp_op = 1
+    read(words[6], 'SPA', 2)
     return words
 
 
@@ -660,6 +760,7 @@ def trap_word():
 
 def after_trap_words():
     words = [Word() for _ in range(10)]
+    push(words[0], 0, 'SP')
     push(words[0], 1, 'XCH')
     alu_op(words[1], 0, 'PASS')
     read(words[1], 'A0A', 3)

@@ -57,7 +57,7 @@ class Word:
 
     def accesses(self):
         return (self.si_pop[0], self.si_pop[1],
-                int(self.so_src[0] != 0), int(self.so_src[1] != 0))
+                int(self.so_src[0] in SOURCES.values()), int(self.so_src[1] in SOURCES.values()))
 
     def counted(self):
         return [access & ~skip for access, skip in zip(self.accesses(), self.uncounted)]
@@ -315,7 +315,7 @@ class Cluster:
                 sources[8 + s] = 'head'
 
         def source(code):
-            value = sources.get(code, 'none')
+            value = sources[code]
             if value == 'head':
                 raise ModelError('word %d routes a stream head that it does not pop' % now)
             return value
@@ -325,11 +325,9 @@ class Cluster:
                 self.rf[f][word.wr[f]] = source(word.src[f])
         for s in range(2):
             code = word.so_src[s]
-            if code == 0:
+            if code not in SOURCES.values():
                 continue
             value = source(code)
-            if value == 'none':
-                raise ModelError('word %d pushes from reserved code %d' % (now, code))
             if value is None:
                 raise ModelError('word %d pushes an undefined value into SO%d' % (now, s))
             self.stream_out[s].push(value)
