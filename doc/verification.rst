@@ -1,0 +1,73 @@
+Verification
+============
+
+The cluster is verified at its ports by one self-checking testbench,
+``tb/vc_cluster_tb.sv``, against a bit-exact word-level model in ``model/``.
+The model generates every program, input stream and expected result in
+``tests/cases/`` (``python3 model/gen_cases.py``, fixed seeds). The testbench
+plays the sequencer, the link sender and receiver, the exchange network
+register and the ring master, and compares every output word in order for each
+stream. Results never depend on the stall pattern or on link timing, so the
+same expected data serve every stall pattern.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - RGB to YCbCr colour conversion with the JFIF coefficients, link keeping
+       pace, no injected stall; prints the workload figures and fails when
+       stalls reach 2% or the issue rate falls below 0.98
+   * - ``test=fir``
+     - symmetric FIR kernel
+   * - ``test=peak``
+     - five arithmetic operations, eight int8 products and four stream words in
+       every word
+   * - ``test=units``
+     - every ALU operation in every lane mode, saturation and wrap edges,
+       rounding ties, shifts by 0 and by the maximum, both multiplier modes,
+       register files holding every entry across words that write nothing
+   * - ``test=random,seed=1``, ``test=random,seed=2``
+     - random programs under random stalls: single, back to back, long, in
+       every pipeline stage and in the first cycle after reset
+   * - ``test=exchange,xnet=hold``, ``test=exchange,xnet=free``
+     - exchange traffic with stalls, against a network register that holds on
+       stall and one that does not
+   * - ``test=ring``
+     - enumerate, read and write of every register, stall counter, error flags
+       and their clear
+   * - ``test=resets``
+     - core reset alone and ring reset alone in mid-traffic, after odd and even
+       numbers of ring writes, an access in the first cycle after each reset,
+       a core reset held with ``seq_stall`` high, a load pending at the reset
+   * - ``test=streams``
+     - stream ends of 1, 2 and 3 words with stalls on the last accesses, odd
+       lengths closed by ``si_end`` and ``so_end``, unequal rates, a stream
+       sent a region ahead, descriptor writes to busy and idle streams, a loop
+       exit with exact counts under a stall, a program start with late link
+       data
+   * - ``test=link``
+     - ready rule with a sender that uses the previous cycle's ready, random
+       ``link_out_ready``, a word sent without permission to a full FIFO
+       (dropped and flagged)
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. One control mutant survives every run:
+``rtl/vc_stream_out.sv:47``, ``accepting`` stuck at 1 in the push decode of SO1
+word slot 1. It writes ``so_data1`` into the slot that the next push will fill.
+Without a push, the switch port drives ``so_data1`` to zero, and the slot is
+drained only after a push or an ``so_end`` pad has filled it, so no output
+changes. A push into a full buffer cannot reach this slot, because the write
+pointer is even whenever the buffer is full. The argument was checked with a
+k-induction proof on a miter of the real and the mutated ``vc_stream_out``
+behind the real ``vc_switch_port``, with the clock gate modelled as an enable
+flop; that proof is not part of the project and is not run in CI. The sign-off
+tool's own proof does not decide it within its time limit, so the mutant
+stays listed as a survivor.
