@@ -122,10 +122,31 @@ Register files
 --------------
 
 Each of the 13 files is 1W1R, 32 bits wide and ``RF_DEPTH`` entries deep
-(parameter, 8 to 16, set to 12). Entries are flip-flops, each behind its own
-clock gate. A read address of ``RF_DEPTH`` or more reads zero, and a write
-address of ``RF_DEPTH`` or more writes nothing. A read and a switch write of the
-same entry in the same cycle return the old value. Register files are not reset.
+(parameter, 8 to 16, set to 16). Entries are flip-flops, each behind its own
+clock gate. With a smaller depth, a read address of ``RF_DEPTH`` or more reads
+zero, and a write address of ``RF_DEPTH`` or more writes nothing.
+
+The depth was set from the first synthesis (run ``synth-depth`` in ``runs/``),
+to bring the cell count nearest the planned 50,000. Throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RF_DEPTH``
+     - Standard cells after synthesis
+     - Standard-cell area (um2)
+   * - 12
+     - 44,851
+     - 6,397
+   * - 14
+     - 46,802
+     - 6,766
+   * - 16
+     - 48,349
+     - 7,088
+
+A read and a switch write of the same entry in the same cycle return the old
+value. Register files are not reset.
 
 Pipeline and latencies
 ----------------------

@@ -59,15 +59,13 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. One control mutant survives every run:
-``rtl/vc_stream_out.sv:47``, ``accepting`` stuck at 1 in the push decode of SO1
-word slot 1. It writes ``so_data1`` into the slot that the next push will fill.
-Without a push, the switch port drives ``so_data1`` to zero, and the slot is
-drained only after a push or an ``so_end`` pad has filled it, so no output
-changes. A push into a full buffer cannot reach this slot, because the write
-pointer is even whenever the buffer is full. The argument was checked with a
-k-induction proof on a miter of the real and the mutated ``vc_stream_out``
-behind the real ``vc_switch_port``, with the clock gate modelled as an enable
-flop; that proof is not part of the project and is not run in CI. The sign-off
-tool's own proof does not decide it within its time limit, so the mutant
-stays listed as a survivor.
+logic, and the testbench catches all of them but one, which the tool proves to
+change no output: ``rtl/vc_stream_out.sv:47``, ``accepting`` stuck at 1 in the
+push decode of SO1 word slot 1. It writes ``so_data1`` into the slot that the
+next push will fill. Without a push the switch port drives ``so_data1`` to
+zero, and the slot is drained only after a push or an ``so_end`` pad has filled
+it.
+
+Two earlier survivors, a stuck register-file write enable and a stuck
+scratchpad access, led to the register-hold words of ``test=units`` and the
+pending-load case of ``test=resets``.

@@ -13,8 +13,8 @@ from vc_case import (LEAD, FOREVER, KERNEL, FIGURES, SEND, SEND_WAIT, GO, WAIT_D
 from vc_kernels import (alu_op, colour_image, colour_inputs, colour_kernel, colour_reference,
                         exchange_kernel, fir_kernel, fir_reference, fir_signal, full_words,
                         idle_fields, peak_kernel, peak_reference, push, random_kernel, read, route)
-from vc_model import ALU_OPS, FILES, RESET_BASE, RESET_LIMIT, ModelError, Word, alu, mul
-from vc_schedule import ZERO, Kernel
+from vc_model import ALU_OPS, FILES, RESET_BASE, RESET_LIMIT, RF_DEPTH, ModelError, Word, alu, mul
+from vc_schedule import Kernel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FOLDER = os.path.join(ROOT, 'tests', 'cases')
@@ -120,7 +120,8 @@ def peak():
     xs = [rng.getrandbits(32) for _ in range(iterations)]
     ys = [rng.getrandbits(32) for _ in range(iterations)]
     words = peak_kernel(iterations).schedule()
-    check(full_words(words) >= iterations - 12, 'peak kernel leaves units idle')
+    # building the constants delays the first products by four words, which lengthens both ramps
+    check(full_words(words) >= iterations - 16, 'peak kernel leaves units idle')
     segment = case.program(words, (pack(xs), pack(ys)))
     first, second = peak_reference(xs, ys)
     check(case.sent(segment, 0) == pack(first), 'peak SO0 differs')
@@ -271,46 +272,45 @@ def units_kernel(rng):
 
 
 def file_words():
-    # entries at and above RF_DEPTH, same-word read and write, reserved switch codes, empty head
-    words = [Word() for _ in range(22)]
-    for n, entry in enumerate((1, 5, 0, 13)):
+    # same-word read and write, reserved switch codes, empty head
+    words = [Word() for _ in range(20)]
+    for n, entry in enumerate((1, 5, 0, 15)):
         route(words[n], 'A0A', 'SI0', entry)
         words[n].si_pop[0] = 1
-    for n, entry in enumerate((13, 1, 5, 12, 0, 15)):
+    for n, entry in enumerate((15, 1, 5, 0)):
         alu_op(words[4 + n], 0, 'PASS')
         read(words[4 + n], 'A0A', entry)
         push(words[6 + n], 0, 'ALU0')
 
-    route(words[10], 'A0A', 'SI0', 1)
-    words[10].si_pop[0] = 1
-    words[10].si_end[0] = 1
-    alu_op(words[10], 0, 'PASS')
-    read(words[10], 'A0A', 1)
-    push(words[12], 0, 'ALU0')
-    alu_op(words[11], 0, 'PASS')
-    read(words[11], 'A0A', 1)
-    push(words[13], 0, 'ALU0')
+    route(words[8], 'A0A', 'SI0', 1)
+    words[8].si_pop[0] = 1
+    words[8].si_end[0] = 1
+    alu_op(words[8], 0, 'PASS')
+    read(words[8], 'A0A', 1)
+    push(words[10], 0, 'ALU0')
+    alu_op(words[9], 0, 'PASS')
+    read(words[9], 'A0A', 1)
+    push(words[11], 0, 'ALU0')
 
     for n, code in enumerate((10, 15)):
-        words[12 + n].src[0] = code
-        words[12 + n].wr[0] = 1
-    alu_op(words[14], 0, 'PASS')
-    read(words[14], 'A0A', 1)
-    push(words[16], 0, 'ALU0')
+        words[10 + n].src[0] = code
+        words[10 + n].wr[0] = 1
+    alu_op(words[12], 0, 'PASS')
+    read(words[12], 'A0A', 1)
+    push(words[14], 0, 'ALU0')
 
     # SI0 has nothing left, so its head reads zero without a pop
-    route(words[17], 'A0B', 'SI0', 2)
-    alu_op(words[18], 0, 'OR')
-    read(words[18], 'A0A', 15)
-    read(words[18], 'A0B', 2)
-    push(words[20], 0, 'ALU0')
-    alu_op(words[19], 0, 'PASS')
-    read(words[19], 'A0A', 5)
-    push(words[21], 0, 'ALU0', end=1)
+    route(words[15], 'A0B', 'SI0', 2)
+    alu_op(words[16], 0, 'XOR')
+    read(words[16], 'A0A', 5)
+    read(words[16], 'A0B', 2)
+    push(words[18], 0, 'ALU0')
+    alu_op(words[17], 0, 'PASS')
+    read(words[17], 'A0A', 5)
+    push(words[19], 0, 'ALU0', end=1)
     return words
 
 
-RF_DEPTH = 12
 SIDE_A = ('A0A', 'A1A', 'A2A', 'M0A', 'M1A', 'SPA', 'XD')
 SIDE_B = ('A0B', 'A1B', 'A2B', 'M0B', 'M1B', 'SPD')
 
@@ -709,7 +709,11 @@ def traffic(rng, iterations, both=True):
     for n in range(iterations):
         x = kernel.pop(0, floor=n)
         halves[0].append(rng.getrandbits(32))
-        kernel.push(0, kernel.alu(n % 3, 'ADD', x, ZERO if n % 2 else x, lanes=n % 3))
+        if n % 2:
+            total = kernel.alu(n % 3, 'ADD', x, imm=0, lanes=n % 3)
+        else:
+            total = kernel.alu(n % 3, 'ADD', x, x, lanes=n % 3)
+        kernel.push(0, total)
         if both:
             y = kernel.pop(1, floor=n)
             halves[1].append(rng.getrandbits(32))

@@ -1,5 +1,5 @@
 from vc_model import ALU_OPS, FILE_INDEX, SOURCES, alu, clamp, mul, signed
-from vc_schedule import ZERO, Kernel
+from vc_schedule import Kernel
 
 
 def splat8(value):
@@ -287,7 +287,7 @@ def random_kernel(iterations, rng, interval=3):
             name = rng.choice(list(ALU_OPS)[1:])
             lanes = rng.randrange(4)
             sat = rng.randrange(2)
-            a = ZERO if rng.random() < 0.05 else pick()
+            a = kernel.zero() if rng.random() < 0.05 else pick()
             if rng.random() < 0.2:
                 value = kernel.alu(unit, name, a, imm=rng.getrandbits(32), lanes=lanes, sat=sat,
                                    floor=floor)

@@ -24,6 +24,8 @@ MUL_LATENCY = 4
 SP_LATENCY = 3
 XCH_LATENCY = 3
 
+RF_DEPTH = 16
+
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 
@@ -247,7 +249,7 @@ class StreamOut:
 
 
 class Cluster:
-    def __init__(self, depth=12):
+    def __init__(self, depth=RF_DEPTH):
         self.depth = depth
         self.rf = [[None] * depth for _ in FILES]
         self.scratchpad = [None] * 256

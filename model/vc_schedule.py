@@ -2,16 +2,14 @@ import bisect
 import random
 
 from vc_model import (ALU_OPS, ALU_LATENCY, MUL_LATENCY, SP_LATENCY, XCH_LATENCY,
-                      SP_LOAD, SP_STORE, MASK32, Word)
+                      SP_LOAD, SP_STORE, MASK32, RF_DEPTH, Word)
 
-ZERO = 'zero'
-ZERO_ADDRESS = 15
 SEARCH = 600
 SLACK = 1
 HOLD_SLACK = 8
 
 LATENCY = {'alu': ALU_LATENCY, 'mul': MUL_LATENCY, 'load': SP_LATENCY,
-           'send': XCH_LATENCY, 'pop': 0, 'store': 0}
+           'send': XCH_LATENCY, 'pop': 0, 'store': 0, 'leftover': ALU_LATENCY}
 
 
 class ScheduleError(Exception):
@@ -58,7 +56,7 @@ class Op:
         raise ScheduleError('op %s has no operand port %s' % (self.kind, port))
 
     def source(self):
-        if self.kind == 'alu':
+        if self.kind in ('alu', 'leftover'):
             return 1 + self.unit
         if self.kind == 'mul':
             return 4 + self.unit
@@ -73,13 +71,16 @@ class Op:
     def resource(self):
         if self.kind in ('load', 'store'):
             return ('sp', 0)
+        if self.kind == 'leftover':
+            return ('alu', self.unit)
         return (self.kind, self.unit)
 
 
 class Kernel:
-    def __init__(self, depth=12, seed=None):
+    def __init__(self, depth=RF_DEPTH, seed=None):
         self.depth = depth
         self.ops = []
+        self.zero_value = None
         self.push_order = [[], []]
         self.random = random.Random(seed) if seed is not None else None
 
@@ -88,8 +89,7 @@ class Kernel:
         op = Op(kind, unit, floor)
         for port, value in operands:
             op.operands[port] = value
-            if isinstance(value, Value):
-                value.uses.append((op, port))
+            value.uses.append((op, port))
         if result:
             op.result = Value(op)
         self.ops.append(op)
@@ -103,8 +103,16 @@ class Kernel:
         op.params = {'op': ALU_OPS[name], 'lanes': lanes, 'sat': sat, 'imm': imm}
         return op.result
 
+    def zero(self):
+        # no entry is known to hold anything yet, so the first zero masks whatever ALU0's output
+        # register still holds from before the program
+        if self.zero_value is None:
+            leftover = self.new_op('leftover', 0, 0)
+            self.zero_value = self.alu(0, 'AND', leftover.result, imm=0)
+        return self.zero_value
+
     def const(self, unit, value, floor=0):
-        return self.alu(unit, 'OR', ZERO, imm=value & MASK32, floor=floor)
+        return self.alu(unit, 'OR', self.zero(), imm=value & MASK32, floor=floor)
 
     def mul(self, unit, mode, a, b, field, floor=0):
         op = self.new_op('mul', unit, floor, [('a', a), ('b', b)])
@@ -195,11 +203,10 @@ class Kernel:
     def earliest(self, op):
         time = op.floor
         for port, value in op.operands.items():
-            if isinstance(value, Value):
-                f = op.file_of(port)
-                if f not in value.route:
-                    raise ScheduleError('operand used before its producer is placed')
-                time = max(time, value.route[f] + 1)
+            f = op.file_of(port)
+            if f not in value.route:
+                raise ScheduleError('operand used before its producer is placed')
+            time = max(time, value.route[f] + 1)
         if op.kind == 'pop':
             time = max(time, self.last_pop[op.unit] + 1)
         if op.kind in ('load', 'store'):
@@ -210,6 +217,8 @@ class Kernel:
         start = self.earliest(op)
         if op.hold_of is not None:
             candidates = [op.hold_of.time + 1]
+        elif op.kind == 'leftover':
+            candidates = [-LATENCY['leftover']]
         else:
             candidates = range(start, start + SEARCH)
         for time in candidates:
@@ -302,8 +311,6 @@ class Kernel:
 
         # operand reads release their entries once every reader is placed
         for port, operand in op.operands.items():
-            if not isinstance(operand, Value):
-                continue
             f = op.file_of(port)
             operand.last_read[f] = max(operand.last_read.get(f, 0), time)
             operand.reads_left[f] -= 1
@@ -335,9 +342,9 @@ class Kernel:
             if op.result is not None and op.result.last_route() is not None:
                 length = max(length, op.result.last_route() + 1)
         words = [Word() for _ in range(length)]
-        for word in words:
-            word.rd = [ZERO_ADDRESS] * 13 if self.random is None else [
-                self.random.randrange(16) for _ in range(13)]
+        if self.random is not None:
+            for word in words:
+                word.rd = [self.random.randrange(16) for _ in range(13)]
         for time, (mask, value) in self.imm.items():
             words[time].imm = value
         if self.random is not None:
@@ -345,29 +352,9 @@ class Kernel:
                 mask, value = self.imm.get(time, (0, 0))
                 word.imm = value | (self.random.getrandbits(32) & ~mask)
         for op in self.ops:
-            word = words[op.time]
-            for port, operand in op.operands.items():
-                f = op.file_of(port)
-                if operand is ZERO:
-                    word.rd[f] = ZERO_ADDRESS
-                else:
-                    word.rd[f] = operand.entry[f]
-            if op.kind == 'alu':
-                word.alu_op[op.unit] = op.params['op']
-                word.alu_lanes[op.unit] = op.params['lanes']
-                word.alu_sat[op.unit] = op.params['sat']
-                word.alu_bimm[op.unit] = int(op.params['imm'] is not None)
-            elif op.kind == 'mul':
-                word.mul_mode[op.unit] = op.params['mode']
-            elif op.kind == 'load':
-                word.sp_op = SP_LOAD
-            elif op.kind == 'store':
-                word.sp_op = SP_STORE
-            elif op.kind == 'send':
-                word.xch_send = 1
-            elif op.kind == 'pop':
-                word.si_pop[op.unit] = 1
-                word.si_end[op.unit] = int(op.params['end'])
+            # a leftover only has routes, since its operation ran before the program
+            if op.kind != 'leftover':
+                self.fill(words[op.time], op)
             result = op.result
             if result is None:
                 continue
@@ -380,3 +367,25 @@ class Kernel:
                 target.so_src[stream] = op.source()
                 target.so_end[stream] = int(end)
         return words
+
+    @staticmethod
+    def fill(word, op):
+        for port, operand in op.operands.items():
+            f = op.file_of(port)
+            word.rd[f] = operand.entry[f]
+        if op.kind == 'alu':
+            word.alu_op[op.unit] = op.params['op']
+            word.alu_lanes[op.unit] = op.params['lanes']
+            word.alu_sat[op.unit] = op.params['sat']
+            word.alu_bimm[op.unit] = int(op.params['imm'] is not None)
+        elif op.kind == 'mul':
+            word.mul_mode[op.unit] = op.params['mode']
+        elif op.kind == 'load':
+            word.sp_op = SP_LOAD
+        elif op.kind == 'store':
+            word.sp_op = SP_STORE
+        elif op.kind == 'send':
+            word.xch_send = 1
+        elif op.kind == 'pop':
+            word.si_pop[op.unit] = 1
+            word.si_end[op.unit] = int(op.params['end'])

@@ -1,5 +1,5 @@
 module vc_cluster #(
-    parameter int RF_DEPTH = 12
+    parameter int RF_DEPTH = 16
 ) (
     // north: sequencer
     input  logic         clk,

@@ -1,5 +1,5 @@
 module vc_datapath #(
-    parameter int RF_DEPTH = 12
+    parameter int RF_DEPTH = 16
 ) (
     input  logic         clk,
     input  logic         rst,
