@@ -1,0 +1,142 @@
+import argparse
+import glob
+import os
+import re
+import shutil
+import sys
+
+import scan_shift
+
+
+def instance_statement(netlist, flop):
+    """The span of one flop's instance statement in a netlist written by OpenROAD."""
+    name = re.escape("\\" + flop.replace("\\", ""))
+    match = re.search(rf"^\s*\w+\s+{name}\s+\(.*?\);", netlist, re.M | re.S)
+    if match is None:
+        raise ValueError(f"no instance {flop} in the netlist")
+    return match
+
+
+def scan_input(statement):
+    match = re.search(r"\.SI\(([^()]*)\)", statement)
+    if match is None:
+        raise ValueError(f"no SI connection in {statement[:80]!r}")
+    return match
+
+
+def cut_link(netlist, chains):
+    """Leave the scan input of the middle flop of chain 3 unconnected."""
+    flop = chains[3]["flops"][len(chains[3]["flops"]) // 2]
+    statement = instance_statement(netlist, flop)
+    text = statement.group(0)
+    cut = text.replace(scan_input(text).group(0), ".SI()")
+    print(f"bad_inputs: cut the scan input of {flop}")
+    return netlist[:statement.start()] + cut + netlist[statement.end():]
+
+
+def swap_links(netlist, chains):
+    """Swap the scan inputs of the flops at the same place in chains 1 and 2, which keeps both lengths."""
+    position = len(chains[1]["flops"]) // 3
+    flops = [chains[1]["flops"][position], chains[2]["flops"][position]]
+    statements = [instance_statement(netlist, flop) for flop in flops]
+    nets = [scan_input(statement.group(0)).group(1) for statement in statements]
+    edits = []
+    for statement, net in zip(statements, reversed(nets)):
+        text = statement.group(0)
+        edits.append((statement.start(), statement.end(), text.replace(scan_input(text).group(0), f".SI({net})")))
+    for start, end, text in sorted(edits, reverse=True):
+        netlist = netlist[:start] + text + netlist[end:]
+    print(f"bad_inputs: swapped the scan inputs of {flops[0]} and {flops[1]}")
+    return netlist
+
+
+def netlist_fault(kind, source, chains_file, target):
+    chains = scan_shift.read_chains(chains_file)
+    with open(source) as netlist_file:
+        netlist = netlist_file.read()
+    netlist = cut_link(netlist, chains) if kind == "cut-link" else swap_links(netlist, chains)
+    with open(target, "w") as netlist_file:
+        netlist_file.write(netlist)
+
+
+def reset_removed(source, target):
+    """Copy the RTL with the instruction register's reset to the no-op word taken out."""
+    os.makedirs(target, exist_ok=True)
+    for path in glob.glob(os.path.join(target, "*.sv")):
+        os.remove(path)
+    for path in glob.glob(os.path.join(source, "*.sv")):
+        shutil.copy(path, target)
+    path = os.path.join(target, "vc_ir.sv")
+    with open(path) as rtl:
+        text = rtl.read()
+    text, count = re.subn(r"\{\d+\{!rst\}\} & ", "", text)
+    if count == 0:
+        raise ValueError("vc_ir.sv has no reset mask to take out")
+    with open(path, "w") as rtl:
+        rtl.write(text)
+    print(f"bad_inputs: took {count} reset masks out of {path}")
+
+
+def database_fault(kind, source, chains_file, target):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+
+    if kind == "unstitched":
+        # the chain closes over the flop, which keeps its place but leaves the chain
+        chain = scan_shift.read_chains(chains_file)[2]["flops"]
+        position = len(chain) // 2
+        flop, successor = block.findInst(chain[position]), block.findInst(chain[position + 1])
+        if flop is None or successor is None:
+            raise ValueError(f"no instance {chain[position]} or {chain[position + 1]} in {source}")
+        before = flop.findITerm("SI").getNet()
+        flop.findITerm("SI").disconnect()
+        successor.findITerm("SI").connect(before)
+        print(f"bad_inputs: took {chain[position]} off chain 2")
+
+    elif kind == "slvt":
+        swapped = 0
+        for inst in block.getInsts():
+            name = inst.getMaster().getName()
+            if not name.endswith("_ASAP7_75t_R"):
+                continue
+            twin = db.findMaster(name[:-1] + "SL")
+            if twin is not None and inst.swapMaster(twin):
+                swapped += 1
+        print(f"bad_inputs: swapped {swapped} RVT cells to SLVT")
+
+    elif kind == "outline":
+        # the same width at an aspect of 1.5, cut from the top
+        core = block.getCoreArea()
+        die = block.getDieArea()
+        cut = core.dy() - int(core.dx() / 1.5)
+        block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMax() - cut))
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() - cut))
+        print(f"bad_inputs: core cut to {core.dx() / block.getDbUnitsPerMicron():.2f} x "
+              f"{(core.dy() - cut) / block.getDbUnitsPerMicron():.2f} um")
+
+    odb.write_db(db, target)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="faulty copies of the design for the checks to reject")
+    parser.add_argument("kind", choices=["cut-link", "swap-links", "reset-removed", "unstitched", "slvt", "outline"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--chains")
+    args = parser.parse_args()
+    if args.kind in ("cut-link", "swap-links"):
+        netlist_fault(args.kind, args.source, args.chains, args.target)
+    elif args.kind == "reset-removed":
+        reset_removed(args.source, args.target)
+    else:
+        database_fault(args.kind, args.source, args.chains, args.target)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, ValueError, scan_shift.CheckFailed) as error:
+        sys.exit(f"bad_inputs: {error}")

@@ -1,0 +1,116 @@
+# sign-off checks of the project's own, beside those of the signoff command
+
+FLOW_DIR ?= build/flow
+CHECKS_DIR = build/checks
+CHECK_OPENROAD = openroad -threads 4 -exit -no_init
+CHECK_PYTHON = openroad -python -exit -no_init
+CHECK_MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+CHECK_CHAINS = $(FLOW_DIR)/scan_chains.txt
+
+# targets from the requirements, kept apart from the flow settings so that a changed setting fails here
+SLVT_LIMIT_PCT = 35
+OUTLINE_UTILIZATION_PCT = 52
+OUTLINE_ASPECT = 1.2
+OUTLINE_ASPECT_TOLERANCE_PCT = 10
+OUTLINE_MIN_WIDTH_UM = 174
+OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_ASPECT) \
+  --aspect-tolerance-pct $(OUTLINE_ASPECT_TOLERANCE_PCT) --min-width-um $(OUTLINE_MIN_WIDTH_UM)
+
+.PHONY: own-checks own-checks-placed check-faults check-fault-scan-cut check-fault-scan-swap check-fault-xcheck \
+  check-fault-slvt check-fault-scan-coverage check-fault-outline
+
+# $(call own_check,FOLDER,KEY,COMMAND): the log goes to FOLDER/KEY.log, the result line to the screen, and a
+# check that prints no result line counts as failed
+own_check = start=$$(date +%s); $(3) > $(1)/$(2).log 2>&1 || status=1; \
+  grep '^CHECK $(2) ' $(1)/$(2).log || { echo "CHECK $(2) FAIL no result line, see $(1)/$(2).log"; status=1; }; \
+  echo "$(2) took $$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/$(notdir $(1)).times
+
+# $(call own_checks,FOLDER,DATABASE,NETLIST)
+define own_checks
+	@mkdir -p $(1)
+	@rm -f $(CHECKS_DIR)/$(notdir $(1)).times
+	@status=0; \
+	$(call own_check,$(1),scan_shift,python3 scripts/scan_shift.py $(3) $(CHECK_CHAINS) $(1)/scan_shift \
+	  $(CHECK_MACRO_MODELS)); \
+	$(call own_check,$(1),xcheck,python3 scripts/xcheck.py rtl $(1)/xcheck $(CHECK_MACRO_MODELS)); \
+	$(call own_check,$(1),slvt_share,$(CHECK_PYTHON) scripts/slvt_share.py $(2) --max-pct $(SLVT_LIMIT_PCT)); \
+	$(call own_check,$(1),scan_coverage,$(CHECK_PYTHON) scripts/scan_coverage.py $(2)); \
+	$(call own_check,$(1),outline,$(CHECK_PYTHON) scripts/outline.py $(2) $(FLOW_DIR)/floorplan.txt $(OUTLINE_ARGS)); \
+	cat $(CHECKS_DIR)/$(notdir $(1)).times; \
+	exit $$status
+endef
+
+own-checks:
+	@test -f $(FLOW_DIR)/final.odb -a -f $(FLOW_DIR)/final.v || \
+	  { echo "own-checks: $(FLOW_DIR)/final.odb and $(FLOW_DIR)/final.v are not built yet;" \
+	    "before routing, run make own-checks-placed"; exit 1; }
+	$(call own_checks,$(CHECKS_DIR)/final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/final.v)
+
+# the placed database is read as it stands, so that these checks never start the flow
+own-checks-placed:
+	@test -f $(FLOW_DIR)/place.odb || { echo "own-checks-placed: $(FLOW_DIR)/place.odb is not built yet"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/placed
+	@CHECK_ODB=$(FLOW_DIR)/place.odb CHECK_NETLIST=$(CHECKS_DIR)/placed/place.v \
+	  $(CHECK_OPENROAD) -log $(CHECKS_DIR)/placed/write_netlist.log scripts/write_netlist.tcl > /dev/null
+	$(call own_checks,$(CHECKS_DIR)/placed,$(FLOW_DIR)/place.odb,$(CHECKS_DIR)/placed/place.v)
+
+# bad inputs: each check must reject its own, for the reason given
+FAULTS_DIR = $(CHECKS_DIR)/faults
+FAULT_LEVEL = $(if $(wildcard $(FLOW_DIR)/final.odb),final,place)
+FAULT_ODB = $(FLOW_DIR)/$(FAULT_LEVEL).odb
+
+check-faults: check-fault-scan-cut check-fault-scan-swap check-fault-xcheck check-fault-slvt \
+  check-fault-scan-coverage check-fault-outline
+	@echo "check-faults: every check rejected its bad input"
+
+$(FAULTS_DIR)/netlist.v: FORCE
+	@mkdir -p $(FAULTS_DIR)
+	@if [ "$(FAULT_LEVEL)" = final ]; then cp $(FLOW_DIR)/final.v $@; else \
+	  CHECK_ODB=$(FAULT_ODB) CHECK_NETLIST=$@ $(CHECK_OPENROAD) -log $(FAULTS_DIR)/write_netlist.log \
+	  scripts/write_netlist.tcl > /dev/null; fi
+
+check-fault-scan-cut: $(FAULTS_DIR)/netlist.v
+	python3 scripts/bad_inputs.py cut-link $< $(FAULTS_DIR)/cut_link.v --chains $(CHECK_CHAINS)
+	! python3 scripts/scan_shift.py $(FAULTS_DIR)/cut_link.v $(CHECK_CHAINS) $(FAULTS_DIR)/cut_link \
+	  $(CHECK_MACRO_MODELS) > $(FAULTS_DIR)/cut_link.log 2>&1
+	grep "scan_out\[3\] does not return the pattern" $(FAULTS_DIR)/cut_link.log
+	grep "^CHECK scan_shift FAIL" $(FAULTS_DIR)/cut_link.log
+
+check-fault-scan-swap: $(FAULTS_DIR)/netlist.v
+	python3 scripts/bad_inputs.py swap-links $< $(FAULTS_DIR)/swap_links.v --chains $(CHECK_CHAINS)
+	! python3 scripts/scan_shift.py $(FAULTS_DIR)/swap_links.v $(CHECK_CHAINS) $(FAULTS_DIR)/swap_links \
+	  $(CHECK_MACRO_MODELS) > $(FAULTS_DIR)/swap_links.log 2>&1
+	grep "scan_out\[1\] does not return the pattern" $(FAULTS_DIR)/swap_links.log
+	grep "scan_out\[2\] does not return the pattern" $(FAULTS_DIR)/swap_links.log
+	grep "^CHECK scan_shift FAIL" $(FAULTS_DIR)/swap_links.log
+
+check-fault-xcheck:
+	@mkdir -p $(FAULTS_DIR)
+	python3 scripts/bad_inputs.py reset-removed rtl $(FAULTS_DIR)/rtl_no_ir_reset
+	! python3 scripts/xcheck.py $(FAULTS_DIR)/rtl_no_ir_reset $(FAULTS_DIR)/xcheck $(CHECK_MACRO_MODELS) \
+	  > $(FAULTS_DIR)/xcheck.log 2>&1
+	grep "^CHECK xcheck FAIL core control output unknown" $(FAULTS_DIR)/xcheck.log
+
+check-fault-slvt:
+	@mkdir -p $(FAULTS_DIR)
+	$(CHECK_PYTHON) scripts/bad_inputs.py slvt $(FAULT_ODB) $(FAULTS_DIR)/slvt.odb
+	! $(CHECK_PYTHON) scripts/slvt_share.py $(FAULTS_DIR)/slvt.odb --max-pct $(SLVT_LIMIT_PCT) \
+	  > $(FAULTS_DIR)/slvt.log 2>&1
+	grep "^CHECK slvt_share FAIL" $(FAULTS_DIR)/slvt.log
+
+check-fault-scan-coverage:
+	@mkdir -p $(FAULTS_DIR)
+	$(CHECK_PYTHON) scripts/bad_inputs.py unstitched $(FAULT_ODB) $(FAULTS_DIR)/unstitched.odb --chains $(CHECK_CHAINS)
+	! $(CHECK_PYTHON) scripts/scan_coverage.py $(FAULTS_DIR)/unstitched.odb > $(FAULTS_DIR)/unstitched.log 2>&1
+	grep "1 registers are on no chain" $(FAULTS_DIR)/unstitched.log
+	grep "^CHECK scan_coverage FAIL" $(FAULTS_DIR)/unstitched.log
+
+check-fault-outline:
+	@mkdir -p $(FAULTS_DIR)
+	$(CHECK_PYTHON) scripts/bad_inputs.py outline $(FAULT_ODB) $(FAULTS_DIR)/outline.odb
+	! $(CHECK_PYTHON) scripts/outline.py $(FAULTS_DIR)/outline.odb $(FLOW_DIR)/floorplan.txt $(OUTLINE_ARGS) \
+	  > $(FAULTS_DIR)/outline.log 2>&1
+	grep "core aspect 1.500" $(FAULTS_DIR)/outline.log
+	grep "^CHECK outline FAIL" $(FAULTS_DIR)/outline.log
+
+FORCE:
