@@ -1,0 +1,103 @@
+include flow/config.mk
+include scripts/checks.mk
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/$(DESIGN).func.sdc
+export RTL_FILES SDC_FILE
+
+OPENROAD = openroad -threads 4 -exit -no_init
+OPENROAD_PYTHON = openroad -python -exit -no_init
+STAMP = python3 flow/stamp.py
+settings = $(foreach name,$(1),'$(name)=$($(name))')
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-rotated clean-flow FORCE
+
+# each stage reruns when the content of its inputs or its settings change, never on dates alone
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+
+SYNTH_SETTINGS = DESIGN SLVT_MAX_PCT PLATFORM_DIR CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE ABC_DRIVER_CELL ABC_LOAD_FF \
+  TIE_HIGH TIE_LOW SRF_MACRO SCRATCHPAD_MACRO
+
+$(FLOW_DIR)/synth.hash: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl -- $(call settings,$(SYNTH_SETTINGS))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
+	TMPDIR=/tmp yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+
+FLOORPLAN_SETTINGS = DESIGN PLATFORM_DIR SYNTH_VT CORE_UTILIZATION CORE_ASPECT CORE_MIN_WIDTH CORE_MARGIN SRF_MACRO \
+  SCRATCHPAD_MACRO SRF_CHANNEL SRF_END_MARGIN MACRO_HALO PINS_NORTH PINS_EAST PINS_SOUTH PINS_WEST PIN_LAYER_NORTH \
+  PIN_LAYER_EAST PIN_LAYER_SOUTH PIN_LAYER_WEST PIN_PITCH REGION_IR_MIN_DEPTH REGION_EXCHANGE_MIN_DEPTH REGION_STREAM_MIN_DEPTH \
+  TAP_CELL TAP_DISTANCE PLACE_DENSITY SCAN_CLOCK_CHAINS
+
+$(FLOW_DIR)/floorplan.hash: FORCE $(FLOW_DIR)/synth.v
+	@$(STAMP) $@ $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth_hierarchy.txt flow/floorplan.py \
+	  -- $(call settings,$(FLOORPLAN_SETTINGS))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/floorplan.log flow/floorplan.py
+
+PDN_SETTINGS = PLATFORM_DIR GRID_TOP_LAYER SRF_MACRO SCRATCHPAD_MACRO MACRO_HALO SIGNAL_LAYERS CLOCK_LAYERS
+
+$(FLOW_DIR)/pdn.hash: FORCE $(FLOW_DIR)/floorplan.odb
+	@$(STAMP) $@ $(FLOW_DIR)/floorplan.odb flow/pdn.tcl -- $(call settings,$(PDN_SETTINGS))
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
+	$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl
+
+PLACE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO TIE_HIGH TIE_LOW \
+  PLACE_DENSITY SCAN_CLOCK_CHAINS SCAN_SYNC_FIRST_STAGE PIN_PITCH
+
+$(FLOW_DIR)/place.hash: FORCE $(FLOW_DIR)/pdn.odb
+	@$(STAMP) $@ $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/synth_hierarchy.txt $(SDC_FILE) flow/scan.py flow/guides.py \
+	  flow/timing.tcl flow/initial_place.tcl flow/global_place.tcl flow/place.tcl -- $(call settings,$(PLACE_SETTINGS))
+
+# scan swap, guided global placement, stitching by location, then repair and legal placement
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
+	@date +%s > $(FLOW_DIR)/place.start
+	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/scan_swap.log flow/scan.py swap $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/scan.odb
+	$(OPENROAD) -log $(FLOW_DIR)/initial_place.log flow/initial_place.tcl
+	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/guides.log flow/guides.py anchor $(FLOW_DIR)/initial_place.odb \
+	  $(FLOW_DIR)/anchored.odb
+	$(OPENROAD) -log $(FLOW_DIR)/global_place.log flow/global_place.tcl
+	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/guides_release.log flow/guides.py release $(FLOW_DIR)/global_place.odb \
+	  $(FLOW_DIR)/released.odb
+	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/scan_stitch.log flow/scan.py stitch $(FLOW_DIR)/released.odb \
+	  $(FLOW_DIR)/stitched.odb $(FLOW_DIR)/scan_chains.txt
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
+	@echo "placement took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s on 4 threads" \
+	  | tee $(FLOW_DIR)/place_runtime.txt
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.odb
+
+# the check must reject a copy of the placed database with one macro turned round
+check-floorplan-rotated: $(FLOW_DIR)/place.odb
+	$(OPENROAD_PYTHON) flow/rotate_macro.py $(FLOW_DIR)/place.odb $(FLOW_DIR)/rotated.odb
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/rotated.odb > $(FLOW_DIR)/rotated_check.txt
+	grep "is R180, planned" $(FLOW_DIR)/rotated_check.txt
+
+clean-flow:
+	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.txt \
+	  $(FLOW_DIR)/*.def $(FLOW_DIR)/*.png $(FLOW_DIR)/*.start $(FLOW_DIR)/*.constr
+
+FORCE:
+
+# continuous integration: sign-off of the sources, the flow through placement and its early checks
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+.PHONY: ci bench-signoff early-signoff cases
+
+cases:
+	python3 model/gen_cases.py
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+early-signoff: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
+
+ci: bench-signoff place check-floorplan check-floorplan-rotated early-signoff own-checks-placed

@@ -1,0 +1,53 @@
+# design
+export DESIGN = vc_cluster
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR = build/flow
+
+# synthesis
+export CLOCK_PERIOD_PS = 1111
+export SYNTH_VT = L R SL
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF = 3.898
+export TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+export TIE_LOW = TIELOx1_ASAP7_75t_L L
+export SLVT_MAX_PCT = 35
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT = 1.2
+export CORE_MIN_WIDTH = 174
+export CORE_MARGIN = 2.16
+export SRF_MACRO = fakeram_256x64
+export SCRATCHPAD_MACRO = fakeram7_256x32
+export SRF_CHANNEL = 9
+export SRF_END_MARGIN = 2
+export MACRO_HALO = 2
+export PINS_NORTH = seq_* clk rst_n
+export PINS_EAST = xch_*
+export PINS_SOUTH = link_*
+export PINS_WEST = ring_* scan_*
+export PIN_LAYER_NORTH = M5
+export PIN_LAYER_EAST = M4
+export PIN_LAYER_SOUTH = M5
+export PIN_LAYER_WEST = M6
+export PIN_PITCH = 0.48
+export REGION_IR_MIN_DEPTH = 12
+export REGION_EXCHANGE_MIN_DEPTH = 10
+export REGION_STREAM_MIN_DEPTH = 16
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# power grid
+export GRID_TOP_LAYER = M9
+
+# placement
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export PLACE_DENSITY = 0.62
+export SCAN_CLOCK_CHAINS = 8
+export SCAN_SYNC_FIRST_STAGE = vc_sync.stage1 vc_reset_sync.stage1_n
+# the upper bands hold no flops near the west edge, so their chains end about 35 um inside it
+export SCAN_OUT_MAX_DISTANCE = 40
+export UTILIZATION_MIN = 50
+export UTILIZATION_MAX = 60
