@@ -89,7 +89,7 @@ FORCE:
 # continuous integration: sign-off of the sources, the flow through placement and its early checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-.PHONY: ci bench-signoff early-signoff cases
+.PHONY: ci bench-signoff early-signoff cases feed-points
 
 cases:
 	python3 model/gen_cases.py
@@ -101,3 +101,8 @@ early-signoff: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
 ci: bench-signoff place check-floorplan check-floorplan-rotated early-signoff own-checks-placed
+
+# IR feed points on the M9 straps at the bump pitch, at both offsets of the bump grid (generated, committed)
+feed-points: $(FLOW_DIR)/pdn.odb
+	$(OPENROAD_PYTHON) scripts/feed_points.py $(FLOW_DIR)/pdn.odb a signoff/feed_a.toml
+	$(OPENROAD_PYTHON) scripts/feed_points.py $(FLOW_DIR)/pdn.odb b signoff/feed_b.toml

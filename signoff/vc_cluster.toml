@@ -1,5 +1,9 @@
-include = "signoff/vc_cluster.limits.toml"
+include = ["signoff/vc_cluster.limits.toml", "signoff/feed_$feed.toml"]
 design = "design.json"
+
+# the bump grid meets each instance at one of two offsets half a pitch apart: run with -D feed=b for the other
+[vars]
+feed = "a"
 
 [files]
 synth = "build/flow/synth.v"
