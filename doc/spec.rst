@@ -595,3 +595,84 @@ The interfaces between the partitions:
    * - ``ring_ack``, ``ring_rdata[31:0]``
      - config, ring node
      - acknowledge and held snapshot (core domain)
+
+Timing budgets
+--------------
+
+Every budget is counted from the mean clock arrival at the registers, at the
+SS corner (0.63 V, 100 C) with 5% derates, 10% on the SRAMs (their views are
+typical only), 33 ps of setup uncertainty and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside the cluster
+   * - north inputs (``seq_instr``, ``seq_imm``, ``seq_stall``) to a register
+     - 500 ps
+     - 611 ps, less uncertainty and setup
+   * - ``seq_stall`` to the clock-gate enables
+     - 500 ps
+     - about 470 ps for the input buffer, the tree across the core and the
+       gate's own setup (45 ps), after uncertainty and derate
+   * - east, ``xch_in`` to its register and ``xch_out`` from its register
+     - 722 ps
+     - 389 ps, so both registers sit within a few microns of their pins with
+       one buffer and no logic between
+   * - south, link ports
+     - 444 ps
+     - 667 ps
+   * - west, ring ports
+     - 4 ns
+     - 6 ns on the 10 ns ring clock
+
+The ring crossings are bounded by one ``clk`` period (1,111 ps) and exempt from
+hold, since the two clocks are asynchronous.
+
+Clocking
+--------
+
+The ``clk`` pin sits at the centre of the north edge. The tree has a buffered
+trunk to the core centre, the clock gates at the leaf level next to their
+registers, and the SRAM clock pins on the register tree. The aim is about
+250 ps of insertion delay and 30 ps of skew at the port registers. The
+``ring_clk`` tree is small and serves the ring node on the west side. Flops and
+clock buffers are LVT.
+
+Floorplan
+---------
+
+The core is sized from the synthesized area at 52% utilization and 1.2:1
+(width to height), but no narrower than the SRF row. At 16 register-file
+entries the standard cells take 7,873 um2 with scan flops counted and the nine
+macros 5,969 um2, so the core is 26,639 um2, 178.74 x 149.04 um, inside a die of
+183.06 x 153.36 um (record ``place`` in ``runs/``). The SRF row needs eight
+16.72-um banks, four 9-um channels and 2 um at each end, 173.8 um, so the row
+fits and the width comes from the area.
+
+* The eight SRF banks sit in one row along the south edge as four mirrored
+  pairs (MY then R0). Each pair's pin edges face a shared 9-um channel, and the
+  pairs abut back to back. Soft blockages keep logic out of the channels.
+* The stream engine (link FIFOs, arbiter, buffers) is a band just above the
+  SRF row.
+* The scratchpad SRAM sits on the west edge at mid height in MY, with its pins
+  facing east toward the scratchpad unit. The ring node and the scan ports are
+  on the west side.
+* The IR is a band along the north edge under its pins.
+* The exchange flops sit at the east edge under their pins.
+* The ALUs, multipliers and register files fill the centre, so that the nine
+  output registers sit near the middle of the switch.
+
+Pins are placed by interface: ``seq_*``, ``clk`` and ``rst_n`` on the north
+edge on M5 with ``clk`` at the centre, ``xch_*`` on the east edge on M4,
+``link_*`` on the south edge on M5, crossing the SRF row above the macros'
+M4, and ``ring_*``, ``ring_clk``, ``ring_rst_n`` and ``scan_*`` on the west
+edge on M6.
+
+The power grid has M1 and M2 rails, M5 and M6 straps that also reach the
+SRAMs' M4 power pins, sparse M7 straps that join M6 to the M8 and M9 mesh, and
+the mesh itself. Signals route on M2 to M7. The mesh is the chip's top power
+layer over the block and carries the bumps, so the 3% static IR-drop limit
+covers the whole on-die drop. It is analysed with feed points on the M9 straps,
+one per bump 40 um apart for each rail, at two grid offsets half a pitch apart.
