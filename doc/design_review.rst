@@ -4,7 +4,7 @@ Design review
 The table lists the faults that were found in the architecture plan before
 design work began (R1 to R10) and the cases found after that (S1 to S5). Each
 row gives the case that fails, its severity, the fix adopted, and the testbench
-run or layout run planned to cover it. Testbench runs are named by their
+run or layout run that covers it. Testbench runs are named by their
 plusargs and layout runs by their flow step.
 
 .. list-table::
@@ -36,7 +36,8 @@ plusargs and layout runs by their flow step.
      - The synchronized reset has priority at every clock-gate enable and
        stall-qualified enable. The IR resets to the all-zero word, which is a
        no-op.
-     - ``test=resets``, four-state reset simulation (Icarus)
+     - ``test=resets``, four-state reset simulation (``scripts/xcheck.py``,
+       key ``xcheck`` of ``make own-checks``)
    * - R3
      - With one ready for both input streams, SI1 consumed at half the rate of
        SI0 fills its region and its word blocks the head of the link FIFO.
@@ -100,7 +101,8 @@ plusargs and layout runs by their flow step.
      - 9 um channels give a 169.8 um row, and the core is at least 174 um wide
        with its height from the area. Hold buffers and bank muxes sit above
        the row, not in the channels.
-     - floorplan check in CI (``scripts/check_floorplan.py``), global route
+     - floorplan check in CI (``make check-floorplan``), global route
+       overflow (``make route``)
    * - R10
      - The drops of hierarchy levels add, so a block held to 3% under a top
        grid with its own drop exceeds 3% in total. The eight instances also
@@ -110,7 +112,8 @@ plusargs and layout runs by their flow step.
        and carries the bumps, and its 3% is the whole on-die drop. Feed points
        sit on M9 at a 40 um pitch per rail, at the worse of two offsets half a
        pitch apart.
-     - IR analysis at both feed-point offsets (``signoff`` ir check)
+     - ``signoff`` ir check with ``-D feed=a`` and ``-D feed=b``
+       (``signoff/feed_a.toml``, ``signoff/feed_b.toml``)
    * - S1
      - Counts fixed by a loop body name, in the last words of the loop,
        accesses that the exit path never makes. When another cluster stalls
@@ -154,3 +157,8 @@ plusargs and layout runs by their flow step.
      - The index and the enumerated flag are kept in the ring domain and are
        cleared only by the ring reset. Register 0 is answered there.
      - ``test=resets``
+
+Every testbench run named in the table passes in ``signoff run --only bench``,
+and the floorplan check passes in CI. The global route and the IR analysis at
+both offsets are recorded in ``runs/`` when they have run; until then R9's
+routing half and R10 stay open.
