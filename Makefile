@@ -11,13 +11,17 @@ STAMP = python3 flow/stamp.py
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-rotated clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route finish views check-floorplan check-floorplan-rotated clean-flow FORCE
 
 # each stage reruns when the content of its inputs or its settings change, never on dates alone
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.gds
+views: $(VIEWS_DIR)/$(DESIGN).lef
 
 SYNTH_SETTINGS = DESIGN SLVT_MAX_PCT PLATFORM_DIR CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE ABC_DRIVER_CELL ABC_LOAD_FF \
   TIE_HIGH TIE_LOW SRF_MACRO SCRATCHPAD_MACRO
@@ -71,6 +75,71 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	@echo "placement took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s on 4 threads" \
 	  | tee $(FLOW_DIR)/place_runtime.txt
 
+CTS_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO MACRO_HALO SRAM_CLOCK_PIN SRAM_CLOCK_RADIUS CTS_BUFFERS \
+  CTS_ROOT_BUFFER CTS_ARGS SRAM_CLOCK_ADVANCE_PS REPAIR_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS
+
+$(FLOW_DIR)/cts.hash: FORCE $(FLOW_DIR)/place.odb
+	@$(STAMP) $@ $(FLOW_DIR)/place.odb $(SDC_FILE) flow/timing.tcl flow/corners.tcl flow/sram_clock.tcl \
+	  flow/clock_figures.tcl flow/clock_tree.tcl flow/cts.tcl -- $(call settings,$(CTS_SETTINGS))
+
+# clock trees with the SRAM clock pins hung on the register tree, then setup and hold repair at both corners
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	@date +%s > $(FLOW_DIR)/cts.start
+	$(OPENROAD) -log $(FLOW_DIR)/clock_tree.log flow/clock_tree.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
+	@echo "clock tree and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s on 4 threads" \
+	  | tee $(FLOW_DIR)/cts_runtime.txt
+
+ROUTE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS \
+  SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ROUTE_MAX_SETUP_MISS_PS ROUTE_THREADS \
+  ROUTE_END_ITERATION
+
+$(FLOW_DIR)/route.hash: FORCE $(FLOW_DIR)/cts.odb
+	@$(STAMP) $@ $(FLOW_DIR)/cts.odb $(SDC_FILE) flow/corners.tcl flow/summary.tcl flow/global_route.tcl \
+	  flow/detailed_route.tcl -- $(call settings,$(ROUTE_SETTINGS))
+
+# global route and repair; detailed routing starts only if timing is nearly met
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	@date +%s > $(FLOW_DIR)/route.start
+	$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl
+	@echo "global route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s on 4 threads" \
+	  | tee $(FLOW_DIR)/route_runtime.txt
+	openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/detailed_route.log flow/detailed_route.tcl
+	@echo "global and detailed route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s" \
+	  | tee -a $(FLOW_DIR)/route_runtime.txt
+
+FINISH_SETTINGS = DESIGN PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO FILL_CELLS ROUTE_THREADS
+
+$(FLOW_DIR)/final.hash: FORCE $(FLOW_DIR)/route.odb
+	@$(STAMP) $@ $(FLOW_DIR)/route.odb flow/finish.tcl flow/stream.py -- $(call settings,$(FINISH_SETTINGS))
+
+# fill, final checks, the database, DEF and netlist, then the GDS from the DEF
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/finish.log flow/finish.tcl
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	klayout -zz -r flow/stream.py > $(FLOW_DIR)/stream.log 2>&1 || { tail $(FLOW_DIR)/stream.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/stream.log
+
+# hand-off views: LEF abstract, Liberty and SPEF at each corner, the constraints, the GDS and the netlist
+VIEW_CORNERS = SS TT FF
+
+$(FLOW_DIR)/views.hash: FORCE $(FLOW_DIR)/final.gds
+	@$(STAMP) $@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SDC_FILE) flow/views.tcl flow/abstract.tcl \
+	  flow/clock_figures.tcl flow/summary.tcl \
+	  -- $(call settings,DESIGN PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO CLOCK_PORTS VIEW_CORNERS)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.hash
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(SDC_FILE) > $(FLOW_DIR)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(SDC_FILE) $(VIEWS_DIR)/$(DESIGN).sdc
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	$(OPENROAD) -log $(FLOW_DIR)/abstract.log flow/abstract.tcl
+
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.odb
 
@@ -106,3 +175,12 @@ ci: bench-signoff place check-floorplan check-floorplan-rotated early-signoff ow
 feed-points: $(FLOW_DIR)/pdn.odb
 	$(OPENROAD_PYTHON) scripts/feed_points.py $(FLOW_DIR)/pdn.odb a signoff/feed_a.toml
 	$(OPENROAD_PYTHON) scripts/feed_points.py $(FLOW_DIR)/pdn.odb b signoff/feed_b.toml
+
+# the whole chain from a clean checkout, the sign-off run, then the project's own checks on the final layout
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+
+signoff: $(VIEWS_DIR)/$(DESIGN).lef
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

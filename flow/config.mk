@@ -2,6 +2,8 @@
 export DESIGN = vc_cluster
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR = build/flow
+export VIEWS_DIR = build/views
+export CLOCK_PORTS = clk ring_clk
 
 # synthesis
 export CLOCK_PERIOD_PS = 1111
@@ -51,3 +53,26 @@ export SCAN_SYNC_FIRST_STAGE = vc_sync.stage1 vc_reset_sync.stage1_n
 export SCAN_OUT_MAX_DISTANCE = 40
 export UTILIZATION_MIN = 50
 export UTILIZATION_MAX = 60
+
+# clock tree and timing repair
+export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
+export SRAM_CLOCK_PIN = clk
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -distance_between_buffers 25
+export SRAM_CLOCK_ADVANCE_PS = 30
+# um beyond which a far net costs an SRAM clock pin as much as a ps of arrival
+export SRAM_CLOCK_RADIUS = 30
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS = 5
+
+# routing
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+export ROUTE_LAYER_EXTRA_ADJUSTMENT =
+export ROUTE_MAX_SETUP_MISS_PS = 30
+export ROUTE_THREADS = 8
+# a clean run converges in well under twenty rounds, and more only burn the hour
+export ROUTE_END_ITERATION = 20
+
+# finishing
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

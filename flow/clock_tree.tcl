@@ -1,0 +1,37 @@
+read_db $::env(FLOW_DIR)/place.odb
+source flow/timing.tcl
+set block [ord::get_db_block]
+
+# the tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the flops,
+# so their clock pins leave the net now and join the register tree afterwards
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  lappend srams [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable {*}$::env(CTS_ARGS) -repair_clock_nets
+
+# SRAM clock pins on the register tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+source flow/sram_clock.tcl
+set index 0
+foreach entry $srams {
+  lassign $entry pin root
+  hang_on_tree $block $pin $root $index [expr {[mean_clock_arrival $root] - $::env(SRAM_CLOCK_ADVANCE_PS)}]
+  incr index
+}
+global_connect
+detailed_placement
+check_placement
+
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew > $::env(FLOW_DIR)/clock_tree.rpt
+
+write_db $::env(FLOW_DIR)/clock_tree.odb

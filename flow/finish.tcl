@@ -1,0 +1,20 @@
+read_db $::env(FLOW_DIR)/route.odb
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# fill only: decap added after routing can break spacing to the wires
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set_thread_count $::env(ROUTE_THREADS)
+drt::check_drc -output_file $::env(FLOW_DIR)/final_drc.rpt
+set_thread_count 4
+
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_DIR)/final.v
+
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(FLOW_DIR)/final.png

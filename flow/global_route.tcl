@@ -1,0 +1,48 @@
+read_db $::env(FLOW_DIR)/cts.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/summary.tcl
+set summary $::env(FLOW_DIR)/summary.txt
+estimate_parasitics -placement
+write_summary $summary cts
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_LAYER_EXTRA_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_DIR)/global_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_summary $summary groute
+
+# repair on routed estimates, with the routes of changed nets redone
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/global_route_congestion_repair.rpt
+
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+set report $::env(FLOW_DIR)/global_route_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -min >> $report
+foreach scene {ss ff} {
+  report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 >> $report
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_summary $summary repaired
+
+write_db $::env(FLOW_DIR)/global_route.odb
+
+# detailed routing takes an hour, so it starts only from a nearly met design
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$worst < -$::env(ROUTE_MAX_SETUP_MISS_PS)} {
+  error "setup misses by [format %.1f [expr {-$worst}]] ps after global route, more than $::env(ROUTE_MAX_SETUP_MISS_PS) ps"
+}

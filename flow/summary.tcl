@@ -1,0 +1,33 @@
+# one line of figures for the run records: slack at each corner, cell area and utilization
+proc write_summary {path stage} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![string match FILLER* [$master getName]]} {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+
+  set line [format "%-8s cells %6d  cell_area_um2 %8.1f  utilization_pct %5.1f" $stage $count $cells \
+    [expr {100.0 * ($cells + $macros) / $core_area}]]
+  foreach scene [sta::scenes] {
+    set handle [sta::find_scene $scene]
+    append line [format "  %s_wns_ps %7.1f  %s_tns_ps %9.1f  %s_hold_ps %7.1f" \
+      $scene [expr {1e12 * [sta::worst_slack_scene $handle max]}] \
+      $scene [expr {1e12 * [sta::total_negative_slack_scene_cmd $handle max]}] \
+      $scene [expr {1e12 * [sta::worst_slack_scene $handle min]}]]
+  }
+  set out [open $path a]
+  puts $out $line
+  close $out
+}
