@@ -40,3 +40,19 @@ estimate.
      - not run
      - not run
      - 7,970
+   * - ``cts``
+     - clock tree, repair
+     - +12.4
+     - 0
+     - -34.3 (FF)
+     - not run
+     - not run
+     - 8,940
+   * - ``global-route``
+     - global route, repair unfinished
+     - -24.7
+     - -694.7
+     - -26.1 (FF)
+     - 0
+     - not run
+     - 8,940

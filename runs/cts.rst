@@ -1,0 +1,57 @@
+cts: clock trees and repair at both corners
+===========================================
+
+``make cts`` builds the ``clk`` and ``ring_clk`` trees from BUFx12 LVT buffers
+with clock wires estimated on M5. The tree builder puts SRAMs on a macro tree
+of their own, clocked well ahead of the flops, so the nine SRAM clock pins
+leave the net before the tree is built and are hung on the register tree
+afterwards, each near the mean arrival less 30 ps. The SDC is then read again
+with ``clock_tree_built`` set, so the port budgets count from the mean arrival
+at the registers, and setup and hold are repaired with the SS and FF corners
+loaded. The scan enable's case analysis is lifted for the hold repair, so the
+shift paths are repaired too.
+
+Before the repair::
+
+   worst slack max -112.01
+   worst slack min -95.71
+   [INFO RSZ-0046] Found 3534 endpoints with hold violations.
+
+The worst setup endpoint was the enable of an SRF bank's write clock gate
+(``u_stream.g_bank[3].u_bank.u_write_gate.u_icg/ENA``). The clock gates sit
+early on the tree (about 150 ps against a register mean of 293 ps at SS), so
+their enables have the least time. Resizing and threshold swaps of 162 cells
+met it.
+
+After the repair (``build/flow/cts_timing.rpt``, ``cts_clock.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Register clock arrival, min / mean / max (ps)
+     - Skew (ps)
+     - Port registers, farthest from the mean (ps)
+   * - SS
+     - +12.4
+     - -20.1
+     - 258.6 / 293.4 / 329.6
+     - 71.0
+     - 35.8
+   * - FF
+     - +246.7
+     - -34.3
+     - 155.8 / 176.2 / 204.7
+     - 48.9
+     - 28.1
+
+The SRAM clock pins arrive at 259 to 287 ps at SS. The hold misses left are on
+the reset synchronizer's first stage from ``rst_n`` and a few scan inputs::
+
+   u_core_reset.stage1_n_reg/D (SDFHx1_ASAP7_75t_L)  365.68  346.57  -19.11 (VIOLATED)
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The port-register spread of 35.8 ps at SS is over the 30 ps of the sign-off's
+ASAP7 rule and within 5% of the period. The stage took 2,520 s on 4 threads.
