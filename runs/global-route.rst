@@ -19,7 +19,14 @@ The channels between the SRF pairs, where the plan's first draft overflowed
 
 On global-route parasitics setup moved from +12.4 ps to -24.7 ps at SS
 (TNS -694.7 ps), and hold to -2.9 ps at SS and -26.1 ps at FF. The repair on
-routed estimates with incremental global routing ran single-threaded for over
-45 minutes without finishing at the commit of this record, so detailed
-routing has not started. The stage's own guard starts detailed routing only
-when setup misses by less than 30 ps.
+routed estimates, with incremental global routing, then ran single-threaded
+for about 48 minutes and closed both corners within a few picoseconds
+(``build/flow/summary.txt``)::
+
+   groute   cells  58547  ...  ss_wns_ps   -24.7  ss_tns_ps    -694.7  ss_hold_ps    -2.9  ff_hold_ps   -26.1
+   repaired cells  59017  ...  ss_wns_ps     1.6  ss_tns_ps       0.0  ss_hold_ps     6.9  ff_hold_ps    -1.7
+
+Setup misses by less than the stage's 30 ps guard, so detailed routing
+started on 8 threads. It had not finished at the commit of this record. Next
+time the repair at global route should start from more setup margin after
+the tree, since it is the slowest step of the stage.

@@ -49,10 +49,18 @@ estimate.
      - not run
      - 8,940
    * - ``global-route``
-     - global route, repair unfinished
+     - global route
      - -24.7
      - -694.7
      - -26.1 (FF)
      - 0
      - not run
      - 8,940
+   * - ``global-route`` (repaired)
+     - global route, repair; detailed route started
+     - +1.6
+     - 0
+     - -1.7 (FF)
+     - 0
+     - not run
+     - 8,977

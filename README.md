@@ -8,42 +8,54 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-The block is not signed off yet: the whole sign-off run and the routed
-results are open (see Status).
+The block is not signed off. The first full pass has reached detailed
+routing; the routed database, the GDS and the whole sign-off run are open
+(see Status and `signoff/pending`).
 
 ![placed vc_cluster](runs/place.png)
 
 ## Targets against results
 
-Figures from commit `56e64e1` unless the row says otherwise. SRAM timing rests
-on typical-only views and is an estimate.
+Figures from the runs recorded in `runs/` at commit `COMMIT` (the latest
+commit that changes the RTL or flow is `FLOWCOMMIT`). SRAM timing rests on
+typical-only views and is an estimate. Timing figures after the tree are the
+flow's own estimates on placement or global-route parasitics, not sign-off's
+extraction.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +31.4 ps setup slack after placement, ideal clocks | runs/place.rst |
-| Hold at SS and FF | met | -10.5 ps at SS before the clock tree; FF not run | runs/place.rst |
-| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 47,651 placed | runs/synth-depth.rst |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +31.4 ps after placement (ideal clocks); +12.4 ps after the tree; +1.6 ps after global-route repair | runs/place.rst, runs/cts.rst, runs/global-route.rst |
+| Hold at SS and FF, 8 ps uncertainty | met | after global-route repair +6.9 ps at SS, -1.7 ps at FF | runs/global-route.rst |
+| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 59,017 after repair | runs/synth-depth.rst, runs/global-route.rst |
 | Macro area | 5,969 um2 | 5,969 um2 (9 SRAMs) | build/flow/floorplan.txt |
-| Starting utilization, outline | 52%, about 1.2:1 | 52.0%, core 178.74 x 149.04 um (1.199) | runs/place.rst |
-| SLVT share | at most 35% | 6.7% of placed cells | make own-checks-placed |
+| Starting utilization, outline | 52%, about 1.2:1 | 52.0%, core 178.74 x 149.04 um (1.199) | scripts/outline.py |
+| SLVT share | at most 35% | 6.7% of placed cells | scripts/slvt_share.py |
 | Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | signoff bench, test=workload |
 | Issue rate | at least 0.98 words per cycle | 3,911 of 3,914 (0.999) | signoff bench, test=workload |
-| Random stalls, bit-identical results | pass | pass (two seeds and four other runs with stalls) | signoff bench |
+| Random stalls, bit-identical results | pass | pass | signoff bench |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants |
-| Static IR drop | at most 3% per rail | not run | |
-| Routing on M1 to M7, DRC, LVS | clean | not run | |
+| Clock tree | about 250 ps insertion, 30 ps skew at port registers | 293 ps mean insertion at SS, port registers within 35.8 ps of the mean | runs/cts.rst |
+| Global route | no overflow | no overflow on M2 to M7 | runs/global-route.rst |
+| Static IR drop | at most 3% per rail, both offsets | not run | signoff/pending |
+| Routing on M1 to M7, DRC, LVS | clean | not run | signoff/pending |
 
 ## Status
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the full RTL, the model and the
-testbench with its twelve runs, coverage and mutants, the constraints for
-`func` and `shift`, and the flow through placement with scan stitched.
+review table (`doc/design_review.rst`), the full RTL at 16 register-file
+entries, the model and the testbench with its twelve runs, coverage and
+mutants, the constraints for `func` and `shift`, the flow through placement
+with nine scan chains stitched, the project's own checks (scan shift through
+every chain, four-state reset, SLVT share, scan coverage, outline) on the
+placed design, and the clock tree.
 
-Open: clock tree, routing, GDS, hand-off views and the whole sign-off run;
-IR drop at both feed-point offsets; gate-level simulation and equivalence;
-RTL freeze.
+Open: detailed routing, GDS, hand-off views (`make views`) and the whole
+sign-off run; IR drop at both feed-point offsets; the own checks on the
+routed netlist; RTL freeze. On the database after the clock tree, sign-off's
+equivalence, gate simulation (24 of 24 runs), structure and crossings checks
+pass (a probe configuration kept out of the repository); they are repeated on
+the final database.
 
 ## Layout of the repository
 
