@@ -16,8 +16,8 @@ routing; the routed database, the GDS and the whole sign-off run are open
 
 ## Targets against results
 
-Figures from the runs recorded in `runs/` at commit `COMMIT` (the latest
-commit that changes the RTL or flow is `FLOWCOMMIT`). SRAM timing rests on
+Figures from the runs recorded in `runs/` at commit `03a18d5` (the latest
+commit that changes the RTL or flow is `a931059`). SRAM timing rests on
 typical-only views and is an estimate. Timing figures after the tree are the
 flow's own estimates on placement or global-route parasitics, not sign-off's
 extraction.
