@@ -90,23 +90,29 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	@echo "clock tree and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s on 4 threads" \
 	  | tee $(FLOW_DIR)/cts_runtime.txt
 
-ROUTE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS \
-  SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ROUTE_MAX_SETUP_MISS_PS ROUTE_THREADS \
-  ROUTE_END_ITERATION
+GLOBAL_ROUTE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS \
+  SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ROUTE_MAX_SETUP_MISS_PS
 
-$(FLOW_DIR)/route.hash: FORCE $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/global_route.hash: FORCE $(FLOW_DIR)/cts.odb
 	@$(STAMP) $@ $(FLOW_DIR)/cts.odb $(SDC_FILE) flow/corners.tcl flow/summary.tcl flow/global_route.tcl \
-	  flow/detailed_route.tcl -- $(call settings,$(ROUTE_SETTINGS))
+	  -- $(call settings,$(GLOBAL_ROUTE_SETTINGS))
 
-# global route and repair; detailed routing starts only if timing is nearly met
+# global route and repair on its estimates; the stage fails, and detailed routing waits, unless timing is nearly met
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.hash
+	@date +%s > $(FLOW_DIR)/global_route.start
+	$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl
+	@echo "global route and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/global_route.start) )) s on 4 threads" \
+	  | tee $(FLOW_DIR)/global_route_runtime.txt
+
+$(FLOW_DIR)/route.hash: FORCE $(FLOW_DIR)/global_route.odb
+	@$(STAMP) $@ $(FLOW_DIR)/global_route.odb flow/detailed_route.tcl \
+	  -- $(call settings,SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS ROUTE_END_ITERATION)
+
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	@date +%s > $(FLOW_DIR)/route.start
-	$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl
-	@echo "global route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s on 4 threads" \
-	  | tee $(FLOW_DIR)/route_runtime.txt
 	openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/detailed_route.log flow/detailed_route.tcl
-	@echo "global and detailed route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s" \
-	  | tee -a $(FLOW_DIR)/route_runtime.txt
+	@echo "detailed route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s on $(ROUTE_THREADS) threads" \
+	  | tee $(FLOW_DIR)/route_runtime.txt
 
 FINISH_SETTINGS = DESIGN PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO FILL_CELLS ROUTE_THREADS
 
