@@ -16,8 +16,8 @@ routing; the routed database, the GDS and the whole sign-off run are open
 
 ## Targets against results
 
-Figures from the runs recorded in `runs/` at commit `03a18d5` (the latest
-commit that changes the RTL or flow is `a931059`). SRAM timing rests on
+Figures from the runs recorded in `runs/` at commit `03a18d5` (the RTL is unchanged since `a7100bf`,
+and the flow scripts that made them are at `a931059`). SRAM timing rests on
 typical-only views and is an estimate. Timing figures after the tree are the
 flow's own estimates on placement or global-route parasitics, not sign-off's
 extraction.
@@ -84,7 +84,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It took about 30 minutes in a fresh clone with an empty HOME at commit
+`56e64e1`. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the project's
 own checks on it. The cases are regenerated with `make cases`.
