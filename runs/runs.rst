@@ -64,3 +64,11 @@ estimate.
      - 0
      - not run
      - 8,977
+   * - ``detailed-route`` (first attempt)
+     - detailed route, stopped at 90% of the first pass
+     - 
+     - 
+     - 
+     - 0
+     - 13,956 (first pass)
+     - 8,977
