@@ -40,6 +40,14 @@ estimate.
      - not run
      - not run
      - 7,970
+   * - ``cts`` (first attempt)
+     - clock tree, failed in hold repair (RSZ-0060)
+     - -185 (scan enable only)
+     - not read
+     - -56.6 (FF)
+     - not run
+     - not run
+     - +5.4% area of buffers
    * - ``cts``
      - clock tree, repair
      - +12.4
@@ -72,3 +80,31 @@ estimate.
      - 0
      - 13,956 (first pass)
      - 8,977
+
+Sign-off runs of the session, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - sources
+     - lock, design, bench, coverage, mutants
+     - pass (in CI at ``56e64e1``, again at ``38b2bba``)
+   * - early
+     - ``--early`` on the placed database
+     - partial: lock, placement, sdc, constrained, exceptions pass
+   * - post-tree probe
+     - equiv, gatesim, structure, crossings on ``cts.odb``
+     - pass after the crossing and unread-input entries of ``a7f7f12``
+   * - global-route database
+     - whole run, from a copy of the configuration
+     - SIGNOFF FAIL: routing and LVS open, no extraction
+       (``runs/excerpts/signoff_global_route.txt``)
+
+``runs/excerpts/`` holds short copies of the reports behind these figures:
+the floorplan record, the synthesis cell counts, the flow's one-line stage
+summaries, the clock figures after the tree, the CI run's sign-off lines and
+own-check lines, and the sign-off excerpt on the global-route database. They
+are copied from ``build/flow`` and the CI log of the named runs.
