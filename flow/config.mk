@@ -76,5 +76,4 @@ export ROUTE_END_ITERATION = 20
 
 # finishing
 # the filler takes the implant of its neighbours, so each threshold voltage needs its own
-export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
