@@ -88,8 +88,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It took about 30 minutes in a fresh clone with an empty HOME at commit
-`56e64e1`. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It took about 28 minutes in a fresh clone with an empty HOME at commit
+`b34a599`. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the project's
 own checks on it. The cases are regenerated with `make cases`.
