@@ -11,7 +11,7 @@ STAMP = python3 flow/stamp.py
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route finish views check-floorplan check-floorplan-rotated clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route eco finish views check-floorplan check-floorplan-rotated clean-flow FORCE
 
 # each stage reruns when the content of its inputs or its settings change, never on dates alone
 synth: $(FLOW_DIR)/synth.v
@@ -20,6 +20,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
@@ -76,11 +77,11 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	  | tee $(FLOW_DIR)/place_runtime.txt
 
 CTS_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO MACRO_HALO SRAM_CLOCK_PIN SRAM_CLOCK_RADIUS CTS_BUFFERS \
-  CTS_ROOT_BUFFER CTS_ARGS SRAM_CLOCK_ADVANCE_PS REPAIR_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS
+  CTS_ROOT_BUFFER CTS_ARGS SRAM_CLOCK_ADVANCE_PS REPAIR_DONT_USE CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS
 
 $(FLOW_DIR)/cts.hash: FORCE $(FLOW_DIR)/place.odb
 	@$(STAMP) $@ $(FLOW_DIR)/place.odb $(SDC_FILE) flow/timing.tcl flow/corners.tcl flow/sram_clock.tcl \
-	  flow/clock_figures.tcl flow/clock_tree.tcl flow/cts.tcl -- $(call settings,$(CTS_SETTINGS))
+	  flow/clock_figures.tcl flow/summary.tcl flow/clock_tree.tcl flow/cts.tcl -- $(call settings,$(CTS_SETTINGS))
 
 # clock trees with the SRAM clock pins hung on the register tree, then setup and hold repair at both corners
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
@@ -114,10 +115,24 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	@echo "detailed route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s on $(ROUTE_THREADS) threads" \
 	  | tee $(FLOW_DIR)/route_runtime.txt
 
+ECO_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS \
+  ROUTE_END_ITERATION ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+
+$(FLOW_DIR)/eco.hash: FORCE $(FLOW_DIR)/route.odb
+	@$(STAMP) $@ $(FLOW_DIR)/route.odb $(SDC_FILE) flow/corners.tcl flow/summary.tcl flow/eco.tcl \
+	  -- $(call settings,$(ECO_SETTINGS))
+
+# extraction of the routed database, and repair with an incremental route wherever it still misses
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+	@date +%s > $(FLOW_DIR)/eco.start
+	openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	@echo "extraction and ECO took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/eco.start) )) s on $(ROUTE_THREADS) threads" \
+	  | tee $(FLOW_DIR)/eco_runtime.txt
+
 FINISH_SETTINGS = DESIGN PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO FILL_CELLS ROUTE_THREADS
 
-$(FLOW_DIR)/final.hash: FORCE $(FLOW_DIR)/route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/route.odb flow/finish.tcl flow/stream.py -- $(call settings,$(FINISH_SETTINGS))
+$(FLOW_DIR)/final.hash: FORCE $(FLOW_DIR)/eco.odb
+	@$(STAMP) $@ $(FLOW_DIR)/eco.odb flow/finish.tcl flow/stream.py -- $(call settings,$(FINISH_SETTINGS))
 
 # fill, final checks, the database, DEF and netlist, then the GDS from the DEF
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
@@ -157,7 +172,7 @@ check-floorplan-rotated: $(FLOW_DIR)/place.odb
 
 clean-flow:
 	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.txt \
-	  $(FLOW_DIR)/*.def $(FLOW_DIR)/*.png $(FLOW_DIR)/*.start $(FLOW_DIR)/*.constr
+	  $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.png $(FLOW_DIR)/*.start $(FLOW_DIR)/*.constr
 
 FORCE:
 

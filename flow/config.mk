@@ -64,15 +64,24 @@ export SRAM_CLOCK_ADVANCE_PS = 30
 # um beyond which a far net costs an SRAM clock pin as much as a ps of arrival
 export SRAM_CLOCK_RADIUS = 30
 export SETUP_MARGIN_PS = 10
+# global-route parasitics read setup about 37 ps worse than placement's after the tree, and repair there runs
+# single-threaded for most of an hour (runs/global-route.rst): the repair after the tree aims that much higher
+export CTS_SETUP_MARGIN_PS = 40
 export HOLD_MARGIN_PS = 5
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT = 0.25
-export ROUTE_LAYER_EXTRA_ADJUSTMENT =
+# M2 to M4 are kept emptier, so that fewer wires crowd the pin-access layers: on the tree's database the global
+# route then put 40% less wire on M2 and 19% less on M3, for 1.2% more wire and no overflow (runs/global-route.rst)
+export ROUTE_LAYER_EXTRA_ADJUSTMENT = M2 0.6 M3 0.5 M4 0.35
 export ROUTE_MAX_SETUP_MISS_PS = 30
 export ROUTE_THREADS = 8
 # a clean run converges in well under twenty rounds, and more only burn the hour
 export ROUTE_END_ITERATION = 20
+
+# ECO on the routed database, with margins that leave room for sign-off's own extraction
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 5
 
 # finishing
 # the filler takes the implant of its neighbours, so each threshold voltage needs its own

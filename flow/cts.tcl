@@ -3,12 +3,13 @@ read_db $::env(FLOW_DIR)/clock_tree.odb
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 source flow/corners.tcl
+source flow/summary.tcl
 estimate_parasitics -placement
 
 puts "before repair"
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100
 
 # shift paths need hold repair too, so the scan enable is freed for it; its setup in the functional mode means nothing
 unset_case_analysis [get_ports scan_en]
@@ -20,16 +21,7 @@ check_placement -verbose
 # functional mode at both corners, as the constraints state it
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-set report $::env(FLOW_DIR)/cts_timing.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -min >> $report
-foreach scene {ss ff} {
-  report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 >> $report
-}
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_timing_report $::env(FLOW_DIR)/cts_timing.rpt
 source flow/clock_figures.tcl
 write_clock_figures $::env(FLOW_DIR)/cts_clock.txt
 

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/route.odb
+read_db $::env(FLOW_DIR)/eco.odb
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # fill only: decap added after routing can break spacing to the wires
@@ -7,6 +7,10 @@ global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# the platform's technology LEF states no antenna rules, so this finds nothing by construction; it is kept so
+# that a LEF with rules would be checked
+check_antennas -report_file $::env(FLOW_DIR)/final_antenna.rpt
 
 set_thread_count $::env(ROUTE_THREADS)
 drt::check_drc -output_file $::env(FLOW_DIR)/final_drc.rpt

@@ -27,16 +27,7 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/global_ro
 
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
-set report $::env(FLOW_DIR)/global_route_timing.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -min >> $report
-foreach scene {ss ff} {
-  report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 >> $report
-}
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_timing_report $::env(FLOW_DIR)/global_route_timing.rpt
 write_summary $summary repaired
 
 write_db $::env(FLOW_DIR)/global_route.odb

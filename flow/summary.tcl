@@ -31,3 +31,18 @@ proc write_summary {path stage} {
   puts $out $line
   close $out
 }
+
+# the timing report of a stage: totals, the worst path at each corner, ten paths each way and the electrical misses
+proc write_timing_report {path} {
+  set out [open $path w]
+  close $out
+  report_tns > $path
+  report_wns >> $path
+  report_worst_slack -min >> $path
+  foreach scene {ss ff} {
+    report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 >> $path
+  }
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $path
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+}

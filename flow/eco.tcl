@@ -1,0 +1,109 @@
+# ECO on the routed database: extract, and where setup at SS or hold at FF still misses, repair on the extracted
+# parasitics, place only the new and changed cells, and route again just the nets whose pins changed or moved
+read_db $::env(FLOW_DIR)/route.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/summary.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_LAYER_EXTRA_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set summary $::env(FLOW_DIR)/summary.txt
+set block [ord::get_db_block]
+
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach scene {ss ff} {
+    read_spef -corner $scene $spef
+  }
+}
+
+# each signal net's pins with their cells' masters and places; a net whose line changes must be routed again
+proc net_lines {block} {
+  set lines [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set line {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend line [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient]
+    }
+    dict set lines [$net getName] [lsort $line]
+  }
+  return $lines
+}
+
+extract $::env(FLOW_DIR)/route.spef
+write_summary $summary routed
+write_timing_report $::env(FLOW_DIR)/route_timing.rpt
+
+# setup in the functional mode; hold with the scan enable free, so that shift paths count too
+proc misses {} {
+  set setup [sta::worst_slack_scene [sta::find_scene ss] max]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack_scene [sta::find_scene ff] min]
+  read_sdc $::env(SDC_FILE)
+  puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  return [expr {$setup < 0 || $hold < 0}]
+}
+
+if {![misses]} {
+  puts "ECO: no setup or hold miss on the extracted routed database; nothing changed"
+} else {
+  set before [net_lines $block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  read_sdc $::env(SDC_FILE)
+
+  # unchanged cells are LOCKED through legalization, so that only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set after [net_lines $block]
+  set rerouted 0
+  dict for {name line} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $line} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_congestion.rpt
+  detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $::env(FLOW_DIR)/eco_drc.rpt -verbose 1
+
+  extract $::env(FLOW_DIR)/eco.spef
+}
+
+write_summary $summary eco
+write_timing_report $::env(FLOW_DIR)/eco_timing.rpt
+write_db $::env(FLOW_DIR)/eco.odb
