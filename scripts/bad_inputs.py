@@ -96,6 +96,22 @@ def database_fault(kind, source, chains_file, target):
         successor.findITerm("SI").connect(before)
         print(f"bad_inputs: took {chain[position]} off chain 2")
 
+    elif kind == "reordered":
+        # flops 100 and 101 of chain 4 trade places, the position that check-fault-scan-order looks for
+        chain = scan_shift.read_chains(chains_file)[4]["flops"]
+        names = chain[99:102]
+        flops = [block.findInst(name) for name in names]
+        if len(flops) != 3 or any(flop is None for flop in flops):
+            raise ValueError(f"no instances {', '.join(names)} in {source}")
+        first, second, successor = flops
+        before, between, after = [flop.findITerm("SI").getNet() for flop in flops]
+        for flop in flops:
+            flop.findITerm("SI").disconnect()
+        second.findITerm("SI").connect(before)
+        first.findITerm("SI").connect(after)
+        successor.findITerm("SI").connect(between)
+        print(f"bad_inputs: swapped {names[0]} and {names[1]} on chain 4")
+
     elif kind == "slvt":
         swapped = 0
         for inst in block.getInsts():
@@ -122,7 +138,8 @@ def database_fault(kind, source, chains_file, target):
 
 def main():
     parser = argparse.ArgumentParser(description="faulty copies of the design for the checks to reject")
-    parser.add_argument("kind", choices=["cut-link", "swap-links", "reset-removed", "unstitched", "slvt", "outline"])
+    parser.add_argument("kind", choices=["cut-link", "swap-links", "reset-removed", "unstitched", "reordered",
+                                         "slvt", "outline"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")

@@ -17,7 +17,7 @@ OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_A
   --aspect-tolerance-pct $(OUTLINE_ASPECT_TOLERANCE_PCT) --min-width-um $(OUTLINE_MIN_WIDTH_UM)
 
 .PHONY: own-checks own-checks-placed check-faults check-fault-scan-cut check-fault-scan-swap check-fault-xcheck \
-  check-fault-slvt check-fault-scan-coverage check-fault-outline
+  check-fault-slvt check-fault-scan-coverage check-fault-scan-order check-fault-outline
 
 # $(call own_check,FOLDER,KEY,COMMAND): the log goes to FOLDER/KEY.log, the result line to the screen, and a
 # check that prints no result line counts as failed
@@ -34,7 +34,7 @@ define own_checks
 	  $(CHECK_MACRO_MODELS)); \
 	$(call own_check,$(1),xcheck,python3 scripts/xcheck.py rtl $(1)/xcheck $(CHECK_MACRO_MODELS)); \
 	$(call own_check,$(1),slvt_share,$(CHECK_PYTHON) scripts/slvt_share.py $(2) --max-pct $(SLVT_LIMIT_PCT)); \
-	$(call own_check,$(1),scan_coverage,$(CHECK_PYTHON) scripts/scan_coverage.py $(2)); \
+	$(call own_check,$(1),scan_coverage,$(CHECK_PYTHON) scripts/scan_coverage.py $(2) --chains $(CHECK_CHAINS)); \
 	$(call own_check,$(1),outline,$(CHECK_PYTHON) scripts/outline.py $(2) $(FLOW_DIR)/floorplan.txt $(OUTLINE_ARGS)); \
 	cat $(CHECKS_DIR)/$(notdir $(1)).times; \
 	exit $$status
@@ -60,7 +60,7 @@ FAULT_LEVEL = $(if $(wildcard $(FLOW_DIR)/final.odb),final,place)
 FAULT_ODB = $(FLOW_DIR)/$(FAULT_LEVEL).odb
 
 check-faults: check-fault-scan-cut check-fault-scan-swap check-fault-xcheck check-fault-slvt \
-  check-fault-scan-coverage check-fault-outline
+  check-fault-scan-coverage check-fault-scan-order check-fault-outline
 	@echo "check-faults: every check rejected its bad input"
 
 $(FAULTS_DIR)/netlist.v: FORCE
@@ -104,6 +104,14 @@ check-fault-scan-coverage:
 	! $(CHECK_PYTHON) scripts/scan_coverage.py $(FAULTS_DIR)/unstitched.odb > $(FAULTS_DIR)/unstitched.log 2>&1
 	grep "1 registers are on no chain" $(FAULTS_DIR)/unstitched.log
 	grep "^CHECK scan_coverage FAIL" $(FAULTS_DIR)/unstitched.log
+
+check-fault-scan-order:
+	@mkdir -p $(FAULTS_DIR)
+	$(CHECK_PYTHON) scripts/bad_inputs.py reordered $(FAULT_ODB) $(FAULTS_DIR)/reordered.odb --chains $(CHECK_CHAINS)
+	! $(CHECK_PYTHON) scripts/scan_coverage.py $(FAULTS_DIR)/reordered.odb --chains $(CHECK_CHAINS) \
+	  > $(FAULTS_DIR)/reordered.log 2>&1
+	grep "chain 4 position 100: expected " $(FAULTS_DIR)/reordered.log
+	grep "^CHECK scan_coverage FAIL" $(FAULTS_DIR)/reordered.log
 
 check-fault-outline:
 	@mkdir -p $(FAULTS_DIR)

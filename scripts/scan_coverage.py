@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -6,6 +7,7 @@ import sys
 import odb
 
 import liberty
+import scan_shift
 from slvt_share import PHYSICAL_NAMES, PHYSICAL_TYPES
 
 CHAINS_PER_CLOCK = {"clk": 8, "ring_clk": 1}
@@ -128,11 +130,22 @@ def trace_chain(block, index, cells, problems):
             return members
 
 
+def order_difference(index, members, listed):
+    """The first flop where a traced chain leaves the listed order, with positions from 1 at scan_in."""
+    traced = [inst.getName() for inst in members]
+    for position, (expected, found) in enumerate(itertools.zip_longest(listed, traced), 1):
+        if expected != found:
+            return (f"chain {index} position {position}: expected {expected or 'the chain end'}, "
+                    f"found {found or 'the chain end'} ({len(traced)} flops traced, {len(listed)} listed)")
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan flops on chains, and clock gates with their test enable")
     parser.add_argument("database")
     parser.add_argument("--exceptions", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                              "scan_exceptions.txt"))
+    parser.add_argument("--chains", help="chain listing of the flow, whose order each traced chain must follow")
     args = parser.parse_args()
     if not os.path.isfile(args.database):
         raise FileNotFoundError(f"no database {args.database}")
@@ -155,8 +168,10 @@ def main():
         problems.append(f"{len(ports_in)} scan_in ports, expected {chain_count}")
     on_chain = {}
     clocks = {}
+    traced = {}
     for index in range(chain_count):
         members = trace_chain(block, index, cells, problems)
+        traced[index] = members
         for position, inst in enumerate(members):
             if inst.getId() in on_chain:
                 problems.append(f"{plain_name(inst)} is on chains {on_chain[inst.getId()]} and {index}")
@@ -174,6 +189,19 @@ def main():
     per_clock = {clock: sum(1 for source in clocks.values() if source == clock) for clock in CHAINS_PER_CLOCK}
     if per_clock != CHAINS_PER_CLOCK:
         problems.append(f"chains per clock {per_clock}, expected {CHAINS_PER_CLOCK}")
+
+    # order along each chain as listed
+    in_order = 0
+    if args.chains is not None:
+        listing = {chain["index"]: chain["flops"] for chain in scan_shift.read_chains(args.chains)}
+        if len(listing) != chain_count:
+            problems.append(f"{args.chains} lists {len(listing)} chains, expected {chain_count}")
+        for index in sorted(set(listing) & set(traced)):
+            difference = order_difference(index, traced[index], listing[index])
+            if difference:
+                problems.append(difference)
+            else:
+                in_order += 1
 
     # every storage cell a scan flop on a chain, unless listed
     storage = 0
@@ -220,6 +248,8 @@ def main():
 
     figure = (f"{len(on_chain)} of {storage} registers on {chain_count} chains, {excepted} excepted, "
               f"{len(gates)} clock gates")
+    if args.chains is not None:
+        figure += f", {in_order} of {chain_count} chains in the listed order"
     if problems:
         for problem in problems:
             print(f"scan_coverage: {problem}")
