@@ -116,7 +116,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	  | tee $(FLOW_DIR)/route_runtime.txt
 
 ECO_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS \
-  ROUTE_END_ITERATION ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+  ROUTE_END_ITERATION ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER \
+  ECO_HOLD_SETUP_ROOM_PS ECO_HOLD_ROUNDS
 
 $(FLOW_DIR)/eco.hash: FORCE $(FLOW_DIR)/route.odb
 	@$(STAMP) $@ $(FLOW_DIR)/route.odb $(SDC_FILE) flow/corners.tcl flow/summary.tcl flow/eco.tcl \
@@ -197,11 +198,13 @@ feed-points: $(FLOW_DIR)/pdn.odb
 	$(OPENROAD_PYTHON) scripts/feed_points.py $(FLOW_DIR)/pdn.odb a signoff/feed_a.toml
 	$(OPENROAD_PYTHON) scripts/feed_points.py $(FLOW_DIR)/pdn.odb b signoff/feed_b.toml
 
-# the whole chain from a clean checkout, the sign-off run, then the project's own checks on the final layout
+# the whole chain from a clean checkout, the sign-off run, the IR check again with the bump grid at its other
+# offset, then the project's own checks on the final layout
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 
 signoff: $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D feed=b --only ir --out $(SIGNOFF_OUT)_feed_b || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

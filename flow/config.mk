@@ -82,6 +82,10 @@ export ROUTE_END_ITERATION = 20
 # ECO on the routed database, with margins that leave room for sign-off's own extraction
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
+# a BUFx2 adds about 12 ps at FF and 20 ps at SS on a short net
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_HOLD_SETUP_ROOM_PS = 30
+export ECO_HOLD_ROUNDS = 3
 
 # finishing
 # the filler takes the implant of its neighbours, so each threshold voltage needs its own

@@ -44,13 +44,36 @@ extract $::env(FLOW_DIR)/route.spef
 write_summary $summary routed
 write_timing_report $::env(FLOW_DIR)/route_timing.rpt
 
-# setup in the functional mode; hold with the scan enable free, so that shift paths count too
+# endpoints under the hold margin at either corner, with the scan enable free so that shift paths count too
+proc hold_misses {margin} {
+  unset_case_analysis [get_ports scan_en]
+  set pins {}
+  foreach scene {ff ss} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 -endpoint_path_count 1 \
+                   -slack_max $margin] {
+      lappend pins [get_full_name [$end pin]]
+    }
+  }
+  read_sdc $::env(SDC_FILE)
+  return [lsort -unique $pins]
+}
+
+# setup slack at SS in the functional mode; a path that the mode leaves out has all the room there is
+proc setup_slack {pin} {
+  set ends [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin] -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1.0
+  }
+  return [[lindex $ends 0] slack]
+}
+
+# setup in the functional mode; hold at both corners with the scan enable free, so that shift paths count too
 proc misses {} {
   set setup [sta::worst_slack_scene [sta::find_scene ss] max]
   unset_case_analysis [get_ports scan_en]
-  set hold [sta::worst_slack_scene [sta::find_scene ff] min]
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene ss] min], [sta::worst_slack_scene [sta::find_scene ff] min])}]
   read_sdc $::env(SDC_FILE)
-  puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at the worse corner" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
   return [expr {$setup < 0 || $hold < 0}]
 }
 
@@ -63,11 +86,41 @@ if {![misses]} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # without estimates, nets that a repair splits or makes would have no parasitics at all: they get placement
+  # estimates, and every other net keeps its extracted values
+  estimate_parasitics -placement
+  foreach scene {ss ff} {
+    read_spef -corner $scene $::env(FLOW_DIR)/route.spef
+  }
+
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
-  read_sdc $::env(SDC_FILE)
+
+  # repair_timing -hold on these mixed parasitics made slack worse where a split net lost its extracted wire,
+  # so each hold miss gets its own buffer right at the endpoint, where setup has room for it
+  set added 0
+  for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    set pins [hold_misses [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]]
+    set skipped 0
+    foreach pin $pins {
+      if {[setup_slack $pin] < $::env(ECO_HOLD_SETUP_ROOM_PS) * 1e-12} {
+        incr skipped
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+      lassign [$inst getLocation] x y
+      set units [$block getDbUnitsPerMicron]
+      incr added
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    }
+    puts "ECO: hold round $round, [llength $pins] endpoints under the margin, $skipped without setup room"
+    if {[llength $pins] == $skipped} {
+      break
+    }
+  }
+  puts "ECO: $added hold buffers"
 
   # unchanged cells are LOCKED through legalization, so that only new and resized cells move
   set locked {}

@@ -23,35 +23,60 @@ early on the tree (about 150 ps against a register mean of 293 ps at SS), so
 their enables have the least time. Resizing and threshold swaps of 162 cells
 met it.
 
-After the repair (``build/flow/cts_timing.rpt``, ``cts_clock.txt``):
+After the repair (``build/flow/cts_timing.rpt``, ``cts_clock.txt``), at a
+setup margin of 10 ps (run of ``a931059``) and of 40 ps (run of ``631bab2``,
+which aims higher because global-route parasitics read setup about 37 ps
+worse than placement's):
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Run
+     - Corner
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Register clock arrival, min / mean / max (ps)
      - Skew (ps)
      - Port registers, farthest from the mean (ps)
-   * - SS
+   * - ``a931059``
+     - SS
      - +12.4
      - -20.1
      - 258.6 / 293.4 / 329.6
      - 71.0
      - 35.8
-   * - FF
+   * - 
+     - FF
      - +246.7
      - -34.3
      - 155.8 / 176.2 / 204.7
      - 48.9
      - 28.1
+   * - ``631bab2``
+     - SS
+     - +17.3
+     - -19.0
+     - 258.6 / 293.4 / 329.5
+     - 70.9
+     - 35.7
+   * - 
+     - FF
+     - +244.9
+     - -32.9
+     - 155.8 / 176.2 / 204.6
+     - 48.8
+     - 28.0
 
-The SRAM clock pins arrive at 259 to 287 ps at SS. The hold misses left are on
-the reset synchronizer's first stage from ``rst_n`` and a few scan inputs::
+In the second run the repair reached +17.3 ps, not the 40 ps that it aimed
+at; the worst setup endpoint is still the enable of an SRF bank's write clock
+gate. The SRAM clock pins arrive at 259 to 287 ps at SS. The hold misses left
+are on the reset synchronizer's first stage from ``rst_n`` and a few scan
+inputs::
 
-   u_core_reset.stage1_n_reg/D (SDFHx1_ASAP7_75t_L)  365.68  346.57  -19.11 (VIOLATED)
+   u_core_reset.stage1_n_reg/D (SDFHx1_ASAP7_75t_L)  231.12  198.20  -32.93 (VIOLATED)
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-The port-register spread of 35.8 ps at SS is over the 30 ps of the sign-off's
-ASAP7 rule and within 5% of the period. The stage took 2,520 s on 4 threads.
+That register's clock arrives latest of the port registers (35.7 ps after
+the mean at SS). The port-register spread is over the 30 ps of the sign-off's
+ASAP7 rule and within 5% of the period. The stage took 2,520 s on 4 threads
+in the first run and 1,596 s in the second.

@@ -26,7 +26,39 @@ for about 48 minutes and closed both corners within a few picoseconds
    groute   cells  58547  ...  ss_wns_ps   -24.7  ss_tns_ps    -694.7  ss_hold_ps    -2.9  ff_hold_ps   -26.1
    repaired cells  59017  ...  ss_wns_ps     1.6  ss_tns_ps       0.0  ss_hold_ps     6.9  ff_hold_ps    -1.7
 
-Setup misses by less than the stage's 30 ps guard, so detailed routing
-started on 8 threads. It had not finished at the commit of this record. Next
-time the repair at global route should start from more setup margin after
-the tree, since it is the slowest step of the stage.
+Setup missed by less than the stage's 30 ps guard, so detailed routing
+started on 8 threads (runs/detailed-route.rst). The repair at global route was
+the slowest step of the stage, since every change reroutes incrementally.
+
+Second run, at ``631bab2``
+--------------------------
+
+Two changes followed from the first run. The repair after the tree aims at
+40 ps of setup margin in place of 10 (it reached +17.3 ps; runs/cts.rst). And
+global routing keeps M2 to M4 emptier, so that fewer wires crowd the layers
+where pins are reached: adjustments of 0.6, 0.5 and 0.35 on M2, M3 and M4,
+0.25 above. Tried on the tree's database before the stage (a scratch
+``global_route`` of 20 s for each setting, uniform 0.25 against the new
+setting), the new one moved 40% of the M2 wire and 19% of the M3 wire upwards,
+for 1.2% more wire in all and no overflow. In the stage itself::
+
+   M2              269002        134432           49.97%             0 /  0 /  0
+   M3              506570        228103           45.03%             0 /  0 /  0
+   M4              465786        198332           42.58%             0 /  0 /  0
+   M5              626648        126109           20.12%             0 /  0 /  0
+   M6              456919         93239           20.41%             0 /  0 /  0
+   M7              461289         11974            2.60%             0 /  0 /  0
+   Total          2786214        792189           28.43%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 559356 um
+
+Setup fell from +17.3 ps to -35.1 ps at SS on global-route parasitics, but
+with only 44 endpoints and -76.5 ps TNS (against -694.7 ps in the first run),
+and hold to -21.9 ps at FF. The repair took 100 resizes, 5 buffers and 452
+hold buffers, and the whole stage 914 s, against about 2,900 s::
+
+   cts      cells  58553  ...  ss_wns_ps    17.3  ss_tns_ps       0.0  ss_hold_ps   -19.9  ff_hold_ps   -34.2
+   groute   cells  58553  ...  ss_wns_ps   -35.1  ss_tns_ps     -76.5  ss_hold_ps   -11.8  ff_hold_ps   -21.9
+   repaired cells  59015  ...  ss_wns_ps     1.7  ss_tns_ps       0.0  ss_hold_ps     7.1  ff_hold_ps     1.7
+
+The worst setup endpoint is still the enable of an SRF bank's write clock gate
+(``u_stream.g_bank[3].u_bank.u_write_gate.u_icg/ENA``).
