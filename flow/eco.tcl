@@ -1,26 +1,13 @@
-# ECO on the routed database: extract, and where setup at SS or hold at FF still misses, repair on the extracted
-# parasitics, place only the new and changed cells, and route again just the nets whose pins changed or moved
 read_db $::env(FLOW_DIR)/route.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
-source flow/summary.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 foreach {layer adjustment} $::env(ROUTE_LAYER_EXTRA_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set summary $::env(FLOW_DIR)/summary.txt
 set block [ord::get_db_block]
-
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach scene {ss ff} {
-    read_spef -corner $scene $spef
-  }
-}
 
 # each signal net's pins with their cells' masters and places; a net whose line changes must be routed again
 proc net_lines {block} {
@@ -40,9 +27,12 @@ proc net_lines {block} {
   return $lines
 }
 
-extract $::env(FLOW_DIR)/route.spef
-write_summary $summary routed
-write_timing_report $::env(FLOW_DIR)/route_timing.rpt
+# extracted parasitics from flow/extract.tcl; nets that a repair splits or makes would have none, so every net
+# gets a placement estimate first and the extracted values then replace them
+estimate_parasitics -placement
+foreach scene {ss ff} {
+  read_spef -corner $scene $::env(FLOW_DIR)/route.spef
+}
 
 # endpoints under the hold margin at either corner, with the scan enable free so that shift paths count too
 proc hold_misses {margin} {
@@ -77,20 +67,14 @@ proc misses {} {
   return [expr {$setup < 0 || $hold < 0}]
 }
 
+set rerouted 0
 if {![misses]} {
-  puts "ECO: no setup or hold miss on the extracted routed database; nothing changed"
+  puts "ECO: no setup or hold miss on the extracted routed database"
 } else {
   set before [net_lines $block]
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # without estimates, nets that a repair splits or makes would have no parasitics at all: they get placement
-  # estimates, and every other net keeps its extracted values
-  estimate_parasitics -placement
-  foreach scene {ss ff} {
-    read_spef -corner $scene $::env(FLOW_DIR)/route.spef
   }
 
   global_route -start_incremental
@@ -139,7 +123,6 @@ if {![misses]} {
   check_placement -verbose
 
   set after [net_lines $block]
-  set rerouted 0
   dict for {name line} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $line} {
       set net [$block findNet $name]
@@ -151,12 +134,15 @@ if {![misses]} {
     }
   }
   puts "ECO: $rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_congestion.rpt
-  detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $::env(FLOW_DIR)/eco_drc.rpt -verbose 1
-
-  extract $::env(FLOW_DIR)/eco.spef
+  if {$rerouted > 0} {
+    global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_congestion.rpt
+    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) -output_drc $::env(FLOW_DIR)/eco_drc.rpt -verbose 1
+  }
 }
 
-write_summary $summary eco
-write_timing_report $::env(FLOW_DIR)/eco_timing.rpt
-write_db $::env(FLOW_DIR)/eco.odb
+# with nothing changed, the routed database goes on as it is
+if {$rerouted > 0} {
+  write_db $::env(FLOW_DIR)/eco.odb
+} else {
+  file copy -force $::env(FLOW_DIR)/route.odb $::env(FLOW_DIR)/eco.odb
+}

@@ -1,0 +1,16 @@
+# extraction in a session of its own: extract_parasitics drops the router's patches from the database in memory
+read_db $::env(FLOW_DIR)/route.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/summary.tcl
+set_thread_count $::env(ROUTE_THREADS)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/route.spef
+foreach scene {ss ff} {
+  read_spef -corner $scene $::env(FLOW_DIR)/route.spef
+}
+
+write_summary $::env(FLOW_DIR)/summary.txt routed
+write_timing_report $::env(FLOW_DIR)/route_timing.rpt
