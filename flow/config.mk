@@ -49,6 +49,9 @@ export CLOCK_LAYERS = M4-M7
 export PLACE_DENSITY = 0.62
 export SCAN_CLOCK_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGE = vc_sync.stage1 vc_reset_sync.stage1_n
+# extracted slew came out up to 1.6% over the Liberty limit where the estimates had met it exactly
+export SLEW_MARGIN_PCT = 10
+export CAP_MARGIN_PCT = 10
 # the upper bands hold no flops near the west edge, so their chains end about 35 um inside it
 export SCAN_OUT_MAX_DISTANCE = 40
 export UTILIZATION_MIN = 50
@@ -67,7 +70,8 @@ export SETUP_MARGIN_PS = 10
 # global-route parasitics read setup about 37 ps worse than placement's after the tree, and repair there runs
 # single-threaded for most of an hour (runs/global-route.rst): the repair after the tree aims that much higher
 export CTS_SETUP_MARGIN_PS = 40
-export HOLD_MARGIN_PS = 5
+# extracted hold read 5 ps worse at FF and 9 ps worse at SS than the global-route estimates
+export HOLD_MARGIN_PS = 12
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT = 0.25
