@@ -9,7 +9,7 @@ estimate_parasitics -placement
 puts "before repair"
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 
 # shift paths need hold repair too, so the scan enable is freed for it; its setup in the functional mode means nothing
 unset_case_analysis [get_ports scan_en]

@@ -6,18 +6,8 @@ global_connect
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# a buffer between each port and its logic; repair would take them out again as plain buffers, so they are
-# kept untouched
+# a buffer between each port and its logic; setup repair later runs without buffer removal, so they stay
 buffer_ports
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $::env(CLOCK_PORTS) || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-  }
-}
 
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 detailed_placement
