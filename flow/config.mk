@@ -54,6 +54,8 @@ export SLEW_MARGIN_PCT = 10
 export CAP_MARGIN_PCT = 10
 # the upper bands hold no flops near the west edge, so their chains end about 35 um inside it
 export SCAN_OUT_MAX_DISTANCE = 40
+# without a cell named, buffer_ports takes the weak HB3xp67 delay cell
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export UTILIZATION_MIN = 50
 export UTILIZATION_MAX = 60
 

@@ -7,7 +7,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # a buffer between each port and its logic; setup repair later runs without buffer removal, so they stay
-buffer_ports
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 detailed_placement
