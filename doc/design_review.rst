@@ -159,6 +159,8 @@ plusargs and layout runs by their flow step.
      - ``test=resets``
 
 Every testbench run named in the table passes in ``signoff run --only bench``,
-and the floorplan check passes in CI. The global route and the IR analysis at
-both offsets are recorded in ``runs/`` when they have run; until then R9's
-routing half and R10 stay open.
+and the floorplan check passes in CI. For R9, the global route had no
+overflow and the detailed route ended with no violation (runs/global-route.rst,
+runs/detailed-route.rst). For R10, the whole sign-off run read 2.18% of static
+drop at offset a (runs/signoff.rst); offset b is recorded there once it has
+run.

@@ -81,6 +81,47 @@ estimate.
      - 13,956 (first pass)
      - 8,977
 
+   * - ``cts`` (``631bab2``, 40 ps setup margin)
+     - clock tree, repair
+     - +17.3
+     - 0
+     - -34.2 (FF)
+     - not run
+     - not run
+     - 8,940
+   * - ``global-route`` (``631bab2``, M2 to M4 emptier)
+     - global route, repair
+     - +1.7
+     - 0
+     - +1.7 (FF)
+     - 0
+     - not run
+     - 8,976
+   * - ``detailed-route`` (``631bab2``)
+     - detailed route, clean in five rounds
+     - +20.4 (extracted)
+     - 0
+     - -3.4 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 8,976
+   * - ``eco`` (first attempts, stopped)
+     - ECO on the routed database
+     - 
+     - 
+     - 
+     - 
+     - 692,229 at 30% of the first round
+     - 
+   * - ``signoff`` (first whole run, ``edb84d9``)
+     - final database, fill, GDS
+     - +20.4
+     - 0
+     - -3.4 (FF)
+     - 0
+     - 18,324 deck markers (patches lost)
+     - 8,858
+
 Sign-off runs of the session, each with its own output folder:
 
 .. list-table::
@@ -102,6 +143,11 @@ Sign-off runs of the session, each with its own output folder:
      - whole run, from a copy of the configuration
      - SIGNOFF FAIL: routing and LVS open, no extraction
        (``runs/excerpts/signoff_global_route.txt``)
+   * - first whole run
+     - every check, both modes, SS, TT and FF, on the final database
+     - SIGNOFF FAIL; of the failed checks, all but routing, drc, lvs, slack,
+       clocks, electrical and record failed only on a stale pending row
+       (``runs/signoff.rst``, ``runs/excerpts/signoff_first_whole.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record, the synthesis cell counts, the flow's one-line stage

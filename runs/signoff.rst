@@ -1,0 +1,65 @@
+signoff: whole runs on the final database
+=========================================
+
+``signoff run signoff/vc_cluster.toml --out build/signoff/vc_cluster`` ran on
+the final database, netlist and GDS of the first full pass, both modes at SS,
+TT and FF. The flow was that of ``edb84d9``, with the ECO stage making no
+change (its routing step was off), so the final database is the detailed
+route with fill. The verdict lines are in
+``runs/excerpts/signoff_first_whole.txt``.
+
+First whole run
+---------------
+
+Every check ran. The checks of function, logic, placement, macros, grid,
+antenna, power, IR at the first feed-point offset, corners, parasitics, sdc,
+constrained, exceptions and goals passed; they failed only because their
+pending rows (written before a final database existed) no longer had anything
+under them, and those rows are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Setup slack, SS / TT / FF (func)
+     - +20.4 / +200.5 / +244.2 ps
+   * - Hold slack, SS / TT / FF (func and shift)
+     - -2.4 / +0.7 / -3.4 ps, 4 of 22,477 endpoints
+   * - Clock arrival at the registers, SS / TT / FF
+     - 285 / 213 / 173 ps
+   * - Power on the workload (TT)
+     - 51.2 mW, of which the SRAMs 35.9 mW and the clock 4.4 mW
+   * - Static IR drop, feed points at offset a
+     - 2.18% (15.3 mV), limit 3%
+   * - Placed cells, cell area, utilization
+     - 54,991 cells, 8,858 um2, 56.1%
+   * - Wire, vias
+     - 458 mm, 607,518
+
+The misses that are not pending-row only:
+
+- Routing and DRC. extract_parasitics drops the router's patches from the
+  database in memory, and the ECO stage wrote its database after
+  extracting::
+
+     note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+     fail rule/V1.M2.EN.2: 17208 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+  The router itself had ended with no violation. Extraction now runs in a
+  session of its own (``flow/extract.tcl``, at ``185b0ca``).
+- GDS against the database: 13 wires, vias or pins on M2 missing from the
+  GDS (check gds/wires, in drc and lvs). The cause is not yet found.
+- Hold: 4 endpoints miss by at most 3.4 ps (a link input's FIFO entry at SS,
+  a scan input at FF). The global-route estimates had met them by 1.7 ps at
+  FF and 7.1 ps at SS.
+- Electrical: 5 pins at 325 ps slew at SS against 320 ps, and 78 ports that
+  meet logic with no buffer (the flow had no ``buffer_ports``).
+- Clocks: clock-pin slew at TT of 83.9 ps on 2 pins
+  (``u_config.stall_seen_reg/CLK``), against the 60 ps of ASAP7. Port
+  registers passed, within the 5% of the period.
+
+The own checks (``make own-checks``) passed on the same final database and
+netlist: scan shift through all nine chains in 99 s, the four-state reset
+simulation, SLVT 7.4% of 54,991 cells, every register on a chain in the
+listed order, and the outline.

@@ -8,58 +8,78 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-The block is not signed off. The first full pass has reached global route,
-and detailed routing is unfinished; the routed database, the GDS and the whole sign-off run are open
-(see Status and `signoff/pending`).
+The block is not signed off. The first full pass has reached GDS: the design
+was routed clean by the router, filled and streamed, and the whole sign-off
+run on it gave SIGNOFF FAIL with small timing, slew and clock-slew misses and
+layout faults that the flow itself caused (see Status, `runs/signoff.rst` and
+`signoff/pending`). The block is flat and has one level.
 
-![placed vc_cluster](runs/place.png)
+![routed vc_cluster](runs/final.png)
 
 ## Targets against results
 
-Each figure names the run that made it and the commit of the RTL and flow
-scripts that the run used; the report lines behind them are in
-`runs/excerpts/` and the run records in `runs/`. SRAM timing rests on
-typical-only views and is an estimate. Timing after the tree is the flow's own
-estimate on placement or global-route parasitics, not sign-off's extraction.
+Each figure names the run that made it and the commit of the flow that the run
+used; the report lines behind them are in `runs/excerpts/` and the run records
+in `runs/`. SRAM timing rests on typical-only views, and SRAM power on the
+limits' figures, so both are estimates. "Whole run" is the first whole
+sign-off run on the final database of the flow at `edb84d9` (RTL at `a7100bf`).
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +31.4 ps after placement (ideal clocks) | place, `5421b88` |
-| | | +12.4 ps after the tree | cts, `a931059` |
-| | | +1.6 ps after global-route repair | global-route, `a931059` |
-| Hold at SS and FF, 8 ps uncertainty | met | +6.9 ps at SS, -1.7 ps at FF after global-route repair | global-route, `a931059` |
-| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 59,017 after repair | synth-depth, `a7100bf`; global-route, `a931059` |
-| Macro area | 5,969 um2 | 5,969 um2 (9 SRAMs) | place, `5421b88` (excerpts/floorplan.txt) |
-| Starting utilization, outline | 52%, about 1.2:1 | 52.0%, core 178.74 x 149.04 um (1.199) | own checks in CI, `56e64e1` |
-| SLVT share | at most 35% | 6.7% of placed cells | own checks in CI, `56e64e1` |
-| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | signoff bench in CI, `56e64e1` |
-| Issue rate | at least 0.98 words per cycle | 3,911 of 3,914 (0.999) | signoff bench in CI, `56e64e1` |
-| Random stalls, bit-identical results | pass | pass | signoff bench in CI, `56e64e1` |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage in CI, `56e64e1` |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants in CI, `56e64e1` |
-| Clock tree | about 250 ps insertion, 30 ps skew at port registers | 293 ps mean insertion at SS, port registers within 35.8 ps of the mean | cts, `a931059` |
-| Global route | no overflow | no overflow on M2 to M7 | global-route, `a931059` |
-| Detailed route, DRC | clean | not finished: stopped at 90% of the first pass, 13,956 violations | detailed-route, `a931059` |
-| Static IR drop | at most 3% per rail, both offsets | not run | signoff/pending |
-| Routing on M1 to M7, LVS, sign-off timing | clean, met | not run | signoff/pending |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +20.4 ps setup slack (extracted) | whole run, `edb84d9` |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | -2.4 / +0.7 / -3.4 ps, 4 of 22,477 endpoints miss | whole run, `edb84d9` |
+| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 54,991 placed at the end | synth-depth, `a7100bf`; whole run |
+| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | whole run (goal passes) |
+| Starting utilization, outline | 52%, about 1.2:1 | 52.0%, core 178.74 x 149.04 um (1.199), die 183.06 x 153.36 um | own checks, whole run |
+| Final utilization | | 56.1% (8,858 um2 of cells) | whole run |
+| SLVT share | at most 35% | 7.4% of 54,991 cells | own checks on the final database, `edb84d9` |
+| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | whole run (goal passes) |
+| Issue rate | at least 0.98 words per cycle | 0.999 | whole run (goal passes) |
+| Coverage | 90% of lines and branches | 100% and 100% | whole run; CI |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | whole run; CI |
+| Clock tree | about 250 ps insertion, port registers within 5% of the period | 285 ps mean at SS, skew 67 ps, port registers 31.2 ps | whole run |
+| Clock-pin slew at TT | at most 60 ps | 83.9 ps on 2 of 10,775 pins | whole run (miss) |
+| Slew at SS | Liberty's 320 ps | 325 ps on 5 pins | whole run (miss) |
+| Global route | no overflow | no overflow on M2 to M7 | global-route, `631bab2` |
+| Detailed route | no violation | 0 violations after five rounds | detailed-route, `631bab2` |
+| Routing and DRC on the final database | clean | 4,501 corner-spacing faults, 18,324 deck markers: patches lost to extraction before the database was written | whole run (miss, fixed in `185b0ca`) |
+| LVS (wires of the database in the GDS) | clean | 13 M2 shapes missing from the GDS | whole run (miss) |
+| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a; offset b in `runs/signoff.rst` | whole run |
+| Power on the workload (TT) | recorded | 51.2 mW (SRAMs 35.9 mW) | whole run |
+| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist | own checks, `edb84d9` |
 
 ## Status
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the full RTL at 16 register-file
 entries, the model and the testbench with its twelve runs, coverage and
-mutants, the constraints for `func` and `shift`, the flow through placement
-with nine scan chains stitched, the project's own checks (scan shift through
-every chain, four-state reset, SLVT share, scan coverage, outline) on the
-placed design, the clock tree, and global route without overflow.
+mutants, the constraints for `func` and `shift`, the flow from synthesis to
+GDS under `make` (scan, clock trees, global and detailed route, an ECO stage,
+fill, stream, views), the project's own checks on the final database, and the
+first whole sign-off run. Function, logic, placement, macros, grid, antenna,
+power, IR at offset a, corners, parasitics, sdc, constrained, exceptions and
+goals pass in that run.
 
-Open: detailed routing (the first attempt was stopped in its first pass;
-`make route` reruns only that step), GDS, hand-off views (`make views`) and
-the whole sign-off run; IR drop at both feed-point offsets; the own checks on
-the routed netlist; RTL freeze. A sign-off run on the filled global-route
-database, from a copy of the configuration, passed lock, size, design, bench,
-coverage and mutants, and left routing, LVS, extraction, timing, power and IR
-open (runs/detailed-route.rst).
+RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: the
+first full pass called for no RTL change. From here on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit message
+and in `runs/`.
+
+Open (each with its figure in `signoff/pending`):
+- routing and DRC on the final database. The ECO stage had written its
+  database after extract_parasitics, which drops the router's patches; the
+  extraction now runs in a session of its own (`185b0ca`), and a new final
+  database from it has not been through sign-off yet;
+- 13 M2 shapes of the database missing from the GDS (cause not found);
+- hold misses of at most 3.4 ps on 4 endpoints. The ECO stage puts one buffer
+  at each such endpoint, but its incremental detailed route is still being
+  proven, and the hold margin of repair is now 12 ps;
+- 5 pins 5 ps over the slew limit and 78 ports without a buffer. The flow now
+  buffers every port and repairs with a 10% slew margin (`1cdc2b5`,
+  `fc6450b`), which needs a new pass from placement;
+- clock-pin slew of 83.9 ps at TT on 2 pins;
+- runs/signoff.csv, written only after a whole run has passed its figures;
+- IR at offset b, if not in `runs/signoff.rst`.
 
 ## Layout of the repository
 
@@ -88,11 +108,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It took about 28 minutes in a fresh clone with an empty HOME at commit
-`b34a599`. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It took about 18 minutes in a fresh clone with an empty HOME at commit
+`edb84d9`. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the project's
 own checks on it. The cases are regenerated with `make cases`.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and the
+hand-off views (LEF, Liberty and SPEF at SS, TT and FF), then runs the whole
+`signoff run signoff/vc_cluster.toml`, the IR check again with the bump grid
+at its second offset (`-D feed=b`), and `make own-checks`. It takes about four
+hours on 8 threads, two of them in detailed routing. `make check-faults` shows
+each own check rejecting its bad input.
 
 `build/` is a link to a folder outside the checkout, made by hand:
 
