@@ -161,6 +161,5 @@ plusargs and layout runs by their flow step.
 Every testbench run named in the table passes in ``signoff run --only bench``,
 and the floorplan check passes in CI. For R9, the global route had no
 overflow and the detailed route ended with no violation (runs/global-route.rst,
-runs/detailed-route.rst). For R10, the whole sign-off run read 2.18% of static
-drop at offset a (runs/signoff.rst); offset b is recorded there once it has
-run.
+runs/detailed-route.rst). For R10, sign-off read 2.18% of static drop at offset a
+and 1.82% at offset b on the first final database (runs/signoff.rst).

@@ -59,6 +59,37 @@ The misses that are not pending-row only:
   (``u_config.stall_seen_reg/CLK``), against the 60 ps of ASAP7. Port
   registers passed, within the 5% of the period.
 
+IR at the second offset
+-----------------------
+
+``signoff run signoff/vc_cluster.toml -D feed=b --only ir`` on the same
+database first failed::
+
+   fail drop/VSS: 4.2474 % (at most 3), 29.7 mV at u_stream.g_bank[0].u_bank.u_sram.u_ram (15.01, 22.944)
+   note: static, with ideal supplies: VDD at the 16 points of power.sources; VSS at the 12 points of power.sources
+
+At offset b the generator began the VSS bumps at 50 um, though the chip's
+40 um grid also puts a row and a column at 10 um over the block, so the
+lower-left SRF bank had no VSS bump within 45 um. With each rail's grid
+started at its offset modulo the pitch (``86d3584``), offset b has 20 VSS
+points and offset a is unchanged. The run then passed::
+
+   PASS  ir           2 of 2 items passed, 499 s
+   note: static, with ideal supplies: VDD at the 16 points of power.sources; VSS at the 20 points of power.sources
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Feed points, VDD / VSS
+     - Worst static drop
+   * - a
+     - 20 / 16
+     - 2.18% (15.3 mV)
+   * - b
+     - 16 / 20
+     - 1.82% (12.7 mV)
+
 The own checks (``make own-checks``) passed on the same final database and
 netlist: scan shift through all nine chains in 99 s, the four-state reset
 simulation, SLVT 7.4% of 54,991 cells, every register on a chain in the

@@ -44,7 +44,7 @@ sign-off run on the final database of the flow at `edb84d9` (RTL at `a7100bf`).
 | Detailed route | no violation | 0 violations after five rounds | detailed-route, `631bab2` |
 | Routing and DRC on the final database | clean | 4,501 corner-spacing faults, 18,324 deck markers: patches lost to extraction before the database was written | whole run (miss, fixed in `185b0ca`) |
 | LVS (wires of the database in the GDS) | clean | 13 M2 shapes missing from the GDS | whole run (miss) |
-| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a; offset b in `runs/signoff.rst` | whole run |
+| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | whole run; IR run at `86d3584` |
 | Power on the workload (TT) | recorded | 51.2 mW (SRAMs 35.9 mW) | whole run |
 | Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist | own checks, `edb84d9` |
 
@@ -57,8 +57,8 @@ mutants, the constraints for `func` and `shift`, the flow from synthesis to
 GDS under `make` (scan, clock trees, global and detailed route, an ECO stage,
 fill, stream, views), the project's own checks on the final database, and the
 first whole sign-off run. Function, logic, placement, macros, grid, antenna,
-power, IR at offset a, corners, parasitics, sdc, constrained, exceptions and
-goals pass in that run.
+power, IR, corners, parasitics, sdc, constrained, exceptions and goals pass
+in that run, and IR passes at the second offset too.
 
 RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: the
 first full pass called for no RTL change. From here on an RTL change needs a
@@ -78,8 +78,7 @@ Open (each with its figure in `signoff/pending`):
   buffers every port and repairs with a 10% slew margin (`1cdc2b5`,
   `fc6450b`), which needs a new pass from placement;
 - clock-pin slew of 83.9 ps at TT on 2 pins;
-- runs/signoff.csv, written only after a whole run has passed its figures;
-- IR at offset b, if not in `runs/signoff.rst`.
+- runs/signoff.csv, written only after a whole run has passed its figures.
 
 ## Layout of the repository
 
