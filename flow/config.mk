@@ -91,7 +91,9 @@ export ECO_HOLD_MARGIN_PS = 5
 # a BUFx2 adds about 12 ps at FF and 20 ps at SS on a short net
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_SETUP_ROOM_PS = 30
-export ECO_HOLD_ROUNDS = 3
+# no rounds for now: the detailed route of 14 changed nets walked the whole block in each round, left 1,021
+# violations after the first and was stopped after 50 minutes (runs/detailed-route.rst)
+export ECO_HOLD_ROUNDS = 0
 
 # finishing
 # the filler takes the implant of its neighbours, so each threshold voltage needs its own
