@@ -89,6 +89,23 @@ wires::
    final |       0 |       1 |            0 |    +0.2% | -39.237 | -135.805 | u_stream.g_in[0].u_link_in.g_entry[3].stored[56]_reg/D
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-That run was stopped. The ECO now estimates every net from placement first
-and then reads the extracted parasitics over them, so that only the nets that
-the repair makes or changes carry estimates.
+That run was stopped, and so was a second one with placement estimates under
+the extracted values, which gave the same table. A scratch session showed
+that one BUFx2 ahead of the worst endpoint moved it from -3.4 to +7.9 ps, so
+the ECO now puts one buffer at each endpoint under the 5 ps margin where setup
+has 30 ps to spare. It found 8 such endpoints and 14 nets to route again.
+
+Its detailed route then went wrong twice:
+
+- The ECO session had extracted the database before repairing it, and
+  extract_parasitics drops the router's patches from the database in memory.
+  The detailed route of the 14 nets stood at 692,229 violations at 30% of
+  its first round and was stopped. The same loss reached the first final
+  database (runs/signoff.rst). Extraction now runs in a session of its own.
+- From the unextracted database, the first round ended with 1,021
+  violations after 45 minutes, since the router walks every window of the
+  block whatever the change, and the second round was at 40% after 12 more
+  minutes when it was stopped.
+
+The ECO has no hold rounds until its routing is mended (``60a2184``), and the
+routed database goes on unchanged. The four hold misses stay open.

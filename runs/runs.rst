@@ -113,6 +113,22 @@ estimate.
      - 
      - 692,229 at 30% of the first round
      - 
+   * - ``eco`` (extraction apart, stopped)
+     - ECO on the routed database, 8 hold buffers
+     - 
+     - 
+     - 
+     - 
+     - 1,021 after the first round
+     - 
+   * - ``signoff`` (second whole run, ``60a2184`` from ``631bab2``'s route)
+     - final database, fill, GDS
+     - +20.4
+     - 0
+     - -3.4 (FF)
+     - 0
+     - 0
+     - 8,858
    * - ``signoff`` (first whole run, ``edb84d9``)
      - final database, fill, GDS
      - +20.4
@@ -148,6 +164,11 @@ Sign-off runs of the session, each with its own output folder:
      - SIGNOFF FAIL; of the failed checks, all but routing, drc, lvs, slack,
        clocks, electrical and record failed only on a stale pending row
        (``runs/signoff.rst``, ``runs/excerpts/signoff_first_whole.txt``)
+   * - second whole run
+     - every check, on the final database with its patches kept
+     - SIGNOFF FAIL on the stale routing, drc and lvs rows only; open:
+       slack, clocks, electrical, record
+       (``runs/excerpts/signoff_second_whole.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record, the synthesis cell counts, the flow's one-line stage

@@ -94,3 +94,54 @@ The own checks (``make own-checks``) passed on the same final database and
 netlist: scan shift through all nine chains in 99 s, the four-state reset
 simulation, SLVT 7.4% of 54,991 cells, every register on a chain in the
 listed order, and the outline.
+
+Second whole run
+----------------
+
+The second final database is the same detailed route (flow at ``631bab2``)
+taken through the extraction, ECO and finish stages of ``60a2184``:
+extraction in its own session, no ECO change, fill and stream. These stages
+were run with the make recipes' own commands and environment, because the
+placement stage had changed in between (``1cdc2b5``) and make would have
+started again from placement. ``runs/excerpts/signoff_second_whole.txt`` has
+the verdict lines::
+
+   SIGNOFF FAIL vc_cluster (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routing, drc and lvs failed only because their pending rows had nothing left
+under them: with the patches kept, the router's check and the kit's deck found
+no violation in the judged windows, the GDS held every shape of the database
+(the 13 M2 shapes missing in the first run did not recur, and their cause
+was not found), and no net was open or shorted. Those rows are gone. A third run, on the same database with the
+four remaining rows, is recorded in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack at SS
+     - +20.4 ps
+     - +20.4 ps
+   * - Hold slack, SS / TT / FF
+     - -2.4 / +0.7 / -3.4 ps
+     - -2.4 / +0.7 / -3.4 ps
+   * - Router violations, deck markers judged
+     - 20,402, 18,324
+     - 0, 0
+   * - Shapes missing from the GDS
+     - 13
+     - 0
+   * - Clock latency, skew, port registers (SS)
+     - 285, 67, 31.2 ps
+     - 285, 67, 31.2 ps
+   * - Power, static IR drop at offset a
+     - 51.2 mW, 2.18%
+     - 51.2 mW, 2.18%
+
+What stays open is in ``signoff/pending``: four hold endpoints, two clock pins
+whose slew is 84 ps at TT, five pins 5 ps over the slew limit at SS, and 78
+ports with no buffer. The last two are mended in the flow from placement
+(``1cdc2b5``, ``27b70c1``), which needs a new pass through detailed routing.
+The own checks passed again on this database and netlist.
