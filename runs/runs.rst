@@ -169,6 +169,10 @@ Sign-off runs of the session, each with its own output folder:
      - SIGNOFF FAIL on the stale routing, drc and lvs rows only; open:
        slack, clocks, electrical, record
        (``runs/excerpts/signoff_second_whole.txt``)
+   * - third whole run
+     - every check, same database, only the open rows pending
+     - SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical, record
+       (``runs/excerpts/signoff_third_whole.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record, the synthesis cell counts, the flow's one-line stage

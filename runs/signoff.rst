@@ -112,8 +112,10 @@ Routing, drc and lvs failed only because their pending rows had nothing left
 under them: with the patches kept, the router's check and the kit's deck found
 no violation in the judged windows, the GDS held every shape of the database
 (the 13 M2 shapes missing in the first run did not recur, and their cause
-was not found), and no net was open or shorted. Those rows are gone. A third run, on the same database with the
-four remaining rows, is recorded in ``runs/runs.rst``.
+was not found), and no net was open or shorted. Those rows are gone. A third run on the same database, with only the four
+open rows pending, gave (``runs/excerpts/signoff_third_whole.txt``)::
+
+   SIGNOFF OPEN vc_cluster (not signed off): 25 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,14 @@ whose slew is 84 ps at TT, five pins 5 ps over the slew limit at SS, and 78
 ports with no buffer. The last two are mended in the flow from placement
 (``1cdc2b5``, ``27b70c1``), which needs a new pass through detailed routing.
 The own checks passed again on this database and netlist.
+
+Hand-off views
+--------------
+
+The views stage's commands (``flow/views.tcl`` once for each corner in a
+session of its own, then ``flow/abstract.tcl``) ran on the second final
+database and wrote the LEF abstract, Liberty and SPEF at SS, TT and FF, the
+constraints, the netlist and the GDS into ``build/views``. They read the
+constraints without ``set_driving_cell``, so their clock arrivals (262 ps mean
+at SS) and hold figures (-17.8 ps at SS from ideal input edges) are those of
+the block's own pins and differ from sign-off's.

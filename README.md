@@ -10,7 +10,8 @@ the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
 The block is not signed off. The first full pass has reached GDS: routed
 clean, filled and streamed, with routing, DRC and LVS passing in sign-off.
-The whole sign-off run on it leaves four items open: hold misses of at most
+The whole sign-off run on it gives SIGNOFF OPEN with 25 checks passed and
+four items open: hold misses of at most
 3.4 ps on 4 endpoints, clock-pin slew on 2 pins, slew 5 ps over the limit on 5
 pins with 78 ports unbuffered, and the record (see Status, `runs/signoff.rst`
 and `signoff/pending`). The block is flat and has one level.
@@ -77,7 +78,10 @@ Open (each with its figure in `signoff/pending`):
   buffers every port with BUFx2 and repairs with a 10% slew margin
   (`1cdc2b5`, `fc6450b`, `27b70c1`), which needs a new pass from placement;
 - clock-pin slew of 83.9 ps at TT on 2 pins that hang on a level-2 tree net;
-- runs/signoff.csv, written only after a whole run has passed its figures.
+- runs/signoff.csv, written only after a whole run has passed its figures;
+- `make signoff` has not run end to end from a clean checkout. The views
+  stage's commands ran once on the final database (`runs/signoff.rst`), not
+  through make.
 
 The final database of the sign-off runs was made before the placement
 changes above, so `make` at the head of `main` rebuilds a different database
