@@ -62,3 +62,21 @@ hold buffers, and the whole stage 914 s, against about 2,900 s::
 
 The worst setup endpoint is still the enable of an SRF bank's write clock gate
 (``u_stream.g_bank[3].u_bank.u_write_gate.u_icg/ENA``).
+
+Third run, at ``27b70c1`` (through global route only)
+-----------------------------------------------------
+
+The flow with port buffers (BUFx2 on every port), setup repair without buffer
+removal, 10% slew and capacitance margins and a 12 ps hold margin ran from
+synthesis through global route in a separate work tree, to see its cost
+before the next full pass. buffer_ports added 398 input and 152 output
+buffers. The tree stage took 2,895 s and the global-route stage 331 s::
+
+   cts      cells  65147  cell_area_um2   9397.2  utilization_pct  57.7  ss_wns_ps    41.7  ...  ss_hold_ps    24.4  ...  ff_hold_ps    10.1
+   groute   cells  65147  cell_area_um2   9397.2  utilization_pct  57.7  ss_wns_ps    -4.0  ...  ss_hold_ps    22.8  ...  ff_hold_ps     6.0
+   repaired cells  65284  cell_area_um2   9407.6  utilization_pct  57.7  ss_wns_ps     3.5  ...  ss_hold_ps    15.5  ...  ff_hold_ps     1.1
+
+Cell area rose by 5% (9,408 against 8,976 um2) and utilization to 57.7%.
+Setup closed at +3.5 ps, but hold at FF reached only +1.1 ps against the
+12 ps margin (134 hold buffers), so the hold misses after extraction may
+remain. Detailed routing of this database has not run.

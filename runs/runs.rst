@@ -105,6 +105,14 @@ estimate.
      - 0
      - 0 (router)
      - 8,976
+   * - ``global-route`` (``27b70c1``, port buffers, margins)
+     - global route, repair
+     - +3.5
+     - 0
+     - +1.1 (FF)
+     - 0
+     - not run
+     - 9,408
    * - ``eco`` (first attempts, stopped)
      - ECO on the routed database
      - 

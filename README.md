@@ -85,7 +85,9 @@ Open (each with its figure in `signoff/pending`):
 
 The final database of the sign-off runs was made before the placement
 changes above, so `make` at the head of `main` rebuilds a different database
-(with port buffers) whose route and sign-off have not run.
+(with port buffers). That flow has run through global route only
+(`runs/global-route.rst`: setup +3.5 ps, hold +1.1 ps at FF, 9,408 um2 of
+cells, 57.7%); its detailed route and sign-off have not run.
 
 ## Layout of the repository
 
