@@ -83,6 +83,7 @@ if {![misses]} {
   # repair_timing -hold on these mixed parasitics made slack worse where a split net lost its extracted wire,
   # so each hold miss gets its own buffer right at the endpoint, where setup has room for it
   set added 0
+  set units [$block getDbUnitsPerMicron]
   for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
     set pins [hold_misses [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]]
     set skipped 0
@@ -93,7 +94,6 @@ if {![misses]} {
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
       lassign [$inst getLocation] x y
-      set units [$block getDbUnitsPerMicron]
       incr added
       insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $pin] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \

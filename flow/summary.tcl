@@ -34,8 +34,6 @@ proc write_summary {path stage} {
 
 # the timing report of a stage: totals, the worst path at each corner, ten paths each way and the electrical misses
 proc write_timing_report {path} {
-  set out [open $path w]
-  close $out
   report_tns > $path
   report_wns >> $path
   report_worst_slack -min >> $path

@@ -81,6 +81,22 @@ estimate.
      - 13,956 (first pass)
      - 8,977
 
+   * - ``place`` (rebuilt on a new machine, flow of ``bd5d690``)
+     - placement, 570 s
+     - met (no negative slack)
+     - 0
+     - not read
+     - not run
+     - not run
+     - 48,349 cells synthesized, as before
+   * - ``global-route`` trials (scratch, on the tree's database)
+     - global route only, uniform 0.25 against M2 to M4 emptier
+     - 
+     - 
+     - 
+     - 0 for both
+     - 
+     - 
    * - ``cts`` (``631bab2``, 40 ps setup margin)
      - clock tree, repair
      - +17.3
@@ -177,13 +193,32 @@ Sign-off runs of the session, each with its own output folder:
      - SIGNOFF FAIL on the stale routing, drc and lvs rows only; open:
        slack, clocks, electrical, record
        (``runs/excerpts/signoff_second_whole.txt``)
+   * - IR at offset b, first
+     - ``-D feed=b --only ir`` on the first final database
+     - FAIL: 4.25% on VSS, 12 VSS feed points (``runs/excerpts/signoff_ir_feed_b.txt``)
+   * - IR at offset b, at ``86d3584``
+     - the same, with the bump grid's first row and column
+     - PASS: 1.82%, 20 VSS feed points
+   * - own checks on the final database
+     - ``make own-checks`` (flow at ``60a2184``)
+     - all five pass (``runs/excerpts/own_checks_final.txt``)
+   * - views
+     - the views stage's commands on the final database
+     - LEF, Liberty and SPEF at SS, TT and FF written (``runs/signoff.rst``)
+   * - CI at ``edb84d9`` and ``08c7154``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass, about 18 and 16 minutes (``runs/excerpts/ci_signoff.txt``,
+       ``own_checks_placed.txt``, from ``08c7154``)
    * - third whole run
      - every check, same database, only the open rows pending
      - SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical, record
        (``runs/excerpts/signoff_third_whole.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
-the floorplan record, the synthesis cell counts, the flow's one-line stage
-summaries, the clock figures after the tree, the CI run's sign-off lines and
-own-check lines, and the sign-off excerpt on the global-route database. They
-are copied from ``build/flow`` and the CI log of the named runs.
+the floorplan record and the synthesis cell counts (earlier session), the
+flow's one-line stage summaries and the clock figures after the tree (flow at
+``631bab2``), the CI run's sign-off and own-check lines (``08c7154``), the
+own checks on the final database, the IR runs at offset b, and the verdict
+lines of the sign-off run on the global-route database (earlier session) and
+of the three whole runs. They are copied from ``build/flow``, the sign-off
+output folders and the CI log of the named runs.

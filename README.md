@@ -26,7 +26,9 @@ in `runs/`. SRAM timing rests on typical-only views, and SRAM power on the
 limits' figures, so both are estimates. "Whole run" is the second whole
 sign-off run, on the final database made from the detailed route of the flow
 at `631bab2` by the extraction, ECO and finish stages of `60a2184` (RTL at
-`a7100bf`).
+`a7100bf`); the third run on the same database, with only the open items
+pending, gave the same figures (all but a simulation time) and SIGNOFF OPEN
+(`runs/excerpts/signoff_third_whole.txt`).
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -34,22 +36,22 @@ at `631bab2` by the extraction, ECO and finish stages of `60a2184` (RTL at
 | Hold at SS, TT and FF, 8 ps uncertainty | met | -2.4 / +0.7 / -3.4 ps, 4 of 22,477 endpoints miss | whole run (open) |
 | Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 54,991 placed at the end | synth-depth, `a7100bf`; whole run |
 | Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | whole run (goal passes) |
-| Starting utilization, outline | 52%, about 1.2:1 | 52.0%, core 178.74 x 149.04 um (1.199), die 183.06 x 153.36 um | own checks, whole run |
+| Starting utilization, outline | 52%, about 1.2:1 | 52.0%, core 178.74 x 149.04 um (1.199), die 183.06 x 153.36 um | own checks, `60a2184`; whole run |
 | Final utilization | | 56.1% (8,858 um2 of cells) | whole run |
-| SLVT share | at most 35% | 7.4% of 54,991 cells | own checks on the final database |
+| SLVT share | at most 35% | 7.4% of 54,991 cells | own checks on the final database, `60a2184` (excerpts/own_checks_final.txt) |
 | Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | whole run (goal passes) |
 | Issue rate | at least 0.98 words per cycle | 0.999 | whole run (goal passes) |
-| Coverage | 90% of lines and branches | 100% and 100% | whole run; CI |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | whole run; CI |
+| Coverage | 90% of lines and branches | 100% and 100% | whole run; CI at `08c7154` |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | whole run; CI at `08c7154` |
 | Gate simulation, equivalence, RTL match | pass | 24 of 24 gate runs, equivalence and RTL proofs pass | whole run |
 | Clock tree | about 250 ps insertion, port registers within 5% of the period | 285 ps mean at SS, skew 67 ps, port registers 31.2 ps | whole run |
 | Clock-pin slew at TT | at most 60 ps | 83.9 ps on 2 of 10,775 pins | whole run (open) |
 | Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | 325 ps on 5 pins, 78 ports unbuffered | whole run (open) |
-| Global route | no overflow | no overflow on M2 to M7 | global-route, `631bab2` |
+| Global route | no overflow | no overflow on M2 to M7 | global-route, `631bab2` (runs/global-route.rst) |
 | Detailed route, DRC, LVS | clean | 0 router violations, 0 deck markers judged, no open or short, GDS equal to the database | whole run |
 | Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | whole run; IR run at `86d3584` on the first final database |
 | Power on the workload (TT) | recorded | 51.2 mW (SRAMs 35.9 mW, clock 4.4 mW) | whole run |
-| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist | own checks on the final database |
+| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist | own checks on the final database, `60a2184` |
 
 ## Status
 
