@@ -118,8 +118,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in about 16 minutes in a fresh clone with an empty HOME at commit
-`08c7154`. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It passed in about 17 minutes in a fresh clone with an empty HOME at commit
+`289e7a2`. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the project's
 own checks on it. The cases are regenerated with `make cases`.
