@@ -11,7 +11,8 @@ STAMP = python3 flow/stamp.py
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route eco finish views check-floorplan check-floorplan-rotated clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route eco finish views correlation margins check-floorplan check-floorplan-rotated \
+  clean-flow FORCE
 
 # each stage reruns when the content of its inputs or its settings change, never on dates alone
 synth: $(FLOW_DIR)/synth.v
@@ -58,7 +59,7 @@ PLACE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO TIE_HIGH TIE_L
 
 $(FLOW_DIR)/place.hash: FORCE $(FLOW_DIR)/pdn.odb
 	@$(STAMP) $@ $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/synth_hierarchy.txt $(SDC_FILE) flow/scan.py flow/guides.py \
-	  flow/timing.tcl flow/initial_place.tcl flow/global_place.tcl flow/place.tcl -- $(call settings,$(PLACE_SETTINGS))
+	  flow/timing.tcl flow/constraints.tcl flow/initial_place.tcl flow/global_place.tcl flow/place.tcl -- $(call settings,$(PLACE_SETTINGS))
 
 # scan swap, guided global placement, stitching by location, then repair and legal placement
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
@@ -80,7 +81,8 @@ CTS_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO MACRO_HALO SRAM_
   CTS_ROOT_BUFFER CTS_ARGS CTS_REPEAT_DISTANCE_UM SRAM_CLOCK_ADVANCE_PS REPAIR_DONT_USE CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS
 
 $(FLOW_DIR)/cts.hash: FORCE $(FLOW_DIR)/place.odb
-	@$(STAMP) $@ $(FLOW_DIR)/place.odb $(SDC_FILE) flow/timing.tcl flow/corners.tcl flow/sram_clock.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/place.odb $(SDC_FILE) flow/timing.tcl flow/corners.tcl flow/libraries.tcl flow/constraints.tcl \
+	  flow/sram_clock.tcl \
 	  flow/clock_branches.tcl flow/clock_figures.tcl flow/summary.tcl flow/clock_tree.tcl flow/cts.tcl \
 	  -- $(call settings,$(CTS_SETTINGS))
 
@@ -92,12 +94,13 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	@echo "clock tree and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s on 4 threads" \
 	  | tee $(FLOW_DIR)/cts_runtime.txt
 
-GLOBAL_ROUTE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS \
-  SLEW_MARGIN_PCT CAP_MARGIN_PCT \
-  SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ROUTE_MAX_SETUP_MISS_PS ROUTE_CAP_SCALE
+GLOBAL_ROUTE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE CAP_MARGIN_PCT \
+  SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_EXTRA_ADJUSTMENT ROUTE_MAX_SETUP_MISS_PS ROUTE_LAYER_RC \
+  ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ROUTE_SLEW_MARGIN_PCT
 
 $(FLOW_DIR)/global_route.hash: FORCE $(FLOW_DIR)/cts.odb
-	@$(STAMP) $@ $(FLOW_DIR)/cts.odb $(SDC_FILE) flow/corners.tcl flow/summary.tcl flow/global_route.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/cts.odb $(SDC_FILE) flow/corners.tcl flow/libraries.tcl flow/constraints.tcl flow/summary.tcl \
+	  flow/global_route.tcl \
 	  -- $(call settings,$(GLOBAL_ROUTE_SETTINGS))
 
 # global route and repair on its estimates; the stage fails, and detailed routing waits, unless timing is nearly met
@@ -128,7 +131,7 @@ corner_slack = for corner in ss ff; do \
 	done
 
 $(FLOW_DIR)/eco.hash: FORCE $(FLOW_DIR)/route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/route.odb $(SDC_FILE) flow/corners.tcl flow/summary.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/route.odb $(SDC_FILE) flow/corners.tcl flow/libraries.tcl flow/constraints.tcl flow/summary.tcl \
 	  flow/extract.tcl flow/corner_slack.tcl flow/eco.tcl flow/eco_route.tcl \
 	  -- $(call settings,$(ECO_SETTINGS))
 
@@ -169,7 +172,7 @@ VIEW_MODES = func shift
 $(FLOW_DIR)/views.hash: FORCE $(FLOW_DIR)/final.gds
 	@$(STAMP) $@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(SDC_FILE) \
 	  $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc) flow/views.tcl flow/abstract.tcl \
-	  flow/clock_figures.tcl flow/summary.tcl \
+	  flow/clock_figures.tcl flow/summary.tcl flow/libraries.tcl \
 	  -- $(call settings,DESIGN PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO CLOCK_PORTS VIEW_CORNERS VIEW_MODES)
 
 # the LEF and the Liberty files are committed as generated files, and sign-off compares them with a fresh build
@@ -192,6 +195,28 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.hash
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	$(OPENROAD) -log $(FLOW_DIR)/abstract.log flow/abstract.tcl
 
+# the global-route estimate against the extraction of the routed database, net by net, and per-layer R and C
+# fitted to the extraction (runs/correlation.rst); LAYER_RC=platform times the estimate on the platform's values
+LAYER_RC ?= fitted
+correlation: $(FLOW_DIR)/eco.odb
+	ESTIMATE_SPEF=$(FLOW_DIR)/estimate_$(LAYER_RC).spef LAYER_RC=$(LAYER_RC) $(OPENROAD) \
+	  -log $(FLOW_DIR)/estimate_$(LAYER_RC).log scripts/estimate_spef.tcl
+	$(OPENROAD_PYTHON) scripts/wire_layers.py $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_layers.csv
+	python3 scripts/rc_correlation.py $(FLOW_DIR)/route_layers.csv $(FLOW_DIR)/route.spef \
+	  $(FLOW_DIR)/estimate_$(LAYER_RC).spef $(FLOW_DIR)/correlation_$(LAYER_RC).json
+
+# the residuals of that estimate against the extraction at SS and FF, and the repair margins that cover them
+# (doc/margins.rst); each corner and source is timed in a session of its own
+margins: $(FLOW_DIR)/eco.odb
+	for corner in ss ff; do \
+	  for source in estimate extraction; do \
+	    CORNER=$$corner PARASITICS=$$source LAYER_RC=$(LAYER_RC) OUT_PREFIX=$(FLOW_DIR)/margins_$${source}_$$corner \
+	      $(OPENROAD) -log $(FLOW_DIR)/margins_$${source}_$$corner.log scripts/estimate_slack.tcl || exit 1; \
+	  done; \
+	  python3 scripts/compare_estimate.py $(FLOW_DIR)/margins_estimate_$$corner $(FLOW_DIR)/margins_extraction_$$corner \
+	    $(FLOW_DIR)/margins_$$corner.json || exit 1; \
+	done
+
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.odb
 
@@ -203,7 +228,8 @@ check-floorplan-rotated: $(FLOW_DIR)/place.odb
 
 clean-flow:
 	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.txt \
-	  $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.png $(FLOW_DIR)/*.start $(FLOW_DIR)/*.constr
+	  $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.png $(FLOW_DIR)/*.start $(FLOW_DIR)/*.constr \
+	  $(FLOW_DIR)/*.csv $(FLOW_DIR)/*.json
 
 FORCE:
 

@@ -1,3 +1,19 @@
+# a clock buffer clkbuf_KIND_INDEX of the given master placed at x y (database units), between the pin iterm and
+# the net that drove it, on a new clock net clknet_KIND_INDEX; returns the buffer
+proc insert_clock_buffer {block master iterm kind index x y} {
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master clkbuf_${kind}_$index]
+  set branch [odb::dbNet_create $block clknet_${kind}_$index]
+  $branch setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # register clock pins on a branch net of a tree get a buffer of the given master each,
 # placed on the register, so that every register hangs on a leaf net; the count is printed and returned
 proc buffer_lone_sinks {block master_name} {
@@ -21,16 +37,8 @@ proc buffer_lone_sinks {block master_name} {
       }
     }
     if {$buffers <= $registers} continue
-    set buffer [odb::dbInst_create $block $master clkbuf_lone_$index]
-    set leaf [odb::dbNet_create $block clknet_lone_$index]
-    $leaf setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    $iterm connect $leaf
     lassign [[$iterm getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [insert_clock_buffer $block $master $iterm lone $index $x $y]
     puts "[[$iterm getInst] getName] hung on its own leaf buffer [$buffer getName] under [$net getName]"
     incr index
   }
@@ -68,15 +76,7 @@ proc repeat_far_branches {block master_name distance} {
       if {![$iterm isInputSignal]} continue
       lassign [[$iterm getInst] getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $distance * $units} continue
-      set buffer [odb::dbInst_create $block $master clkbuf_repeat_$index]
-      set branch [odb::dbNet_create $block clknet_repeat_$index]
-      $branch setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $iterm connect $branch
-      $buffer setLocation $driver_x $driver_y
-      $buffer setPlacementStatus PLACED
+      set buffer [insert_clock_buffer $block $master $iterm repeat $index $driver_x $driver_y]
       puts [format "%s repeated by %s, %.1f um from %s" [[$iterm getInst] getName] [$buffer getName] \
         [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $units}] [$driver getName]]
       incr index

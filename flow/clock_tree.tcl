@@ -27,8 +27,7 @@ repeat_far_branches $block $::env(CTS_ROOT_BUFFER) $::env(CTS_REPEAT_DISTANCE_UM
 
 # SRAM clock pins on the register tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+read_constraints -placement
 source flow/sram_clock.tcl
 set index 0
 foreach entry $srams {
@@ -40,8 +39,7 @@ global_connect
 detailed_placement
 check_placement
 
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+read_constraints -placement
 report_clock_skew > $::env(FLOW_DIR)/clock_tree.rpt
 
 write_db $::env(FLOW_DIR)/clock_tree.odb

@@ -70,12 +70,18 @@ export CTS_REPEAT_DISTANCE_UM = 40
 export SRAM_CLOCK_ADVANCE_PS = 30
 # um beyond which a far net costs an SRAM clock pin as much as a ps of arrival
 export SRAM_CLOCK_RADIUS = 30
-export SETUP_MARGIN_PS = 10
 # global-route parasitics read setup about 37 ps worse than placement's after the tree, and repair there runs
 # single-threaded for most of an hour (runs/global-route.rst): the repair after the tree aims that much higher
 export CTS_SETUP_MARGIN_PS = 40
 # extracted hold read 5 ps worse at FF and 9 ps worse at SS than the global-route estimates
 export HOLD_MARGIN_PS = 12
+# the global-route repair's targets, from the largest residual of the fitted estimate against the extraction on
+# the pass of 1a913bf (doc/margins.rst): setup read up to 39.5 ps better on endpoints within 60 ps of failing,
+# to which the ECO's own setup margin is added; hold up to 11.6 ps better on endpoints within 30 ps at FF; and
+# slew up to 1.386 times lower on pins over 150 ps
+export ROUTE_SETUP_MARGIN_PS = 45
+export ROUTE_HOLD_MARGIN_PS = 12
+export ROUTE_SLEW_MARGIN_PCT = 28
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT = 0.25
@@ -83,10 +89,12 @@ export ROUTE_LAYER_ADJUSTMENT = 0.25
 # route then put 40% less wire on M2 and 19% less on M3, for 1.2% more wire and no overflow (runs/global-route.rst)
 export ROUTE_LAYER_EXTRA_ADJUSTMENT = M2 0.6 M3 0.5 M4 0.35
 export ROUTE_MAX_SETUP_MISS_PS = 30
-# the platform's layer capacitances gave the global-route estimate 16.5% more wire capacitance than the
-# extraction of the routed nets (20% on clock nets), which hid hold misses behind wire-heavy launch clocks
-# (runs/hold.rst); the estimate takes the measured ratio
-export ROUTE_CAP_SCALE = 0.835
+# layer, resistance (kohm/um) and capacitance (fF/um) of each signal layer for the global-route estimate,
+# fitted by least squares to the extraction of 33,166 routed signal nets (scripts/rc_correlation.py on the pass
+# of 1a913bf, runs/correlation.rst); they replace the platform's values and one capacitance factor, which made
+# long upper-layer nets read up to 19% light and gave the slew misses (doc/margins.rst)
+export ROUTE_LAYER_RC = M2 0.03021 0.1431 M3 0.03144 0.1309 M4 0.01768 0.1750 M5 0.01845 0.1648 \
+  M6 0.01121 0.1797 M7 0.01189 0.1623
 # ten of the fifteen cores: the detailed route is the longest stage, and the rest leaves room for one four-thread job beside it
 export ROUTE_THREADS = 10
 # a clean run converges in well under twenty rounds, and more only burn the hour

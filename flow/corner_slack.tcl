@@ -1,14 +1,8 @@
 # slack of an extracted database at one corner, in a session with that corner alone, as sign-off times it
 set stage $::env(SLACK_STAGE)
 set corner $::env(SLACK_CORNER)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach vt $::env(SYNTH_VT) {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_[string toupper $corner]_nldm_$release
-  }
-}
-read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$::env(SRF_MACRO).lib
-read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$::env(SCRATCHPAD_MACRO).lib
+source flow/libraries.tcl
+read_corner_liberty [string toupper $corner]
 read_db $::env(FLOW_DIR)/$stage.odb
 set ::clock_tree_built 1
 

@@ -4,7 +4,7 @@ read_db $::env(FLOW_DIR)/clock_tree.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
-estimate_parasitics -placement
+read_constraints -placement
 
 puts "before repair"
 report_worst_slack -max
@@ -19,8 +19,7 @@ optimize_mirroring
 check_placement -verbose
 
 # functional mode at both corners, as the constraints state it
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+read_constraints -placement
 write_timing_report $::env(FLOW_DIR)/cts_timing.rpt
 source flow/clock_figures.tcl
 write_clock_figures $::env(FLOW_DIR)/cts_clock.txt

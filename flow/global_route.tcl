@@ -3,22 +3,17 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
 
-# layer capacitances as the extraction finds them
-set file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set scaled 0
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
-    set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $::env(ROUTE_CAP_SCALE)}]
-    incr scaled
-  }
+# each routing layer's resistance (kohm/um) and capacitance (fF/um) as the extraction of routed signal nets finds
+# them (scripts/rc_correlation.py, runs/correlation.rst)
+if {[llength $::env(ROUTE_LAYER_RC)] == 0 || [llength $::env(ROUTE_LAYER_RC)] % 3 != 0} {
+  error "ROUTE_LAYER_RC needs a layer, a resistance and a capacitance per layer: '$::env(ROUTE_LAYER_RC)'"
 }
-close $file
-if {$scaled == 0} {
-  error "no layer capacitance in $::env(PLATFORM_DIR)/setRC.tcl"
+foreach {layer r c} $::env(ROUTE_LAYER_RC) {
+  set_layer_rc -layer $layer -resistance $r -capacitance $c
 }
 
 set summary $::env(FLOW_DIR)/summary.txt
-estimate_parasitics -placement
+read_constraints -placement
 write_summary $summary cts
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -28,20 +23,21 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_EXTRA_ADJUSTMENT) {
 }
 global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_DIR)/global_route_congestion.rpt -verbose
 
-estimate_parasitics -global_routing
+read_constraints -global_routing
 write_summary $summary groute
 
 # repair on routed estimates, with the routes of changed nets redone
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+# hold buffers may not take setup under the setup target: with no setup margin here, the hold repair and the
+# legalization after it took the worst setup endpoint from +40.0 to +32.5 ps on the tree of 1a913bf
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -setup_margin $::env(ROUTE_SETUP_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/global_route_congestion_repair.rpt
 
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -global_routing
+read_constraints -global_routing
 write_timing_report $::env(FLOW_DIR)/global_route_timing.rpt
 write_summary $summary repaired
 

@@ -8,6 +8,7 @@ foreach vt $::env(SYNTH_VT) {
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$::env(SRF_MACRO).lib
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$::env(SCRATCHPAD_MACRO).lib
 
+source flow/constraints.tcl
 read_sdc $::env(SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl

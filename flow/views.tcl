@@ -1,13 +1,7 @@
 # one corner a session: with several loaded, every view would get the slow corner's clock to output
 set corner $::env(VIEW_CORNER)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach vt $::env(SYNTH_VT) {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
-  }
-}
-read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$::env(SRF_MACRO).lib
-read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$::env(SCRATCHPAD_MACRO).lib
+source flow/libraries.tcl
+read_corner_liberty $corner
 read_db $::env(FLOW_DIR)/final.odb
 
 set name $::env(VIEWS_DIR)/$::env(DESIGN)_[string tolower $corner]

@@ -1,0 +1,148 @@
+Timing margins of the flow
+==========================
+
+Each repair in the flow aims past the limit by a margin, because the
+parasitics that it times on are estimates, and sign-off times the extraction
+of the routed layout. This page gives each margin, the estimate that it
+covers and the measurement that sets it. The settings are in
+``flow/config.mk``; the measurements are recorded in ``runs/correlation.rst``.
+
+.. list-table:: Margins
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Value
+     - Covers
+   * - Placement repair
+     - ``SLEW_MARGIN_PCT``, ``CAP_MARGIN_PCT``
+     - 10%, 10%
+     - placement (Steiner) estimate against global route
+   * - Repair after the clock tree
+     - ``CTS_SETUP_MARGIN_PS``
+     - 40 ps
+     - placement estimate against global route, so that the single-threaded
+       repair at global route has little left to do (``runs/global-route.rst``)
+   * - Repair after the clock tree
+     - ``HOLD_MARGIN_PS``
+     - 12 ps
+     - as ``ROUTE_HOLD_MARGIN_PS``; hold buffers placed here are timed again at
+       global route
+   * - Global-route repair
+     - ``ROUTE_SETUP_MARGIN_PS``
+     - 45 ps
+     - global-route estimate against extraction, setup, and the ECO's own
+       setup margin
+   * - Global-route repair
+     - ``ROUTE_HOLD_MARGIN_PS``
+     - 12 ps
+     - global-route estimate against extraction, hold
+   * - Global-route repair
+     - ``ROUTE_SLEW_MARGIN_PCT``
+     - 28%
+     - global-route estimate against extraction, slew
+   * - ECO on the extraction
+     - ``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``
+     - 5 ps, 0 ps
+     - none: the ECO times the extraction itself, in sign-off's order
+       (``runs/eco.rst``)
+
+The global-route estimate
+-------------------------
+
+The global-route margins are measured against an estimate whose wire R and C
+per layer are themselves fitted to the extraction. ``scripts/wire_layers.py``
+measures each routed net's wire length on each layer;
+``scripts/rc_correlation.py`` fits the extracted wire capacitance and
+resistance of the 33,166 routed signal nets with wire on M2 to M7 by least
+squares to those lengths and the via count, and compares the estimate net by
+net (``make correlation``). On the pass of ``1a913bf`` (routed database
+before the ECO, ``runs/correlation.rst``):
+
+.. list-table:: Layer R and C of the estimate
+   :header-rows: 1
+
+   * - Layer
+     - Platform R (ohm/um)
+     - Fitted R (ohm/um)
+     - Platform C (fF/um)
+     - Fitted C (fF/um)
+   * - M2
+     - 46.2
+     - 30.2
+     - 0.185
+     - 0.143
+   * - M3
+     - 36.3
+     - 31.4
+     - 0.154
+     - 0.131
+   * - M4
+     - 20.3
+     - 17.7
+     - 0.189
+     - 0.175
+   * - M5
+     - 19.3
+     - 18.4
+     - 0.172
+     - 0.165
+   * - M6
+     - 11.9
+     - 11.2
+     - 0.176
+     - 0.180
+   * - M7
+     - 12.5
+     - 11.9
+     - 0.147
+     - 0.162
+
+The single factor used before (``ROUTE_CAP_SCALE`` = 0.835, from the total
+capacitance of all nets) was right on average only because the global route
+over-counts short nets: on long nets on M4 to M6, where the fitted capacitance
+is at or above the platform's, it made the estimate up to 19% light, and
+those are the nets that miss slew. ``ROUTE_LAYER_RC`` carries the fitted
+values. The estimate cannot give clock nets values of their own (the layer
+R and C apply to every net). Fitted on the 2,160 clock nets alone, the
+capacitance is 30% above the signal fit on M3 and 14% and 20% below it on M4
+and M5, where the tree runs; with the signal values, the clock nets' estimated
+wire capacitance totals 9% above the extraction. That residual is left to the
+hold margin and to the ECO, which time the extraction.
+
+Derivation
+----------
+
+Each global-route margin is the largest residual of the fitted estimate
+against the extraction on the nets or endpoints near their limit, measured in
+one-corner sessions with the parasitics read before and after the
+constraints, as sign-off reads them (``runs/correlation.rst``):
+
+- **Setup, 45 ps.** On the 170 endpoints within 60 ps of failing at SS after
+  extraction, the estimate read 11.7 ps better at the median and 39.5 ps better
+  at worst. To that the ECO's setup margin of 5 ps is added
+  (``ECO_SETUP_MARGIN_PS``), since the ECO may spend setup down to it: the
+  pass's +3.5 ps left it none. The worst family, the bank write data of ``u_stream.g_bank[7]``,
+  reads 36 to 40 ps better: 27 ps of it is the wire delay of one 64-load net
+  (``place3946/Y`` to ``_52117_/C1``, 44.6 ps estimated, 71.6 ps extracted) and
+  10 ps the capture clock, which arrives earlier after extraction. 18
+  endpoints of the pass's global-route database read under 40 ps on the
+  fitted estimate and 66 under 50 ps, so the repair has little to do. The
+  hold repair after it keeps the same setup margin (``-setup_margin``):
+  without it, on the pass's tree, hold buffers and legalization took the
+  worst endpoint from +40.0 to +32.5 ps.
+- **Hold, 12 ps.** On the 11,895 endpoints within 30 ps at FF the estimate
+  read at most 11.6 ps better (6.3 ps at the 99th percentile of those within
+  15 ps); at SS, 10.1 ps. The margin stays at 12 ps, which now covers a
+  measured residual. The four-ps misses of the pass at FF came from the order
+  in which the constraints were read, not from the estimate: read after the
+  parasitics, the estimate itself put those endpoints under 2 ps.
+- **Slew, 28%.** Over the 11,519 pins whose estimated slew at SS is above
+  150 ps, extracted slew was at most 1.386 times the estimate (1.122 at the
+  90th percentile). A margin of 1 - 1/1.386 = 28% keeps the worst such pin
+  within the 320 ps limit. On the pass every pin that missed had an estimate
+  of 260 ps or more on the fitted values; 111 pins of the global-route database
+read over 230 ps on them.
+
+The placement and tree-stage margins are not derived here; they are carried
+from the runs that set them (``runs/place.rst``, ``runs/global-route.rst``).
