@@ -209,11 +209,13 @@ correlation: $(FLOW_DIR)/eco.odb
 # (doc/margins.rst); each corner and source is timed in a session of its own
 margins: $(FLOW_DIR)/eco.odb
 	for corner in ss ff; do \
+	  measures=$$([ $$corner = ss ] && echo setup,hold,slew || echo hold); \
 	  for source in estimate extraction; do \
 	    CORNER=$$corner PARASITICS=$$source LAYER_RC=$(LAYER_RC) OUT_PREFIX=$(FLOW_DIR)/margins_$${source}_$$corner \
 	      $(OPENROAD) -log $(FLOW_DIR)/margins_$${source}_$$corner.log scripts/estimate_slack.tcl || exit 1; \
 	  done; \
-	  python3 scripts/compare_estimate.py $(FLOW_DIR)/margins_estimate_$$corner $(FLOW_DIR)/margins_extraction_$$corner \
+	  python3 scripts/compare_estimate.py $$measures $(FLOW_DIR)/margins_estimate_$$corner \
+	    $(FLOW_DIR)/margins_extraction_$$corner \
 	    $(FLOW_DIR)/margins_$$corner.json || exit 1; \
 	done
 

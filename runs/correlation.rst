@@ -60,7 +60,7 @@ Per-net wire C and R, estimate over extraction
      - 1.11 / 1.23 / 1.45
    * - fitted per layer
      - signal
-     - 68,604 / 66,903
+     - 68,603 / 66,903
      - 0.87 / 1.14 / 1.72
      - 0.88 / 1.08 / 1.48
    * - fitted per layer
@@ -196,7 +196,10 @@ Scripts seen to fail
 
 ``scripts/compare_estimate.py`` stops on a list with a line that it cannot
 read (a hold list with an appended line ``garbage``: exit 1, "cannot read
-'garbage'").
+'garbage'"), on setup at FF, where no endpoint lies within 60 ps ("no endpoint
+within 60.0 ps common to both lists", which is why ``make margins`` compares
+setup and slew at SS and hold at both corners), and on a measure it does not
+know.
 
 ``scripts/rc_correlation.py`` stops on a layer list without nets ("no nets"),
 on one with too few clock nets to fit ("0 clock nets with wire, too few to fit

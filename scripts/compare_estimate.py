@@ -1,6 +1,7 @@
 """Residuals of the global-route estimate against the extraction, and the repair margins that cover them.
 
-Usage: python3 compare_estimate.py ESTIMATE_PREFIX EXTRACTION_PREFIX [OUT.json]
+Usage: python3 compare_estimate.py MEASURES ESTIMATE_PREFIX EXTRACTION_PREFIX [OUT.json]
+MEASURES is a comma-separated choice of setup, hold and slew (setup and slew bind at SS, hold at both corners).
 Each prefix names the _setup.txt, _hold.txt and _slew.txt files that scripts/estimate_slack.tcl wrote for one
 corner. Setup and hold residuals (estimated minus extracted slack, ps) are taken over the endpoints within
 SETUP_WINDOW_PS and HOLD_WINDOW_PS of failing after extraction; the slew ratio (extracted over estimated) over
@@ -46,27 +47,31 @@ def residuals(estimate, extraction, window):
 
 
 def main():
-    est_prefix, ext_prefix = sys.argv[1], sys.argv[2]
+    measures = sys.argv[1].split(",")
+    unknown = [name for name in measures if name not in ("setup", "hold", "slew")]
+    if unknown or not measures:
+        raise SystemExit(f"measures must be among setup, hold and slew, not {sys.argv[1]}")
+    est_prefix, ext_prefix = sys.argv[2], sys.argv[3]
     report = {}
-    setup = residuals(read_values(est_prefix + "_setup.txt", 3), read_values(ext_prefix + "_setup.txt", 3),
-                      SETUP_WINDOW_PS)
-    hold = residuals(read_values(est_prefix + "_hold.txt", 3), read_values(ext_prefix + "_hold.txt", 3),
-                     HOLD_WINDOW_PS)
-    est_slew = read_values(est_prefix + "_slew.txt", 2)
-    ext_slew = read_values(ext_prefix + "_slew.txt", 2)
-    pins = [pin for pin in est_slew if pin in ext_slew]
-    if not pins:
-        raise SystemExit("no pin over 150 ps in both slew lists")
-    ratio = [ext_slew[pin] / est_slew[pin] for pin in pins]
-    report["setup_residual_ps"] = summary(setup)
-    report["hold_residual_ps"] = summary(hold)
-    report["slew_ratio"] = summary(ratio)
-    report["margins"] = {
-        "setup_ps": math.ceil(max(setup)),
-        "hold_ps": math.ceil(max(hold)),
-        "slew_pct": math.ceil(100 * (1 - 1 / max(ratio))),
-    }
-    write_report(report, sys.argv[3] if len(sys.argv) > 3 else None)
+    margins = {}
+    for side, window in (("setup", SETUP_WINDOW_PS), ("hold", HOLD_WINDOW_PS)):
+        if side not in measures:
+            continue
+        residual = residuals(read_values(f"{est_prefix}_{side}.txt", 3), read_values(f"{ext_prefix}_{side}.txt", 3),
+                             window)
+        report[f"{side}_residual_ps"] = summary(residual)
+        margins[f"{side}_ps"] = math.ceil(max(residual))
+    if "slew" in measures:
+        est_slew = read_values(est_prefix + "_slew.txt", 2)
+        ext_slew = read_values(ext_prefix + "_slew.txt", 2)
+        pins = [pin for pin in est_slew if pin in ext_slew]
+        if not pins:
+            raise SystemExit("no pin over 150 ps in both slew lists")
+        ratio = [ext_slew[pin] / est_slew[pin] for pin in pins]
+        report["slew_ratio"] = summary(ratio)
+        margins["slew_pct"] = math.ceil(100 * (1 - 1 / max(ratio)))
+    report["margins"] = margins
+    write_report(report, sys.argv[4] if len(sys.argv) > 4 else None)
 
 
 if __name__ == "__main__":
