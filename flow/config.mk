@@ -92,9 +92,9 @@ export ROUTE_MAX_SETUP_MISS_PS = 30
 # layer, resistance (kohm/um) and capacitance (fF/um) of each signal layer for the global-route estimate,
 # fitted by least squares to the extraction of 33,166 routed signal nets (scripts/rc_correlation.py on the pass
 # of 1a913bf, runs/correlation.rst); they replace the platform's values and one capacitance factor, which made
-# long upper-layer nets read up to 19% light and gave the slew misses (doc/margins.rst)
-export ROUTE_LAYER_RC = M2 0.03021 0.1431 M3 0.03144 0.1309 M4 0.01768 0.1750 M5 0.01845 0.1648 \
-  M6 0.01121 0.1797 M7 0.01189 0.1623
+# long upper-layer nets read up to 19% light and gave the slew misses (doc/margins.rst); one line, since
+# scripts/check_floorplan.py reads this file line by line
+export ROUTE_LAYER_RC = M2 0.03021 0.1431 M3 0.03144 0.1309 M4 0.01768 0.1750 M5 0.01845 0.1648 M6 0.01121 0.1797 M7 0.01189 0.1623
 # ten of the fifteen cores: the detailed route is the longest stage, and the rest leaves room for one four-thread job beside it
 export ROUTE_THREADS = 10
 # a clean run converges in well under twenty rounds, and more only burn the hour
