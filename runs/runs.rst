@@ -338,6 +338,44 @@ Sign-off runs of the session, each with its own output folder:
    * - CI at ``97b4eee``
      - ``.ci/run`` in a fresh clone with an empty HOME
      - pass in 1,146 s
+   * - correlation on the pass of ``1a913bf`` (scratch copy of its
+       ``global_route.odb``, ``route.odb``, ``route.spef``)
+     - ``make correlation`` with the fitted and the platform layer RC,
+       ``make margins``; first by hand, then by the committed scripts
+     - per-layer fit, per-net ratios, residuals and margins
+       (``runs/correlation.rst``, ``runs/excerpts/correlation_pass2.txt``);
+       ``make margins`` at ``e90117c`` stopped at FF, where no setup endpoint
+       lies within 60 ps (mended at ``d82607f``)
+   * - one-corner slack of the pass's routed database with the shared Liberty
+       loop (scratch)
+     - ``flow/corner_slack.tcl`` at SS after the change
+     - +3.5 ps setup, +5.8 ps hold, 15 slew misses: equal to the pass's
+   * - global-route stage on the pass's tree database (scratch), fitted RC,
+       40 ps setup target, hold repair without a setup margin
+     - global route and repair
+     - 8 nets buffered for slew, 13 setup endpoints repaired to +40.0 ps, then
+       +32.5 ps after the hold repair and legalization; hold +9.0 ps at FF
+   * - the same at ``e90117c``: 45 ps target, hold repair with the setup margin
+     - global route and repair
+     - 8 nets for slew, 27 setup endpoints to +45.1 ps; +31.9 ps after (worst
+       ``u_stream.g_bank[3].u_bank.u_write_gate.u_icg/ENA``, whose residual on
+       the pass was 6.1 ps); the ``g_bank[7]`` write data at +49.7 ps or more
+       (``scripts/estimate_slack.tcl``); 295 hold buffers
+   * - views stage at SS on the pass's final database with the shared Liberty
+       loop (scratch)
+     - ``flow/views.tcl`` with ``VIEW_CORNER=SS``
+     - Liberty, SPEF, clock figures and report written
+   * - ``make signoff`` at ``e90117c`` in a fresh clone
+     - synthesis to the clock tree; stopped in the repair after the tree
+     - stopped by hand when CI at the same commit failed; its tree equalled
+       the previous pass's (2 leaf buffers, 15 repeaters, same database size)
+   * - CI at ``e90117c``
+     - ``.ci/run`` in a fresh clone, first in a cleared environment, then with
+       only HOME emptied
+     - first stopped at synthesis (``FLOW_HOME`` unset by the invocation);
+       then failed at ``check-floorplan``: ``scripts/check_floorplan.py`` does
+       not read a continued line of ``flow/config.mk`` (mended at
+       ``f8b51c6``; the rest of ``make ci`` then passed in that clone)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
