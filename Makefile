@@ -203,7 +203,7 @@ correlation: $(FLOW_DIR)/eco.odb
 	  -log $(FLOW_DIR)/estimate_$(LAYER_RC).log scripts/estimate_spef.tcl
 	$(OPENROAD_PYTHON) scripts/wire_layers.py $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_layers.csv
 	python3 scripts/rc_correlation.py $(FLOW_DIR)/route_layers.csv $(FLOW_DIR)/route.spef \
-	  $(FLOW_DIR)/estimate_$(LAYER_RC).spef $(FLOW_DIR)/correlation_$(LAYER_RC).json
+	  $(FLOW_DIR)/estimate_$(LAYER_RC).spef --out $(FLOW_DIR)/correlation_$(LAYER_RC).json
 
 # the residuals of that estimate against the extraction at SS and FF, and the repair margins that cover them
 # (doc/margins.rst); each corner and source is timed in a session of its own
@@ -215,8 +215,7 @@ margins: $(FLOW_DIR)/eco.odb
 	      $(OPENROAD) -log $(FLOW_DIR)/margins_$${source}_$$corner.log scripts/estimate_slack.tcl || exit 1; \
 	  done; \
 	  python3 scripts/compare_estimate.py $$measures $(FLOW_DIR)/margins_estimate_$$corner \
-	    $(FLOW_DIR)/margins_extraction_$$corner \
-	    $(FLOW_DIR)/margins_$$corner.json || exit 1; \
+	    $(FLOW_DIR)/margins_extraction_$$corner --out $(FLOW_DIR)/margins_$$corner.json || exit 1; \
 	done
 
 check-floorplan: $(FLOW_DIR)/place.odb

@@ -1,20 +1,11 @@
-"""Residuals of the global-route estimate against the extraction, and the repair margins that cover them.
-
-Usage: python3 compare_estimate.py MEASURES ESTIMATE_PREFIX EXTRACTION_PREFIX [OUT.json]
-MEASURES is a comma-separated choice of setup, hold and slew (setup and slew bind at SS, hold at both corners).
-Each prefix names the _setup.txt, _hold.txt and _slew.txt files that scripts/estimate_slack.tcl wrote for one
-corner. Setup and hold residuals (estimated minus extracted slack, ps) are taken over the endpoints within
-SETUP_WINDOW_PS and HOLD_WINDOW_PS of failing after extraction; the slew ratio (extracted over estimated) over
-the pins whose estimate is above 150 ps. The margin of each is its largest residual, rounded up. Fails on a
-missing file, a line it cannot read, or a list without a common endpoint or pin.
-"""
+import argparse
 import math
-import sys
 
 import numpy
 
 from rc_correlation import write_report
 
+# residuals count only near a miss, and each margin is the largest residual, rounded up
 SETUP_WINDOW_PS = 60.0
 HOLD_WINDOW_PS = 30.0
 
@@ -47,11 +38,18 @@ def residuals(estimate, extraction, window):
 
 
 def main():
-    measures = sys.argv[1].split(",")
+    parser = argparse.ArgumentParser(description="residuals of the estimate against the extraction, and the margins "
+                                     "that cover them")
+    parser.add_argument("measures", help="comma-separated: setup, hold, slew")
+    parser.add_argument("estimate", help="prefix of the estimate's lists (scripts/estimate_slack.tcl)")
+    parser.add_argument("extraction", help="prefix of the extraction's lists")
+    parser.add_argument("--out", help="JSON copy of the report")
+    arguments = parser.parse_args()
+    measures = arguments.measures.split(",")
     unknown = [name for name in measures if name not in ("setup", "hold", "slew")]
-    if unknown or not measures:
-        raise SystemExit(f"measures must be among setup, hold and slew, not {sys.argv[1]}")
-    est_prefix, ext_prefix = sys.argv[2], sys.argv[3]
+    if unknown:
+        raise SystemExit(f"measures must be among setup, hold and slew, not {arguments.measures}")
+    est_prefix, ext_prefix = arguments.estimate, arguments.extraction
     report = {}
     margins = {}
     for side, window in (("setup", SETUP_WINDOW_PS), ("hold", HOLD_WINDOW_PS)):
@@ -71,7 +69,7 @@ def main():
         report["slew_ratio"] = summary(ratio)
         margins["slew_pct"] = math.ceil(100 * (1 - 1 / max(ratio)))
     report["margins"] = margins
-    write_report(report, sys.argv[4] if len(sys.argv) > 4 else None)
+    write_report(report, arguments.out)
 
 
 if __name__ == "__main__":

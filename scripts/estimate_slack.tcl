@@ -1,14 +1,9 @@
-# one corner of the global-route estimate, or of the extraction, in sign-off's order (parasitics, constraints,
-# parasitics again), written as endpoint and pin lists for scripts/compare_estimate.py:
-#   PARASITICS=estimate   global_route.odb under LAYER_RC: fitted (ROUTE_LAYER_RC), platform, or a literal list
-#                         of layer, kohm/um and fF/um triples
-#   PARASITICS=extraction route.odb with route.spef
-# OUT_PREFIX names the files: _setup.txt and _hold.txt (endpoint, slack in ps, start point), _slew.txt (pin,
-# slew in ps, for pins over 150 ps)
 set corner $::env(CORNER)
 source flow/libraries.tcl
 read_corner_liberty [string toupper $corner]
 set out $::env(OUT_PREFIX)
+
+# the estimate of global_route.odb, or the extraction of route.odb, read as sign-off reads parasitics
 if {$::env(PARASITICS) eq "extraction"} {
   read_db $::env(FLOW_DIR)/route.odb
   set ::clock_tree_built 1
@@ -30,6 +25,7 @@ if {$::env(PARASITICS) eq "extraction"} {
   error "PARASITICS is '$::env(PARASITICS)', not estimate or extraction"
 }
 
+# endpoint, slack (ps) and start point of every timed endpoint
 proc write_ends {file side} {
   set channel [open $file w]
   set count 0

@@ -1,6 +1,3 @@
-# the global-route estimate of every net of the global-route database, written as SPEF, under the layer R and C
-# of ROUTE_LAYER_RC, or under the platform's own with LAYER_RC=platform (scripts/rc_correlation.py compares it
-# with the extraction)
 source flow/libraries.tcl
 read_corner_liberty SS
 read_db $::env(FLOW_DIR)/global_route.odb
@@ -8,6 +5,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} {
   error "no global routes in $::env(FLOW_DIR)/global_route.odb"
 }
+# fitted layer values unless the platform's own are asked for
 if {$::env(LAYER_RC) ne "platform"} {
   foreach {layer r c} $::env(ROUTE_LAYER_RC) {
     set_layer_rc -layer $layer -resistance $r -capacitance $c

@@ -1,18 +1,7 @@
-"""Wire R and C of the global-route estimate against the extraction, net by net, and per-layer values fitted
-to the extraction.
-
-Usage: python3 rc_correlation.py LAYERS.csv EXTRACTED.spef ESTIMATE.spef [OUT.json]
-LAYERS.csv is written by wire_layers.py from the routed database that EXTRACTED.spef was extracted from;
-ESTIMATE.spef by `estimate_parasitics -global_routing -spef_file` on the global-route database before it.
-Prints, for clock and signal nets apart, the total and the 10th, 50th and 90th percentile of the per-net
-ratio estimate/extraction of wire C and R, and per-layer C (fF/um) and R (ohm/um) fitted by least squares
-to the extraction of the routed wires. Fails on a file without nets, a unit it does not know, a net missing
-from a file, or a fitted value that is not positive.
-"""
+import argparse
 import csv
 import json
 import re
-import sys
 
 import numpy
 
@@ -81,9 +70,16 @@ def write_report(report, path):
 
 
 def main():
-    layers = read_layers(sys.argv[1])
-    extracted = read_spef(sys.argv[2])
-    estimated = read_spef(sys.argv[3])
+    parser = argparse.ArgumentParser(description="wire R and C of an estimate against the extraction, net by net, "
+                                     "and per-layer values fitted to the extraction")
+    parser.add_argument("layers", help="CSV of scripts/wire_layers.py for the extracted database")
+    parser.add_argument("extracted", help="SPEF of the extraction")
+    parser.add_argument("estimate", help="SPEF of the estimate (estimate_parasitics -spef_file)")
+    parser.add_argument("--out", help="JSON copy of the report")
+    arguments = parser.parse_args()
+    layers = read_layers(arguments.layers)
+    extracted = read_spef(arguments.extracted)
+    estimated = read_spef(arguments.estimate)
     report = {}
     for kind in ("clock", "signal"):
         names = [name for name, row in layers.items() if row["kind"] == kind]
@@ -120,7 +116,7 @@ def main():
             "fit_via_c_ff": round(float(fit_c[-1]), 5),
             "fit_via_r_ohm": round(float(fit_r[-1]), 3),
         }
-    write_report(report, sys.argv[4] if len(sys.argv) > 4 else None)
+    write_report(report, arguments.out)
 
 
 if __name__ == "__main__":

@@ -1,17 +1,16 @@
-"""Routed wire length per layer and via count of every signal and clock net of a database.
-
-Usage: openroad -python wire_layers.py DATABASE OUT.csv
-Writes one row per routed net: name, kind (clock or signal), via count, then um on M1 to M9.
-"""
+import argparse
 import csv
-import sys
 
 import odb
 from openroad import Design, Tech
 
 LAYERS = [f"M{n}" for n in range(1, 10)]
 
-database, out = sys.argv[1], sys.argv[2]
+parser = argparse.ArgumentParser(description="routed wire length per layer and via count of each net")
+parser.add_argument("database")
+parser.add_argument("out", help="CSV: net, kind (clock or signal), vias, um on M1 to M9")
+arguments = parser.parse_args()
+database, out = arguments.database, arguments.out
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
