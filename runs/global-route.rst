@@ -80,3 +80,47 @@ Cell area rose by 5% (9,408 against 8,976 um2) and utilization to 57.7%.
 Setup closed at +3.5 ps, but hold at FF reached only +1.1 ps against the
 12 ps margin (134 hold buffers), so the hold misses after extraction may
 remain. Detailed routing of this database has not run.
+
+Third pass, at ``f8b51c6``
+--------------------------
+
+The stage now reads the constraints after the parasitics, estimates with the
+layer R and C fitted to the extraction, and repairs to 45 ps of setup, 12 ps
+of hold and 28% of slew (``doc/margins.rst``). It took 883 s. The repair
+buffered 10 nets for slew (19 buffers, 6 resized cells), brought 32 setup
+endpoints to +45.2 ps and added 239 hold buffers::
+
+   cts      cells  65207  ...  ss_wns_ps    42.0  ss_tns_ps       0.0  ss_hold_ps    25.6  ff_wns_ps   223.3  ...  ff_hold_ps    10.1
+   groute   cells  65207  ...  ss_wns_ps    28.7  ss_tns_ps       0.0  ss_hold_ps    17.6  ff_wns_ps   223.4  ...  ff_hold_ps     1.2
+   repaired cells  65473  ...  ss_wns_ps    30.2  ss_tns_ps       0.0  ss_hold_ps    21.7  ff_wns_ps   221.2  ...  ff_hold_ps     8.7
+
+The repaired database reads +30.2 ps, not the +45.2 ps that the repair
+reached. The worst endpoints are SRF bank clock-gate enables
+(``u_stream.g_bank[7].u_bank.u_write_gate.u_icg/ENA`` +30.2 ps,
+``g_bank[6]``'s access gate +34.7 ps) and the ``g_bank[7]`` write data
+(+39.3 ps), whose residual on the previous pass was 36 to 40 ps, so they may
+come out of extraction with a few picoseconds or none
+(``scripts/estimate_slack.tcl`` on the stage's database).
+
+A copy of the stage on the pass's tree database, with the slack printed
+between the steps, shows where the 15 ps go:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup at SS (ps)
+   * - setup and hold repair (functional mode)
+     - +45.2
+   * - legalization, before the changed nets are rerouted
+     - +45.2
+   * - ``global_route -end_incremental`` (the pass's database)
+     - +30.2
+   * - a second setup round on the rerouted nets (11 endpoints, 42 resized
+       cells, 41 of them by threshold voltage)
+     - +45.2
+
+So the incremental route that closes the repair lengthens the nets that the
+repair changed, and only a second round on those routes holds the target.
+Hold at FF stayed at +8.7 ps through the second round. The pass was not
+changed while it ran; the second round waits for the routed result.
