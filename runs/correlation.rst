@@ -206,3 +206,45 @@ on one with too few clock nets to fit ("0 clock nets with wire, too few to fit
 6 layers and vias") and on one naming a net that the parasitics lack ("1
 signal nets missing from a parasitics file, first no_such_net"), each with
 exit 1.
+
+On the third pass
+-----------------
+
+``make correlation`` and ``make margins`` on the third pass's own databases
+(``f8b51c6``, routed database before its ECO), with the fitted layer values
+in the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass (measured)
+     - Third pass
+   * - Signal wire C, est./ext. total; per-net p10 / p50 / p90
+     - 68,603 / 66,903 fF; 0.87 / 1.14 / 1.72
+     - 68,665 / 67,012 fF; 0.87 / 1.13 / 1.72
+   * - Clock wire C, est./ext. total
+     - 7,708 / 7,057 fF
+     - 7,697 / 7,030 fF
+   * - Signal R, per-net p50
+     - 1.08
+     - 1.09
+   * - Setup residual at SS, largest (endpoints within 60 ps)
+     - 39.5 ps (170)
+     - 40.7 ps (101)
+   * - Hold residual at FF, largest (endpoints within 30 ps)
+     - 11.6 ps (11,895)
+     - 13.0 ps (11,859)
+   * - Hold residual at SS, largest
+     - 10.1 ps (177)
+     - 18.7 ps (55)
+   * - Slew ratio ext./est., p99 and largest
+     - 1.282, 1.386
+     - 1.276, 1.373
+
+The layer capacitances fitted again on the third pass lie within 1% of
+those in ``ROUTE_LAYER_RC`` on every layer. No pin missed slew after
+extraction. The largest hold residuals, 13.0 ps at FF and 18.7 ps at SS, are
+above the 12 ps margin, but no endpoint missed hold after extraction, so the
+ECO had none to mend. The largest setup residual, 40.7 ps, is 1.2 ps above
+the 39.5 ps from which the 45 ps target was derived.

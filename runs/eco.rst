@@ -355,3 +355,44 @@ of ``flow/extract.tcl``'s summary, both corners in one session, now reads hold
 +4.1 ps at SS and -4.5 ps at FF, where it read +19.5 and +3.2 with the
 constraints first; sign-off, one corner a session, reads +5.8 and -4.0, as
 ``flow/corner_slack.tcl`` does. The ECO's decisions rest on the latter.
+
+Third pass, at ``f8b51c6``
+--------------------------
+
+The routed database of the third pass read -1.4 ps of setup at SS after
+extraction (one corner a session), with hold at +14.1 and +4.9 ps and no slew
+miss. The stage's setup repair, which runs only on a setup miss, swapped the
+threshold voltage of 16 cells on the extracted parasitics and needed no
+hold buffer. 55 nets were routed again, in one pass without violations::
+
+   route at ss: setup -1.4 ps, hold 14.1 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+   route at ff: setup 223.1 ps, hold 4.9 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+   ECO: 55 nets to route again: ...
+   ECO: pass 1, 55 nets to route, 61406 held
+   ECO: pass 1 left 0 violations on 0 nets
+   ECO: WARNING 19 markers round the changed nets (eco_check_drc.rpt)
+   eco at ss: setup 19.9 ps, hold 14.1 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+   eco at ff: setup 223.4 ps, hold 5.1 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+
+The stage took 1,339 s on 10 threads. The 19 markers of the check round the
+changed nets are a warning only; sign-off's routing and DRC checks judge the
+final database.
+
+The whole run of the pass then failed its routing check on those 55 nets:
+21 violations, all between a rerouted net and a held neighbour (corner
+spacing on M2 and M4, end-of-line keep-out and spacing on M2 to M4;
+``runs/excerpts/signoff_pass3.txt``). The router saw the neighbours only as
+special wires, and these rules are not held against special wires. The
+stage's own check round the changed nets had reported 19 markers as a
+warning.
+
+A threshold-voltage swap needs no new wire, since ASAP7's flavours of a cell
+differ only in their implant layers (the R, L and SL LEFs of each cell are
+equal but for the RVTN/RVTP, LVTN/LVTP or SLVTN/SLVTP obstructions). A copy
+of the stage that compares cells by their pin shapes and routing
+obstructions, not by master name, found no net to route again on the pass's
+routed database, but the same 55 nets still came to the routing step without
+wires, so another step of the ECO session takes them up (the incremental
+global route or the swap itself; not yet found). That copy was stopped and
+is not committed. Until it is found, a setup ECO of swaps leaves the routing
+check open.

@@ -376,6 +376,41 @@ Sign-off runs of the session, each with its own output folder:
        then failed at ``check-floorplan``: ``scripts/check_floorplan.py`` does
        not read a continued line of ``flow/config.mk`` (mended at
        ``f8b51c6``; the rest of ``make ci`` then passed in that clone)
+   * - CI at ``f8b51c6``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass in 1,081 s
+   * - third pass: ``make signoff`` at ``f8b51c6`` in a fresh clone, empty build
+       folder, shared folder beside it
+     - synthesis to GDS, views, read-back, whole run, IR at offset b, own
+       checks
+     - SIGNOFF FAIL, 26 passed; failed: routing (21 violations on the ECO's
+       rerouted nets), electrical (stale pending row only), rebuilt (Liberty
+       views moved, committed after); open: record. Setup +19.9 / +173.6 /
+       +223.4 ps, hold +14.1 / +9.9 / +5.1 ps, no slew miss
+       (``runs/signoff.rst``, ``runs/excerpts/signoff_pass3.txt``)
+   * - third pass, stages
+     - global route and repair; detailed route; ECO
+     - global route +30.2 ps setup, +8.7 ps hold at FF, no overflow; detailed
+       route 17,028 to 0 violations in five rounds (6,681 s); extraction -1.4
+       ps setup, ECO of 16 threshold-voltage swaps to +19.9 ps
+       (``runs/global-route.rst``, ``runs/eco.rst``)
+   * - global-route stage on the third pass's tree (scratch), slack printed
+       between steps, second setup round
+     - global route and repair
+     - +45.2 after repair and after legalization, +30.2 after the closing
+       incremental route, +45.2 after a second round (``runs/global-route.rst``)
+   * - correlation and margins on the third pass (scratch links to its
+       databases)
+     - ``make correlation``, ``make margins``
+     - ``runs/correlation.rst``
+   * - ECO with cells compared by footprint, on a copy of the third pass's
+       routed database (not committed)
+     - ``flow/eco.tcl``, then ``flow/eco_route.tcl``
+     - no net to route by footprint, yet 55 nets came to the routing step
+       without wires; stopped (``runs/eco.rst``)
+   * - ``--only rebuilt`` on the third pass's build after ``make commit-views``
+     - rebuilt
+     - pass, 4 of 4
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

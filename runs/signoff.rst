@@ -268,3 +268,129 @@ estimate (``place4820/A`` and the ``B2`` inputs of four like gates,
 ``_51553_``, ``_51750_``, ``_51931_``, ``_52143_``). The ECO's slew repair
 (``ECO_SLEW_REPAIR``) mended three of them on a copy but its new buffer could
 not be routed between held wires, so it is off and the row stays pending.
+
+Third pass, at ``f8b51c6``
+--------------------------
+
+``make signoff`` ran uninterrupted at ``f8b51c6`` in a fresh clone whose build
+folder started empty, with a copy of the shared folder beside it, so the lock
+check compared and passed. Nothing was pulled into the clone while it ran. It
+started at 22:16 UTC; placement took 634 s, the tree and its repair 2,950 s,
+global route 883 s, detailed route 6,681 s on 10 threads (17,028 violations
+to 0 in five rounds) and the ECO 1,339 s. The flow read the constraints after
+the parasitics in every stage, estimated with the fitted layer R and C and
+repaired to the derived margins (``doc/margins.rst``). An earlier start at
+``e90117c`` was stopped in the tree stage when CI at that commit failed.
+
+The whole run on the final database gives SIGNOFF FAIL, 26 checks passed
+(``runs/excerpts/signoff_pass3.txt``):
+
+- routing: 21 violations on nets that the ECO routed again (``runs/eco.rst``);
+- electrical: only the stale pending row; slew, capacitance and fanout pass,
+  so the row is gone;
+- rebuilt: the three Liberty views moved with the new database; they are
+  committed from this build (``make commit-views`` in the clone), and
+  ``--only rebuilt`` then passes on it. No flow input changed;
+- record: open, since no whole run has passed.
+
+The same ``make signoff`` then passed the IR check at offset b (1.82%,
+12.7 mV) and every own check (scan shift through the nine chains on the final
+netlist, four-state reset, SLVT share 6.5% of 61,449 cells, chain order and
+coverage, outline); the read-back of the views passed at SS, TT and FF. It
+took 250 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass, last run
+     - Third pass
+   * - Setup slack, SS / TT / FF (func)
+     - +3.5 / +191.1 / +245.2 ps
+     - +19.9 / +173.6 / +223.4 ps
+   * - Hold slack, SS / TT / FF (func and shift)
+     - +12.7 / +6.2 / +0.5 ps
+     - +14.1 / +9.9 / +5.1 ps
+   * - Slew at SS
+     - 356 ps on 15 pins
+     - met
+   * - Clock arrival (SS), skew, port registers, clock-pin slew
+     - 285 ps, 80 ps, 44.9 ps, 47.8 ps
+     - 286.5 ps, 78.6 ps, 45.1 ps, 35.4 ps
+   * - Placed cells, cell area
+     - 61,303, 9,296 um2
+     - 61,449, 9,309 um2
+   * - Router violations, wire
+     - 0, 463 mm
+     - 21, 463.4 mm
+   * - Power on the workload (TT)
+     - 51.3 mW
+     - 51.4 mW
+   * - Static IR drop, offsets a and b
+     - 2.18%, 1.82%
+     - 2.18%, 1.82%
+   * - Gate simulation
+     - 24 of 24 items
+     - 24 of 24 items
+
+Slew is met: the fitted estimate and the 28% margin had the global-route
+repair buffer 10 nets. Setup after extraction was -1.4 ps before the ECO,
+which the ECO's swaps took to +19.9 ps; the global-route repair had reached
++45.2 ps, but its closing incremental route took the repaired paths back to
++30.2 ps (``runs/global-route.rst``).
+
+The five worst setup paths at SS after the ECO (sign-off's
+``timing/func/SS/setup.rpt``) all start at ``u_stream.g_in[0].u_in.read_ptr[1]_reg``, the read pointer
+of stream input 0, and run through the SRF bank arbitration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End point
+     - Slack (ps)
+     - What dominates
+   * - ``u_stream.g_bank[6].u_bank.u_access_gate.u_icg/ENA``
+     - +19.9
+     - the last gate, ``_81467_`` (NAND3x1, SLVT), drives 19.6 fF at 225 ps of
+       slew (100 ps of delay), and the clock gate's setup is 58.5 ps
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[25]_reg/D``
+     - +37.9
+     - the 64-load write-data select net of ``place3949`` (BUFx5, 51.1 fF),
+       whose slow slew gives the ``_52122_`` AO222x2 ahead of the register
+       174 ps
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[48]_reg/D``
+     - +39.0
+     - the same select net
+   * - ``u_stream.g_bank[6].u_bank.u_write_gate.u_icg/ENA``
+     - +39.5
+     - the bank's write-gate enable after the same arbitration
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[23]_reg/D``
+     - +40.3
+     - the same select net
+
+Hold buffers, counted by ``scripts/hold_buffers.tcl`` on each pass's
+global-route database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Hold buffers
+     - Shift-only paths
+     - Functional paths
+     - Area (um2)
+   * - second (``1a913bf``)
+     - 10,341
+     - 9,220
+     - 1,121
+     - 753.9
+   * - third (``f8b51c6``)
+     - 10,457
+     - 9,204
+     - 1,253
+     - 762.3
+
+The functional count rose by 132, spread over many groups (the scratchpad's
+from 30 to 44, the largest rise); the repairs after the tree and at global
+route now read the constraints after the parasitics. The share of each cause
+was not traced.

@@ -8,15 +8,16 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-The block is not signed off. The second full pass has run as `make signoff`
-in a clean checkout, from an empty build folder to GDS, views and the whole
-sign-off run. On its final database the last whole run gives SIGNOFF OPEN:
-every check passes but two, and the two are in `signoff/pending`. Slew at SS
-is up to 356 ps on 15 pins against 320, and the record (`runs/signoff.csv`)
-waits for a run that passes its figures. Setup, hold, the clock tree, routing,
-DRC, LVS, IR at both offsets, power, gate simulation, the rebuilt views and
-the project's own checks pass (see Status, `runs/signoff.rst`). The block is
-flat and has one level.
+The block is not signed off. The third full pass ran as one uninterrupted
+`make signoff` at `f8b51c6` in a fresh clone, from an empty build folder to
+GDS, views and the whole sign-off run. Its whole run gives SIGNOFF FAIL: 26
+checks pass, and of the three that fail only routing is a fault of the
+layout. The setup ECO routed 55 nets again against held neighbours and left
+21 spacing violations (`runs/eco.rst`); the electrical check failed only on
+its stale pending row, since slew is now met; and the Liberty views moved
+with the database and are committed from that build. Setup, hold, slew, the
+clock tree, DRC, LVS, IR, power and gate simulation pass (see Status,
+`runs/signoff.rst`). The block is flat and has one level.
 
 ![routed vc_cluster](runs/final.png)
 
@@ -25,38 +26,36 @@ flat and has one level.
 Each figure names the run that made it and the commit of the flow that the run
 used; the report lines behind them are in `runs/excerpts/` and the run records
 in `runs/`. SRAM timing rests on typical-only views, and SRAM power on the
-limits' figures, so both are estimates. "Pass 2" is `make signoff` in a
-clean checkout: its build folder started empty at `4b16bd6`, and make took each stage from the commit current when it
-reached it, the tree and routes from `1a913bf`, the ECO from `0f4c4d8`, and the
-last whole run from `a2ab41a` (`runs/signoff.rst`). "Run 1" is the pass's
-first whole run, before its ECO (`a63daac`); "last run" is the whole run on
-the final database after the ECO. The ECO scripts at the head were simplified
-after the pass; rerun on a copy of its routed database they give the same
-buffers and an equal extraction (`runs/eco.rst`).
+limits' figures, so both are estimates. "Pass 3" is `make signoff` at
+`f8b51c6` in a fresh clone with an empty build folder, uninterrupted, with
+its whole run on the final database after the ECO
+(`runs/excerpts/signoff_pass3.txt`). The commits after `f8b51c6` change no
+flow stage: they add records, the views committed from that pass, and the
+measurement targets `make correlation` and `make margins`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +3.5 ps setup slack (extracted); +191.1 at TT, +245.2 at FF | last run |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | +12.7 / +6.2 / +0.5 ps (func and shift) | last run (run 1: -4.0 ps at FF on 8 link inputs, mended by the ECO) |
-| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 61,303 placed at the end | last run |
-| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | last run (goal passes) |
-| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | last run (goals pass); own checks |
-| Starting utilization | 52% | 52.0% | own checks, run 1 |
-| Final utilization | | 57.7% (9,296 um2 of cells) | last run |
-| SLVT share | at most 35% | 6.5% of 61,303 cells | own checks on the final database, last run |
-| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | last run (goal passes) |
-| Issue rate | at least 0.98 words per cycle | 0.999 | last run (goal passes) |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, mutants 100% | last run; CI at `a52c2bd` |
-| Gate simulation, equivalence, RTL match | pass | 24 of 24 gate-simulation items, equivalence and RTL proofs pass | last run (run 1: four seed-2 runs failed from the testbench's reset order, `runs/gatesim.rst`) |
-| Clock tree | about 250 ps insertion, port registers within 5% of the period | 285 ps mean at SS, skew 80 ps, port registers 44.9 ps from the mean | last run |
-| Clock-pin slew at TT | at most 60 ps | 47.8 ps | last run |
-| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | 356 ps on 15 pins; every port buffered | last run (slew open) |
-| Global route | no overflow | no overflow on M2 to M7 | global-route, `1a913bf` (runs/runs.rst) |
-| Detailed route, DRC, LVS | clean | 0 router violations in seven rounds and after the ECO, deck and LVS pass, GDS equal to the database; 463 mm of wire, 634,344 vias | last run |
-| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | last run |
-| Power on the workload (TT) | recorded | 51.3 mW (SRAMs 35.9 mW, clock 4.5 mW) | last run |
-| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | `rebuilt` passes; read-back passes at SS, TT and FF | last run; `make read-views` |
-| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains) | own checks, last run |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +19.9 ps setup slack (extracted); +173.6 at TT, +223.4 at FF | pass 3 (-1.4 ps before its ECO) |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | +14.1 / +9.9 / +5.1 ps (func and shift) | pass 3 |
+| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 61,449 placed at the end | pass 3 |
+| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass 3 (goal passes) |
+| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | pass 3 (goals pass); own checks |
+| Starting utilization | 52% | 52.0% | own checks in CI at `f8b51c6` |
+| Final utilization | | 57.8% (9,309 um2 of cells) | pass 3 |
+| SLVT share | at most 35% | 6.5% of 61,449 cells | own checks on the final database, pass 3 |
+| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | pass 3 (goal passes) |
+| Issue rate | at least 0.98 words per cycle | 0.999 | pass 3 (goal passes) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | pass 3; CI at `f8b51c6` |
+| Gate simulation, equivalence, RTL match | pass | 24 of 24 gate-simulation items, equivalence and RTL proofs pass | pass 3 |
+| Clock tree | about 250 ps insertion, port registers within 5% of the period | 286.5 ps mean at SS, skew 78.6 ps, port registers 45.1 ps from the mean | pass 3 |
+| Clock-pin slew | at most 60 ps | 35.4 ps (sign-off's `clock_slew_ps`) | pass 3 |
+| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met; every port buffered | pass 3 |
+| Global route | no overflow | no overflow on M2 to M7 | pass 3 (`runs/global-route.rst`) |
+| Detailed route, DRC, LVS | clean | 0 router violations after detailed route; 21 after the ECO's reroute (routing open); deck and LVS pass; 463.4 mm of wire, 636,824 vias | pass 3 |
+| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | pass 3 |
+| Power on the workload (TT) | recorded | 51.4 mW (SRAMs 35.9 mW, clock 4.5 mW) | pass 3 |
+| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes on the pass's build with the views committed after it | pass 3; `make read-views` |
+| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass 3 |
 
 ## Status
 
@@ -66,11 +65,12 @@ entries, the model and the testbench with its twelve runs, coverage and
 mutants, the constraints for `func` and `shift`, the flow from synthesis to
 GDS and the hand-off views under `make`, the project's own checks, the
 read-back of the views by a top level of eight clusters (`make read-views`),
-and the integration notes (`doc/integration.rst`). In the last whole run the
-clock tree (insertion, skew at the port registers, clock-pin slew), the port
-buffers, setup and hold at every corner, gate simulation, routing, DRC, LVS,
-IR at both offsets, power and the committed views pass. The integration notes
-still give some figures of the previous pass's database, marked as such.
+and the integration notes (`doc/integration.rst`). Every flow stage now reads
+the constraints after its parasitics, as sign-off does; the global-route
+estimate takes per-layer R and C fitted to the extraction, and its repair
+aims at margins derived from the measured residuals (`doc/margins.rst`,
+`runs/correlation.rst`). In pass 3 setup, hold and slew at every corner, the
+clock tree, DRC, LVS, IR, power and gate simulation pass.
 
 RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: no
 open item calls for an RTL change. From here on an RTL change needs a
@@ -78,26 +78,25 @@ reason from a report, a review or a failing test, given in its commit message
 and in `runs/`.
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
-- slew at SS up to 356 ps on 15 pins against 320. The routed long nets read
-  slower than the global-route estimate. The ECO's slew repair is written
-  but off (`ECO_SLEW_REPAIR = 0`), because its new buffer could reach its pin
-  only across two held M2 wires (`runs/eco.rst`);
+- routing: 21 violations after the ECO. Pass 3's extracted setup was -1.4 ps,
+  and the ECO swapped the threshold voltage of 16 cells, which needs no new
+  wire, yet it routed their 55 nets again against neighbours held as special
+  wires, and the router does not hold corner-spacing and end-of-line rules
+  against those. A copy that compares cells by footprint found no net to
+  reroute, but the 55 nets still lost their wires in the session; that step
+  is not found yet (`runs/eco.rst`);
+- the global-route repair reaches its 45 ps setup target, but the closing
+  incremental route takes the repaired paths back to +30.2 ps; a second
+  setup round on the rerouted nets restored +45.2 ps in a scratch run and is
+  not yet in the flow (`runs/global-route.rst`). With it the setup ECO may not
+  be needed;
 - runs/signoff.csv, written only after a whole run has passed its figures,
   and release 1.0, which waits for SIGNOFF PASS;
-- the pass ran in one checkout brought forward between stages; one
-  uninterrupted `make signoff` at a single commit has not run;
-- every flow stage before the ECO reads the constraints before its
-  parasitics, so the port budgets' reference register is chosen by
-  ideal-wire arrivals; this is what left the 8 hold misses of run 1 for the
-  ECO. Only the ECO's slack sessions read them in sign-off's order
-  (`flow/corner_slack.tcl`); the other stages need a change of
-  `flow/corners.tcl`, which reruns the flow from the clock tree;
-- nine in ten of the 10,341 hold buffers sit on shift paths between
-  register-file entries behind different clock gates (`runs/hold.rst`);
-  stitching each chain within a gate's registers first has not been tried;
-- `flow/clock_branches.tcl` builds a buffer and net the same way in two
-  places; folding them into one procedure changes the tree stage's inputs,
-  so it waits for the next pass.
+- the integration notes still give figures of an earlier database, marked as
+  such;
+- nine in ten of the 10,457 hold buffers sit on shift paths between
+  register-file entries behind different clock gates (`runs/signoff.rst`);
+  stitching each chain within a gate's registers first has not been tried.
 
 ## Layout of the repository
 
@@ -127,21 +126,23 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in 1,146 s (about 19 minutes) in a fresh clone with an empty HOME
-at commit `97b4eee`, which differs from the head only in this file, and in
-1,112 s at `946dfcd`. It runs `signoff` on the sources (lock, design, bench,
-coverage, mutants), the flow through placement with the floorplan check and
-its bad-input demonstration, `signoff run --early` on the placed database, and
-the project's own checks on it (`runs/excerpts/ci_946dfcd.txt`). The cases
+It passed in 1,081 s (about 18 minutes) in a fresh clone with an empty HOME
+at commit `f8b51c6`, the commit of pass 3, and in 1,146 s at `97b4eee`. It
+runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+flow through placement with the floorplan check and its bad-input
+demonstration, `signoff run --early` on the placed database, and the
+project's own checks on it (`runs/excerpts/ci_946dfcd.txt`). The cases
 are regenerated with `make cases`.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, both modes' SDC), reads
 the views back as a top level of eight clusters (`make read-views`), then runs
 the whole `signoff run signoff/vc_cluster.toml`, the IR check again with the
-bump grid at its second offset (`-D feed=b`), and `make own-checks`. It takes
-about four and a half hours, 100 minutes of them in detailed routing on 10
-threads. The committed views in `views/` must equal the rebuilt ones (sign-off's
+bump grid at its second offset (`-D feed=b`), and `make own-checks`. Pass 3
+took about four and a quarter hours, 111 minutes of them in detailed routing
+on 10 threads. `make correlation` and `make margins` then measure the
+global-route estimate against the extraction of the routed database
+(`doc/margins.rst`). The committed views in `views/` must equal the rebuilt ones (sign-off's
 `rebuilt` check), so after a change that moves them `make views commit-views`
 comes first and the new views are committed with it. `make check-faults`
 shows each own check rejecting its bad input.
