@@ -392,7 +392,26 @@ equal but for the RVTN/RVTP, LVTN/LVTP or SLVTN/SLVTP obstructions). A copy
 of the stage that compares cells by their pin shapes and routing
 obstructions, not by master name, found no net to route again on the pass's
 routed database, but the same 55 nets still came to the routing step without
-wires, so another step of the ECO session takes them up (the incremental
-global route or the swap itself; not yet found). That copy was stopped and
-is not committed. Until it is found, a setup ECO of swaps leaves the routing
-check open.
+wires. A second copy with the count of unwired nets printed between the steps
+found the step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Signal nets without a wire
+   * - reading the routed database, ``global_route -start_incremental``
+     - 0
+   * - ``repair_timing -setup`` (16 threshold-voltage swaps)
+     - 55
+   * - legalization, ``global_route -end_incremental``
+     - 55
+
+The repair itself takes up the wires of every net of a cell that it swaps.
+The database's own ``swapMaster`` keeps them: swapping ``_50607_`` from
+OR4x1 (R) to OR4x1 (L) on the routed database left the wire of ``_17596_`` in
+place. So the ECO can keep its swaps' wires by copying the wires before the
+repair and putting them back on the nets whose pins kept their shapes, or by
+applying the repair's swaps with ``swapMaster`` to the routed database. Neither
+is written yet; both copies were stopped and are not committed. Until then, a
+setup ECO of swaps leaves the routing check open.
