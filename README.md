@@ -82,9 +82,9 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   and the ECO swapped the threshold voltage of 16 cells, which needs no new
   wire, yet it routed their 55 nets again against neighbours held as special
   wires, and the router does not hold corner-spacing and end-of-line rules
-  against those. A copy that compares cells by footprint found no net to
-  reroute, but the 55 nets still lost their wires in the session; that step
-  is not found yet (`runs/eco.rst`);
+  against those. The repair itself takes up the wires of every net of a cell
+  that it swaps, while the database's own `swapMaster` keeps them; the ECO
+  is to keep its swaps' wires that way (`runs/eco.rst`);
 - the global-route repair reaches its 45 ps setup target, but the closing
   incremental route takes the repaired paths back to +30.2 ps; a second
   setup round on the rerouted nets restored +45.2 ps in a scratch run and is
