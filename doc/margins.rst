@@ -128,9 +128,10 @@ constraints, as sign-off reads them (``runs/correlation.rst``):
   10 ps the capture clock, which arrives earlier after extraction. 18
   endpoints of the pass's global-route database read under 40 ps on the
   fitted estimate and 66 under 50 ps, so the repair has little to do. The
-  hold repair after it keeps the same setup margin (``-setup_margin``):
-  without it, on the pass's tree, hold buffers and legalization took the
-  worst endpoint from +40.0 to +32.5 ps.
+  hold repair after it keeps the same setup margin (``-setup_margin``). The
+  incremental route that closes the repair lengthens the changed nets and
+  took the third pass's worst endpoints from +45.2 to +30.2 ps, so a second
+  setup round runs on those routes (``runs/global-route.rst``).
 - **Hold, 12 ps.** On the 11,895 endpoints within 30 ps at FF the estimate
   read at most 11.6 ps better (6.3 ps at the 99th percentile of those within
   15 ps); at SS, 10.1 ps. The margin stays at 12 ps, which now covers a

@@ -48,7 +48,42 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_EXTRA_ADJUSTMENT) {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# each signal net's pins with their cells' masters and places; a net whose line changes must be routed again
+# a master's size, pin shapes and obstructions on routing and cut layers, as a number shared by equal masters.
+# The threshold-voltage flavours of a cell differ only in their implant layers, so a swap between them keeps
+# every wire, and rerouting such nets against held wires left spacing violations on the third pass.
+proc footprint {master} {
+  set name [$master getName]
+  if {[dict exists $::footprint_of $name]} {
+    return [dict get $::footprint_of $name]
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set layer_name [expr {$layer eq "NULL" ? [[$box getTechVia] getName] : [$layer getName]}]
+        lappend shapes [$mterm getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
+    set layer_name [expr {$layer eq "NULL" ? [[$box getTechVia] getName] : [$layer getName]}]
+    lappend shapes obstruction $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {![dict exists $::footprint_ids $shapes]} {
+    dict set ::footprint_ids $shapes [dict size $::footprint_ids]
+  }
+  dict set ::footprint_of $name [dict get $::footprint_ids $shapes]
+  return [dict get $::footprint_of $name]
+}
+set ::footprint_of [dict create]
+set ::footprint_ids [dict create]
+
+# each signal net's pins with their cells' footprints and places; a net whose line changes must be routed again
 proc net_lines {block} {
   set lines [dict create]
   foreach net [$block getNets] {
@@ -58,7 +93,7 @@ proc net_lines {block} {
     set line {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend line [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      lappend line [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] \
         [$inst getOrient]
     }
     dict set lines [$net getName] [lsort $line]
@@ -90,6 +125,17 @@ set before_lines [net_lines $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair_timing takes up the wires of every net of a cell that it swaps, where the database's own swap keeps
+# them, so each routed net's wire is copied into its global-wire slot and put back below where the pins kept
+# their shapes
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    set copy [odb::dbWire_create $net 1]
+    $copy append $wire
+  }
 }
 
 global_route -start_incremental
@@ -174,13 +220,16 @@ foreach {name pin} $buffers {
 # the wires of every net whose pins changed go; the global route gives those nets new guides, and every other
 # net keeps the guides that the detailed route stored
 set changed {}
+set kept {}
 dict for {name line} [net_lines $block] {
+  set net [$block findNet $name]
   if {![dict exists $before_lines $name] || [dict get $before_lines $name] ne $line} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
     lappend changed $name
+  } else {
+    lappend kept $net
   }
 }
 puts "ECO: [llength $changed] nets to route again: $changed"
@@ -189,8 +238,31 @@ if {$added > 0 && [llength $changed] == 0} {
 }
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_congestion.rpt -verbose
 
-# flow/eco_route.tcl routes the changed nets
-if {[llength $changed] > 0} {
+set restored 0
+foreach net $kept {
+  if {[$net getWire] eq "NULL" && [$net getGlobalWire] ne "NULL"} {
+    set wire [odb::dbWire_create $net 0]
+    $wire append [$net getGlobalWire]
+    incr restored
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getGlobalWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getGlobalWire]
+  }
+}
+puts "ECO: wires put back on $restored nets whose pins kept their shapes"
+
+# flow/eco_route.tcl routes the changed nets; cells swapped to another flavour go on with their wires
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+puts "ECO: $swapped cells new or of another master"
+if {[llength $changed] > 0 || $swapped > 0} {
   write_db $::env(FLOW_DIR)/eco_placed.odb
 } else {
   pass_on

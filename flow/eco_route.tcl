@@ -97,6 +97,20 @@ proc clear_access_points {block} {
   }
 }
 
+# cells swapped between flavours of one footprint keep their wires, and nothing is routed
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+if {$open == 0} {
+  puts "ECO: no net to route"
+  write_db $::env(FLOW_DIR)/eco.odb
+  exit
+}
+
 # a held net cannot give way, so a violation against one stays. After a short first pass, the wires of every net
 # that a violation names are taken up and the route runs again with only those, as for DRT-1231.
 set routed {}

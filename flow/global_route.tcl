@@ -31,11 +31,18 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-# hold buffers may not take setup under the setup target: with no setup margin here, the hold repair and the
-# legalization after it took the worst setup endpoint from +40.0 to +32.5 ps on the tree of 1a913bf
+# hold buffers may not take setup under the setup target
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -setup_margin $::env(ROUTE_SETUP_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/global_route_congestion_repair.rpt
+
+# the closing incremental route lengthens the nets that the repair changed, which took the third pass's worst
+# endpoints from +45.2 to +30.2 ps, so a second setup round runs on those routes (runs/global-route.rst)
+read_constraints -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
 
 read_constraints -global_routing
 write_timing_report $::env(FLOW_DIR)/global_route_timing.rpt

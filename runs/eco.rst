@@ -412,6 +412,24 @@ The database's own ``swapMaster`` keeps them: swapping ``_50607_`` from
 OR4x1 (R) to OR4x1 (L) on the routed database left the wire of ``_17596_`` in
 place. So the ECO can keep its swaps' wires by copying the wires before the
 repair and putting them back on the nets whose pins kept their shapes, or by
-applying the repair's swaps with ``swapMaster`` to the routed database. Neither
-is written yet; both copies were stopped and are not committed. Until then, a
-setup ECO of swaps leaves the routing check open.
+applying the repair's swaps with ``swapMaster`` to the routed database.
+
+The stage now does the first. ``flow/eco.tcl`` compares cells by footprint
+(size, pin shapes and routing obstructions), copies every routed net's wire
+into its global-wire slot before the repair, and after the closing
+incremental route puts the copy back on each net whose pins kept their
+shapes; ``flow/eco_route.tcl`` writes the database straight on when no net is
+left to route. On a copy of the third pass's routed database::
+
+   ECO: 0 nets to route again:
+   ECO: wires put back on 55 nets whose pins kept their shapes
+   ECO: 16 cells new or of another master
+   ECO: no net to route
+   eco at ss: setup 20.1 ps, hold 14.1 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+   eco at ff: setup 223.1 ps, hold 4.9 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+
+The finish stage on that database and ``signoff run --only routing`` then
+found no violation: the check failed only on the pending row, which has
+nothing under it on this copy (``routing 6 of 7 items passed``, "nothing fails
+under the pending row vc_cluster:routing"). The row stays until a whole pass
+runs with the mended stage.

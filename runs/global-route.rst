@@ -123,4 +123,6 @@ between the steps, shows where the 15 ps go:
 So the incremental route that closes the repair lengthens the nets that the
 repair changed, and only a second round on those routes holds the target.
 Hold at FF stayed at +8.7 ps through the second round. The pass was not
-changed while it ran; the second round waits for the routed result.
+changed while it ran. The second round is in the flow since it; the hold
+repair's setup margin, added when the loss was blamed on the hold buffers,
+stays, though the probe shows that they did not cause it.

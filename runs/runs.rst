@@ -411,6 +411,18 @@ Sign-off runs of the session, each with its own output folder:
    * - ``--only rebuilt`` on the third pass's build after ``make commit-views``
      - rebuilt
      - pass, 4 of 4
+   * - CI at ``61a8177``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass in 1,088 s
+   * - ECO with unwired nets counted between steps, on a copy of the third
+       pass's routed database (not committed)
+     - ``flow/eco.tcl``
+     - 0 unwired nets before the setup repair, 55 after it (``runs/eco.rst``)
+   * - ECO with the swaps' wires put back, on a copy of the third pass's
+       routed database, then the finish stage and ``--only routing``
+     - ECO, extraction, one-corner slack, finish, routing check
+     - 55 wires put back, no net routed, setup +20.1 ps at SS, hold +4.9 ps
+       at FF; routing check clean but for its pending row
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

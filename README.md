@@ -30,8 +30,11 @@ limits' figures, so both are estimates. "Pass 3" is `make signoff` at
 `f8b51c6` in a fresh clone with an empty build folder, uninterrupted, with
 its whole run on the final database after the ECO
 (`runs/excerpts/signoff_pass3.txt`). The commits after `f8b51c6` change no
-flow stage: they add records, the views committed from that pass, and the
-measurement targets `make correlation` and `make margins`.
+flow stage up to `61a8177`: they add records, the views committed from that
+pass, and the measurement targets `make correlation` and `make margins`. The
+head mends the ECO's wires and adds a second setup round at global route; no
+whole pass has run with those, and CI, which stops at placement, runs neither
+file.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -83,13 +86,15 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   wire, yet it routed their 55 nets again against neighbours held as special
   wires, and the router does not hold corner-spacing and end-of-line rules
   against those. The repair itself takes up the wires of every net of a cell
-  that it swaps, while the database's own `swapMaster` keeps them; the ECO
-  is to keep its swaps' wires that way (`runs/eco.rst`);
+  that it swaps. The ECO now copies every wire before the repair and puts it
+  back where the pins kept their shapes; on a copy of pass 3's routed
+  database it then routed nothing and the routing check found no violation
+  (`runs/eco.rst`). The next pass will show it on a whole run;
 - the global-route repair reaches its 45 ps setup target, but the closing
-  incremental route takes the repaired paths back to +30.2 ps; a second
-  setup round on the rerouted nets restored +45.2 ps in a scratch run and is
-  not yet in the flow (`runs/global-route.rst`). With it the setup ECO may not
-  be needed;
+  incremental route took pass 3's repaired paths back to +30.2 ps; a second
+  setup round on the rerouted nets, which restored +45.2 ps in a scratch run,
+  is in the flow since pass 3 and has not run in a whole pass
+  (`runs/global-route.rst`);
 - runs/signoff.csv, written only after a whole run has passed its figures,
   and release 1.0, which waits for SIGNOFF PASS;
 - the integration notes still give figures of an earlier database, marked as
@@ -127,7 +132,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It passed in 1,081 s (about 18 minutes) in a fresh clone with an empty HOME
-at commit `f8b51c6`, the commit of pass 3, and in 1,146 s at `97b4eee`. It
+at commit `f8b51c6`, the commit of pass 3, and in 1,088 s at `61a8177`. It
 runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
