@@ -13,7 +13,9 @@ The block is not signed off. The third full pass ran as one uninterrupted
 GDS, views and the whole sign-off run. Its whole run gives SIGNOFF FAIL: 26
 checks pass, and of the three that fail only routing is a fault of the
 layout. The setup ECO routed 55 nets again against held neighbours and left
-21 spacing violations (`runs/eco.rst`); the electrical check failed only on
+21 spacing violations (`runs/eco.rst`); the head keeps those wires instead,
+which left the routing clean on a copy of the pass's routed database, but no
+whole pass has run with it yet. The electrical check failed only on
 its stale pending row, since slew is now met; and the Liberty views moved
 with the database and are committed from that build. Setup, hold, slew, the
 clock tree, DRC, LVS, IR, power and gate simulation pass (see Status,
