@@ -47,6 +47,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_EXTRA_ADJUSTMENT) {
 }
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+source flow/wires.tcl
 
 # a master's size, pin shapes and obstructions on routing and cut layers, as a number shared by equal masters.
 # The threshold-voltage flavours of a cell differ only in their implant layers, so a swap between them keeps
@@ -128,13 +129,10 @@ foreach inst [$block getInsts] {
 }
 
 # repair_timing takes up the wires of every net of a cell that it swaps, where the database's own swap keeps
-# them, so each routed net's wire is copied into its global-wire slot and put back below where the pins kept
-# their shapes
+# them, so each routed net's wire is kept and put back below where the pins kept their shapes
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-    set copy [odb::dbWire_create $net 1]
-    $copy append $wire
+  if {[$net getWire] ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    keep_wire $net
   }
 }
 
@@ -241,8 +239,7 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_conge
 set restored 0
 foreach net $kept {
   if {[$net getWire] eq "NULL" && [$net getGlobalWire] ne "NULL"} {
-    set wire [odb::dbWire_create $net 0]
-    $wire append [$net getGlobalWire]
+    put_back_wire $net
     incr restored
   }
 }

@@ -2,6 +2,7 @@ read_db $::env(FLOW_DIR)/eco_placed.odb
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
+source flow/wires.tcl
 
 # the router's first round builds and checks every window of the block with every routed net in it, about 50
 # minutes however few nets changed, so each routed net is held as a special net with its shapes copied into
@@ -17,8 +18,7 @@ proc hold_nets {block} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
       continue
     }
-    set copy [odb::dbWire_create $net 1]
-    $copy append $wire
+    keep_wire $net
 
     set guides {}
     foreach guide [$net getGuides] {
@@ -46,7 +46,7 @@ proc hold_nets {block} {
       }
     }
     $net setSpecial
-    lappend held [list $net $copy $swire $guides [$wire length] [$wire count]]
+    lappend held [list $net $swire $guides [$wire length] [$wire count]]
   }
   return $held
 }
@@ -54,15 +54,10 @@ proc hold_nets {block} {
 proc release_nets {held} {
   set altered {}
   foreach item $held {
-    lassign $item net copy swire guides length count
+    lassign $item net swire guides length count
     odb::dbSWire_destroy $swire
     $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net 0]
-    $wire append $copy
-    odb::dbWire_destroy $copy
+    set wire [put_back_wire $net]
     if {[$wire length] != $length || [$wire count] != $count} {
       lappend altered [$net getName]
     }
@@ -97,15 +92,20 @@ proc clear_access_points {block} {
   }
 }
 
-# cells swapped between flavours of one footprint keep their wires, and nothing is routed
-set open 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open
+# signal nets of two pins or more without a wire
+proc open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open $net
+    }
   }
+  return $open
 }
-if {$open == 0} {
+
+# cells swapped between flavours of one footprint keep their wires, and nothing is routed
+if {[llength [open_nets $block]] == 0} {
   puts "ECO: no net to route"
   write_db $::env(FLOW_DIR)/eco.odb
   exit
@@ -116,14 +116,8 @@ if {$open == 0} {
 set routed {}
 set rounds [list 5 $::env(ROUTE_END_ITERATION) $::env(ROUTE_END_ITERATION)]
 for {set pass 1} {$pass <= [llength $rounds]} {incr pass} {
-  set open {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend open $net
-      lappend routed $net
-    }
-  }
+  set open [open_nets $block]
+  lappend routed {*}$open
   set held [hold_nets $block]
   puts "ECO: pass $pass, [llength $open] nets to route, [llength $held] held"
   if {[llength $open] == 0} {

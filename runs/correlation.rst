@@ -212,7 +212,11 @@ On the third pass
 
 ``make correlation`` and ``make margins`` on the third pass's own databases
 (``f8b51c6``, routed database before its ECO), with the fitted layer values
-in the estimate:
+in the estimate (``runs/excerpts/correlation_pass3.txt``)::
+
+   ## margins_ff.json
+   {"hold_residual_ps": {"count": 11859, "p10": -1.0, "p50": 0.4, "p90": 1.9, "p99": 4.9, "max": 13.0}, "margins": {"hold_ps": 13}}
+
 
 .. list-table::
    :header-rows: 1

@@ -427,8 +427,14 @@ left to route. On a copy of the third pass's routed database::
    ECO: no net to route
    eco at ss: setup 20.1 ps, hold 14.1 ps, 0 endpoints under 0 ps of hold, 0 slew misses
    eco at ff: setup 223.1 ps, hold 4.9 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+   FAIL  routing      6 of 7 items passed, 400 s
+           fail pending/*: nothing fails under the pending row vc_cluster:routing: remove the row
 
-The finish stage on that database and ``signoff run --only routing`` then
+(``runs/excerpts/eco_wires_kept.txt``). Keeping a wire and putting it back
+is now shared with ``flow/eco_route.tcl``, which holds routed nets the same
+way (``flow/wires.tcl``); rerun after that change, the stage gave an equal
+extraction, and its routing step, given the 55 unwired nets, the pass's own
+lines. The finish stage on that database and ``signoff run --only routing`` then
 found no violation: the check failed only on the pending row, which has
 nothing under it on this copy (``routing 6 of 7 items passed``, "nothing fails
 under the pending row vc_cluster:routing"). The row stays until a whole pass

@@ -413,7 +413,27 @@ Sign-off runs of the session, each with its own output folder:
      - pass, 4 of 4
    * - CI at ``61a8177``
      - ``.ci/run`` in a fresh clone with an empty HOME
-     - pass in 1,088 s
+     - pass in 1,088 s (``runs/excerpts/ci_pass3.txt``, with the run at
+       ``f8b51c6``)
+   * - hold-buffer counts on the second and third passes' global-route
+       databases
+     - ``scripts/hold_buffers.tcl``
+     - 10,341 (9,220 shift-only) and 10,457 (9,204 shift-only)
+       (``runs/signoff.rst``)
+   * - the third pass's global-route database on the fitted estimate
+     - ``scripts/estimate_slack.tcl`` at SS
+     - worst setup +30.2 ps on ``g_bank[7]``'s write-gate enable, the
+       ``g_bank[7]`` write data from +39.3 ps (``runs/global-route.rst``)
+   * - ``swapMaster`` on the third pass's routed database (a few lines by hand)
+     - one cell swapped from OR4x1 (R) to OR4x1 (L)
+     - the net's wire stayed (``runs/eco.rst``)
+   * - ECO after keeping and restoring wires moved into ``flow/wires.tcl``, on
+       copies of the third pass's databases
+     - ``flow/eco.tcl`` to one-corner slack; ``flow/eco_route.tcl`` alone on
+       a database with the 55 nets unwired
+     - extraction equal to the earlier copy's but for the date (+20.1 ps at
+       SS); the routing path gave the pass's own lines (55 nets, 0
+       violations after pass 1, 19 markers in the check)
    * - ECO with unwired nets counted between steps, on a copy of the third
        pass's routed database (not committed)
      - ``flow/eco.tcl``

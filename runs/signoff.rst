@@ -283,7 +283,16 @@ repaired to the derived margins (``doc/margins.rst``). An earlier start at
 ``e90117c`` was stopped in the tree stage when CI at that commit failed.
 
 The whole run on the final database gives SIGNOFF FAIL, 26 checks passed
-(``runs/excerpts/signoff_pass3.txt``):
+(``runs/excerpts/signoff_pass3.txt``)::
+
+   FAIL  routing      5 of 12 items passed, 784 s
+           fail rules/Corner_Spacing/M2: 4 in build/signoff/vc_cluster/routing/violations.txt: ...
+   FAIL  electrical   13 of 14 items passed, 244 s
+           fail pending/*: nothing fails under the pending row vc_cluster:electrical: remove the row
+   FAIL  rebuilt      1 of 4 items passed, 1 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL vc_cluster (not signed off): 26 passed; failed: routing, electrical, rebuilt; open: record; ...
+
 
 - routing: 21 violations on nets that the ECO routed again (``runs/eco.rst``);
 - electrical: only the stale pending row; slew, capacitance and fanout pass,
