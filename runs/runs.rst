@@ -427,6 +427,9 @@ Sign-off runs of the session, each with its own output folder:
    * - ``swapMaster`` on the third pass's routed database (a few lines by hand)
      - one cell swapped from OR4x1 (R) to OR4x1 (L)
      - the net's wire stayed (``runs/eco.rst``)
+   * - CI at ``34394f3``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass in 940 s (``runs/excerpts/ci_pass3.txt``)
    * - ECO after keeping and restoring wires moved into ``flow/wires.tcl``, on
        copies of the third pass's databases
      - ``flow/eco.tcl`` to one-corner slack; ``flow/eco_route.tcl`` alone on

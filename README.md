@@ -134,11 +134,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It passed in 1,081 s (about 18 minutes) in a fresh clone with an empty HOME
-at commit `f8b51c6`, the commit of pass 3, and in 1,088 s at `61a8177`. It
+at commit `f8b51c6`, the commit of pass 3, and in 940 s at `34394f3`, which
+differs from the head only in this file and the run table. It
 runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
-project's own checks on it (`runs/excerpts/ci_946dfcd.txt`). The cases
+project's own checks on it (`runs/excerpts/ci_pass3.txt`). The cases
 are regenerated with `make cases`.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
