@@ -135,7 +135,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It passed in 1,081 s (about 18 minutes) in a fresh clone with an empty HOME
 at commit `f8b51c6`, the commit of pass 3, and in 940 s at `34394f3`, which
-differs from the head only in this file and the run table. It
+differs from the head only in this file, the run table and the CI excerpt. It
 runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
