@@ -446,6 +446,16 @@ Sign-off runs of the session, each with its own output folder:
      - ECO, extraction, one-corner slack, finish, routing check
      - 55 wires put back, no net routed, setup +20.1 ps at SS, hold +4.9 ps
        at FF; routing check clean but for its pending row
+   * - CI at ``bf4209a``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside the fourth pass
+     - pass in 1,294 s
+   * - ``signoff run --release`` on the third pass's build (clone at
+       ``f8b51c6``, views committed after it, no shared folder beside it)
+     - the release bars, whole run
+     - SIGNOFF FAIL: routing (the 21 violations), electrical (the clone's stale
+       pending row), record (no ``runs/signoff.csv``); lock not applicable;
+       rebuilt passes; no bar beyond the whole run's appeared
+       (``runs/excerpts/release_probe_pass3.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
