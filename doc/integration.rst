@@ -5,10 +5,12 @@ Integration notes
 Each copy is identical, so the cluster index comes from the ring's enumerate
 packet, not from a strap.
 
-Figures marked *old database* come from the second final database of the
-first full pass (``runs/views.rst``: ``make views`` and ``make read-views``
-with the flow at ``1a913bf``; ``runs/signoff.rst``: the whole sign-off runs).
-The next full pass replaces them, and ``make signoff`` prints the new ones.
+Every figure below comes from the fourth pass: ``make signoff`` at
+``bf4209a`` in a fresh clone with an empty build folder (``runs/signoff.rst``).
+Its views stage wrote the views, ``make read-views`` read them back at SS, TT
+and FF (``build/checks/views/*.log``), and its whole sign-off run and IR run
+at the second offset gave the clock, power and drop figures. ``make signoff``
+prints them again on any new pass.
 
 Hand-off views
 --------------
@@ -29,8 +31,8 @@ database that sign-off judges:
    * - ``vc_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views: port arcs against the clock pins, clock insertion
    * - ``vc_cluster_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - parasitics, equal to those of sign-off's own extraction on the old
-       database (ASAP7 has one RC set, so the three are equal)
+     - parasitics extracted from the final database with the platform's
+       rules (ASAP7 has one RC set, so the three are equal)
    * - ``vc_cluster.v``
      - routed netlist without fill
    * - ``vc_cluster.func.sdc``, ``vc_cluster.shift.sdc``
@@ -49,12 +51,13 @@ view does not load.
 Outline and array
 -----------------
 
-The block is 183.06 x 153.36 um (LEF, old database). The arrangement below is
-the one that ``make read-views`` links and that these notes assume; the top
-may choose another, since every budget holds at a cluster's own pins. Eight
-copies form two rows of four, and cluster numbers are the ring order. The north row is mirrored
-about the x axis, so that both rows turn their sequencer edge towards the
-channel between them, and each exchange pair faces across its east edges.
+The block is 183.06 x 153.36 um (LEF of the fourth pass). The arrangement
+below is the one that ``make read-views`` links and that these notes assume;
+the top may choose another, since every budget holds at a cluster's own pins.
+Eight copies form two rows of four, and cluster numbers are the ring order.
+The north row is mirrored about the x axis, so that both rows turn their
+sequencer edge towards the channel between them, and each exchange pair faces
+across its east edges.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +92,10 @@ tracks.
 Pins
 ----
 
-Positions are pin centres in the block's own coordinates, x from the west
-edge on the north and south edges and y from the south edge on the east and
-west edges (LEF, old database). Signal pins are 0.2 um deep, 0.024 um wide on
-M4 and M5 and 0.032 um wide on M6.
+Positions are pin centres in the block's own coordinates, x from the west edge
+on the north and south edges and y from the south edge on the east and west
+edges (LEF of the fourth pass, read back by ``make read-views``). Signal pins
+are 0.2 um deep, 0.024 um wide on M4 and M5 and 0.032 um wide on M6.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +134,7 @@ Clocks
 ``clk`` (1.111 ns in ``func``) enters at the centre of the north edge on M5,
 and ``ring_clk`` (10 ns, asynchronous to ``clk``) on the west edge on M6. In
 ``shift`` both run at 10 ns. The Liberty views give the insertion from the pin
-to the registers, rising edge, as below (``make read-views``, old database).
+to the registers, rising edge, as below (``make read-views``, fourth pass).
 The port budgets count from the mean arrival at the block's registers, so the
 top must clock the registers that meet the clusters (sequencer, exchange
 registers, link partners, ring host) at the arrival at the cluster's pin plus
@@ -145,25 +148,25 @@ the middle of that range, at every corner.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 221.0 to 299.3, middle 260.1
-     - 168.4 to 230.7, middle 199.6
-     - 138.7 to 191.8, middle 165.2
+     - 222.8 to 312.6, middle 267.7
+     - 170.7 to 239.1, middle 204.9
+     - 140.6 to 197.4, middle 169.0
    * - ``ring_clk``
-     - 46.6 to 54.2, middle 50.4
-     - 35.8 to 41.7, middle 38.8
-     - 29.8 to 34.9, middle 32.3
+     - 46.5 to 54.8, middle 50.6
+     - 35.7 to 42.2, middle 39.0
+     - 29.7 to 35.4, middle 32.5
 
-The block's own clock figures (``vc_cluster_*.clock.txt`` of the same run,
-each register's arrival midway between early and late) give a mean of 262.1 ps
-and a skew of 65.4 ps at SS, 199.0 and 53.1 ps at TT, and 163.3 and 46.5 ps at
-FF, within 2 ps of the middles above. Sign-off measured 285 ps and 67 ps at SS
-with a driving cell on the clock port (``runs/signoff.rst``).
+The block's own clock figures (``vc_cluster_*.clock.txt`` of the views stage,
+each register's arrival midway between early and late) give a mean of 263.7 ps
+and a skew of 75.8 ps at SS, 200.5 and 58.9 ps at TT, and 164.7 and 50.0 ps at
+FF, within 5 ps of the middles above. The whole sign-off run, with a driving
+cell on the clock port, measured 286.3 ps and 77.8 ps at SS.
 
 Across the eight instances the top must hold the skew between the ``clk``
 pins, and between each pin and its own registers, within the hold margins of
 the next section. The exchange runs through a register and tolerates the
 most. The ring hops join two clusters directly, so the ``ring_clk`` skew
-between neighbours must stay under the hop's hold margin, 85.6 ps at FF.
+between neighbours must stay under the hop's hold margin, 115.5 ps at FF.
 
 Port budgets
 ------------
@@ -176,34 +179,61 @@ change an input before the balanced edge (8 ps of hold uncertainty). The
 exchange budget holds the network register's setup and clock to output and
 the wires on both sides of it. In ``shift`` every port has 4 ns at 100 MHz.
 
-.. list-table:: Block share and margin in ``func`` (``make read-views``, old database)
+In the table, the block's share is the period less the setup uncertainty and
+the budget; the setup margin is what is left of that share at SS after the
+block's own path; the hold margin is the thinnest of the three corners, with
+the corner named. The exchange figures are those at the network register
+(hold of its D from ``xch_out``, and of ``xch_in`` from its Q). The scan
+ports of chains 0 to 7 count against ``clk`` and those of chain 8 against
+``ring_clk``.
+
+.. list-table:: Block share and margins in ``func`` (``make read-views``, fourth pass)
    :header-rows: 1
 
    * - Group
      - Budget (ps)
+     - Block share (ps)
      - Setup margin, SS (ps)
-     - Hold margin, FF (ps)
+     - Hold margin, thinnest corner (ps)
    * - north, sequencer (``seq_*``, ``rst_n``)
      - 500
-     - +135.8 inputs, +269.6 outputs
-     - +22.0 inputs, +129.7 outputs
+     - 578
+     - +106.8 inputs, +329.5 outputs
+     - +33.3 inputs (FF), +106.9 outputs (FF)
    * - east, exchange (``xch_*``)
      - 722
-     - +181.6 inputs, +98.3 outputs
-     - +62.5 and +72.3 at the register
+     - 356
+     - +130.3 inputs, +155.4 outputs
+     - +69.5 inputs (FF), +57.8 outputs (FF)
    * - south, stream link (``link_*``)
      - 444
-     - +174.2 inputs, +310.8 outputs
-     - +16.3 inputs, +71.1 outputs
-   * - west, ring (``ring_*``)
+     - 634
+     - +102.2 inputs, +189.7 outputs
+     - +31.3 inputs (FF), +89.8 outputs (FF)
+   * - west, ring (``ring_*``, ``ring_rst_n``)
      - 4,000
-     - more than 5.5 ns
-     - +4.9 inputs, +70.9 outputs
+     - 5,967
+     - +5,498.4 inputs, +5,726.1 outputs
+     - +21.3 inputs (FF), +80.8 outputs (FF)
+   * - west, scan (``scan_in``, ``scan_out``)
+     - 500
+     - 578
+     - +411.7 inputs, +367.5 outputs
+     - +20.4 inputs (FF), +56.7 outputs (FF)
 
 The hold margins are those of an ideal top, with data launched right at the
-balanced edge and no wire. The ring inputs leave only 4.9 ps at FF, so the
-ring host's register must not be clocked early against that edge. The figures
-assume 10 fF on each output, as the block's constraints do.
+balanced edge and no wire; they include the 8 ps of hold uncertainty. The
+thinnest are the scan inputs (+20.4 ps at FF, ``scan_in[8]``, the ring-clocked
+chain), the ring reset (+21.3 ps at FF, ``ring_rst_n``), the stream-link
+inputs (+31.3 ps at FF, ``link_in_data[0]``) and the sequencer inputs (+33.3
+ps at FF, ``seq_imm[6]``); every input's thinnest corner is FF. The top keeps
+them if, at every corner, the register that launches an input is clocked no
+more than that input's margin before the cluster's balanced edge (the arrival
+at the cluster's clock pin plus the middle of the insertion range above); the
+wire and logic delay between that register and the pin add to the margin. A
+top that balances its registers to that edge, as the clock section asks, keeps
+every margin shown. The figures assume 10 fF on each output, as the block's
+constraints do.
 
 Sequencer
 ---------
@@ -250,8 +280,9 @@ Scan
 Each cluster has nine chains, stitched by location. ASAP7's scan flop has
 only an inverted output, so a chain inverts where it holds an odd number of
 inverting links. In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the
-clock gates pass the clock through their test enable. The lengths come from
-the chain list of the placement stage that made the old database.
+clock gates pass the clock through their test enable. The lengths and the
+inversion are those that the own check ``scan_shift`` found by shifting
+through each chain of the fourth pass's final netlist (``make own-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -311,28 +342,40 @@ a pitch apart (``signoff/feed_a.toml``, ``signoff/feed_b.toml``, generated by
 ``scripts/feed_points.py``). Every feed point lies on an M9 pin shape of its
 own rail in the LEF (``make read-views``).
 
-.. list-table::
+The drops of the two levels add: the 3% limit of the specification covers the
+whole on-die drop on each rail, from a bump to a cell, and the block's own
+static drop below takes part of it. What is left is the top's. Where the bumps
+land straight on the block's M9 straps, as above, the top adds no grid of
+its own over the block and the remainder is spare; a top that puts a grid or a
+redistribution layer between the bumps and the straps, or feeds them
+elsewhere, must keep that drop within the remainder.
+
+.. list-table:: Static drop budget (fourth pass)
    :header-rows: 1
 
    * - Offset
      - Feed points, VDD / VSS
      - Block's static drop
+     - Limit
      - Left to the top
    * - a (VDD grid from 10 um, VSS from 30 um)
      - 20 / 16
-     - 2.18% (15.3 mV), whole run, old database
+     - 2.18% (15.3 mV), whole sign-off run
+     - 3% (21.0 mV)
      - 0.82% (5.7 mV)
    * - b (VDD from 30 um, VSS from 10 um)
      - 16 / 20
-     - 1.82% (12.7 mV), IR run at ``86d3584`` on the first final database
+     - 1.82% (12.7 mV), IR run at offset b
+     - 3% (21.0 mV)
      - 1.18% (8.3 mV)
 
-The 3% limit covers the whole on-die drop, so a top level that adds its own
-grid or feeds the straps other than at the bumps must keep its drop within
-0.82% at offset a. The analysis takes each SRF bank at 1.5 mW and the
-scratchpad SRAM at 0.8 mW (``signoff/vc_cluster.limits.toml``). On the
-workload at TT the block drew 51.2 mW, of which the SRAMs 35.9 mW and the
-clock 4.4 mW (whole run, old database).
+The top must therefore keep its own drop to the block within 0.82% of the
+supply (5.7 mV) where its bumps sit at offset a, and within 1.18% (8.3 mV)
+at offset b; the smaller figure holds for any other offset that the top has
+not analysed with the block. The analysis takes each SRF bank at 1.5 mW and
+the scratchpad SRAM at 0.8 mW (``signoff/vc_cluster.limits.toml``). On the
+workload at TT the block drew 51.4 mW, of which the SRAMs 35.9 mW and the
+clock 4.5 mW (whole sign-off run).
 
 Estimates
 ---------

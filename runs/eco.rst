@@ -439,3 +439,9 @@ found no violation: the check failed only on the pending row, which has
 nothing under it on this copy (``routing 6 of 7 items passed``, "nothing fails
 under the pending row vc_cluster:routing"). The row stays until a whole pass
 runs with the mended stage.
+
+In the fourth pass (``make signoff`` at ``bf4209a``) the extracted route had
+no setup, hold or slew miss (+9.0 ps setup at SS, +5.6 ps hold at FF), so the
+stage reported "no change" and passed the routed database on. The kept and
+restored wires therefore did not run in a whole pass; the routing check of
+that pass found no violation, and its pending row is gone.

@@ -126,3 +126,14 @@ Hold at FF stayed at +8.7 ps through the second round. The pass was not
 changed while it ran. The second round is in the flow since it; the hold
 repair's setup margin, added when the loss was blamed on the hold buffers,
 stays, though the probe shows that they did not cause it.
+
+Fourth pass
+-----------
+
+In the fourth pass (``make signoff`` at ``bf4209a``,
+``build/flow/global_route.log`` and ``summary.txt``) the first setup round
+took the worst endpoint from +29.0 to +45.5 ps, the hold repair inserted 231
+buffers, and the second round started from +37.3 ps after the closing
+incremental route and reached +45.8 ps by resizing 10 cells (8 by threshold
+voltage). Hold at FF was +9.6 ps after the stage. The routed and extracted
+database read +9.0 ps at SS, 36.8 ps below the estimate.

@@ -456,6 +456,29 @@ Sign-off runs of the session, each with its own output folder:
        pending row), record (no ``runs/signoff.csv``); lock not applicable;
        rebuilt passes; no bar beyond the whole run's appeared
        (``runs/excerpts/release_probe_pass3.txt``)
+   * - fourth pass: ``make signoff`` at ``bf4209a`` in a fresh clone, empty
+       build folder, shared folder beside it
+     - synthesis to GDS, views, read-back, whole run, IR at offset b, own
+       checks
+     - SIGNOFF FAIL, 27 passed; failed: routing (stale pending row only, no
+       violation), rebuilt (Liberty views moved, committed at ``06003cd``);
+       open: record. Setup +9.0 / +173.4 / +222.7 ps, hold +15.0 / +11.1 /
+       +5.6 ps, no slew miss; 243 min (``runs/signoff.rst``,
+       ``runs/excerpts/signoff_pass4.txt``)
+   * - fourth pass, stages
+     - global route and repair; detailed route; ECO
+     - global route +29.0 ps before repair, +45.8 ps after two setup rounds,
+       hold +9.6 ps at FF, no overflow; detailed route 16,935 to 0 violations
+       in seven rounds (6,567 s); extraction +9.0 ps, ECO no change
+   * - hold-buffer count on the fourth pass's global-route database
+     - ``scripts/hold_buffers.tcl``
+     - 10,449 (9,207 shift-only, 1,242 functional, 761.7 um2)
+   * - ``signoff run --record`` on the fourth pass's build, in its clone at
+       ``06003cd`` (views from that build, ``signoff/pending`` empty)
+     - whole run, figures written to ``runs/signoff.csv``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, levels,
+       faults, record (written, not compared); 24 min
+       (``runs/excerpts/signoff_record_pass4.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

@@ -403,3 +403,151 @@ The functional count rose by 132, spread over many groups (the scratchpad's
 from 30 to 44, the largest rise); the repairs after the tree and at global
 route now read the constraints after the parasitics. The share of each cause
 was not traced.
+
+Fourth pass, at ``bf4209a``
+---------------------------
+
+``make signoff`` ran uninterrupted at ``bf4209a`` in a fresh clone whose build
+folder started empty, with a copy of the shared folder beside it; nothing was
+pulled into the clone while it ran, and CI passed at that commit. It started
+at 03:42 UTC and took 243 minutes: placement 859 s, the tree and its repair
+2,930 s, global route 1,154 s, detailed route 6,567 s on 10 threads (16,935
+violations to 0 in seven rounds), extraction and the ECO 331 s
+(``runs/excerpts/signoff_pass4.txt``). Beside the pass ran only CI and, during
+placement, the release run on the third pass's build.
+
+The flow's own one-corner figures (``build/flow/summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Hold, FF (ps)
+   * - after the tree and its repair
+     - +41.9
+     - +25.6
+     - +10.1
+   * - global route, before repair
+     - +29.0
+     - +18.3
+     - +1.1
+   * - global route, repaired (two setup rounds, hold between them)
+     - +45.8
+     - +23.9
+     - +9.6
+   * - routed and extracted
+     - +9.0
+     - +14.5
+     - +5.7
+
+The first setup round at global route took the worst endpoint from +29.0 to
++45.5 ps, the hold repair (231 buffers) and legalization left +37.3 ps after
+the closing incremental route, and the second round brought it to +45.8 ps by
+resizing 10 cells. Extraction then read +9.0 ps, 36.8 ps below the estimate,
+within the 45 ps margin of ``doc/margins.rst``. With no endpoint under zero,
+the ECO changed nothing and passed the routed database on, so the routing
+that sign-off judged is the detailed router's own, with no net routed again.
+
+The whole run on the final database gives SIGNOFF FAIL, 27 checks passed::
+
+   FAIL  rebuilt      1 of 4 items passed, 1 s
+           fail views/vc_cluster_ss.lib: 1338 entries differ from build/views/vc_cluster_ss.lib: ...
+   FAIL  routing      6 of 7 items passed, 699 s
+           fail pending/*: nothing fails under the pending row vc_cluster:routing: remove the row
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL vc_cluster (not signed off): 27 passed; failed: routing, rebuilt; open: record; ...
+
+- routing: no violation; only the pending row, written for the third pass's
+  ECO, had nothing under it. The row is gone;
+- rebuilt: the three Liberty views moved with the new database (the LEF is
+  equal); they are committed from this build (``06003cd``). No flow input
+  changed;
+- record: open, since no whole run had passed; written from this build by
+  ``--record`` (below).
+
+The same ``make signoff`` passed the IR check at offset b (1.82%) and every own
+check (scan shift through the nine chains on the final netlist in 143 s,
+four-state reset, SLVT 6.5% of 61,439 cells, chain order and coverage,
+outline); the read-back of the views passed at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - Fourth pass
+   * - Setup slack, SS / TT / FF (func)
+     - +19.9 / +173.6 / +223.4 ps
+     - +9.0 / +173.4 / +222.7 ps
+   * - Hold slack, SS / TT / FF (func and shift)
+     - +14.1 / +9.9 / +5.1 ps
+     - +15.0 / +11.1 / +5.6 ps
+   * - Slew, capacitance, fanout
+     - met
+     - met
+   * - Clock arrival (SS), skew, port registers, clock-pin slew
+     - 286.5 ps, 78.6 ps, 45.1 ps, 35.4 ps
+     - 286.3 ps, 77.8 ps, 43.7 ps, 44.2 ps
+   * - Placed cells, cell area, utilization
+     - 61,449, 9,309 um2, 57.8%
+     - 61,439, 9,308 um2, 57.8%
+   * - Router violations, wire, vias
+     - 21, 463.4 mm, 636,824
+     - 0, 463.1 mm, 636,160
+   * - Power on the workload (TT)
+     - 51.4 mW
+     - 51.4 mW
+   * - Static IR drop, offsets a and b
+     - 2.18%, 1.82%
+     - 2.18%, 1.82%
+   * - Gate simulation
+     - 24 of 24 items
+     - 24 of 24 items
+
+Setup at SS is 10.9 ps thinner than the third pass's, whose ECO had swapped 16
+cells' threshold voltage from -1.4 ps; here extraction found no miss, so the
+ECO had nothing to do. The five worst setup paths at SS (sign-off's
+``timing/func/SS/setup.rpt``) all start at
+``u_stream.g_region[3].u_region.size[0]_reg`` and end at write-data registers
+of SRF bank 7, through the bank arbitration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End point
+     - Slack (ps)
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[44]_reg/D``
+     - +9.0
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[47]_reg/D``
+     - +10.1
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[56]_reg/D``
+     - +10.1
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[34]_reg/D``
+     - +10.4
+   * - ``u_stream.g_bank[7].u_bank.wdata_q[20]_reg/D``
+     - +10.4
+
+Two things dominate the worst of them. The launching register sits behind the
+region's clock gate and two levels of its own tree, and its clock arrives at
+325.8 ps against 252.6 ps at the capturing register behind bank 7's write
+gate, so 73 ps of the period go to skew. And, as in the third pass, the
+64-load write-data select net of ``place3946`` (BUFx5, 52.1 fF, 110 ps of
+slew) makes the ``_52097_`` AO222x2 ahead of the register take 185 ps.
+
+Hold buffers on this pass's global-route database (``scripts/hold_buffers.tcl``):
+10,449 in all, 761.7 um2, 9,207 of them on shift-only paths and 1,242 on
+functional ones (third pass: 10,457, 9,204 and 1,253).
+
+The views were committed from the pass's build and the two pending rows
+removed (``06003cd``); no flow input changed, so the clone was moved to that
+commit with its build as it was. ``signoff run signoff/vc_cluster.toml
+--record`` on that build then gave (``runs/excerpts/signoff_record_pass4.txt``)::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  routing      6 of 6 items passed, 704 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vc_cluster: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``runs/signoff.csv`` is that run's output, committed as written.

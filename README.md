@@ -8,18 +8,16 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-The block is not signed off. The third full pass ran as one uninterrupted
-`make signoff` at `f8b51c6` in a fresh clone, from an empty build folder to
-GDS, views and the whole sign-off run. Its whole run gives SIGNOFF FAIL: 26
-checks pass, and of the three that fail only routing is a fault of the
-layout. The setup ECO routed 55 nets again against held neighbours and left
-21 spacing violations (`runs/eco.rst`); the head keeps those wires instead,
-which left the routing clean on a copy of the pass's routed database, but no
-whole pass has run with it yet. The electrical check failed only on
-its stale pending row, since slew is now met; and the Liberty views moved
-with the database and are committed from that build. Setup, hold, slew, the
-clock tree, DRC, LVS, IR, power and gate simulation pass (see Status,
-`runs/signoff.rst`). The block is flat and has one level.
+The block is signed off on the build of the fourth full pass. That pass ran
+as one uninterrupted `make signoff` at `bf4209a` in a fresh clone, from an
+empty build folder to GDS, views and the whole sign-off run, which failed only
+on a stale pending row (routing, now clean) and on the Liberty views, which
+had moved with the database. Those views were committed from that build
+(`06003cd`, no flow input changed), and `signoff run --record` on the same
+build then gave SIGNOFF PASS, 29 checks passed, and wrote `runs/signoff.csv`. Setup, hold,
+slew, the clock tree, routing, DRC, LVS, IR at both feed offsets, power, gate
+simulation and every own check pass (see Status, `runs/signoff.rst`). The
+block is flat and has one level.
 
 ![routed vc_cluster](runs/final.png)
 
@@ -28,39 +26,36 @@ clock tree, DRC, LVS, IR, power and gate simulation pass (see Status,
 Each figure names the run that made it and the commit of the flow that the run
 used; the report lines behind them are in `runs/excerpts/` and the run records
 in `runs/`. SRAM timing rests on typical-only views, and SRAM power on the
-limits' figures, so both are estimates. "Pass 3" is `make signoff` at
-`f8b51c6` in a fresh clone with an empty build folder, uninterrupted, with
-its whole run on the final database after the ECO
-(`runs/excerpts/signoff_pass3.txt`). The commits after `f8b51c6` change no
-flow stage up to `61a8177`: they add records, the views committed from that
-pass, and the measurement targets `make correlation` and `make margins`. The
-head mends the ECO's wires and adds a second setup round at global route; no
-whole pass has run with those, and CI, which stops at placement, runs neither
-file.
+limits' figures, so both are estimates. "Pass 4" is `make signoff` at
+`bf4209a` in a fresh clone with an empty build folder, uninterrupted, with its
+whole run on the final database (`runs/excerpts/signoff_pass4.txt`). The
+commits after `bf4209a` change no flow input: they add the views and
+`runs/signoff.csv` from that build, empty `signoff/pending` and bring the
+records up to date.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +19.9 ps setup slack (extracted); +173.6 at TT, +223.4 at FF | pass 3 (-1.4 ps before its ECO) |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | +14.1 / +9.9 / +5.1 ps (func and shift) | pass 3 |
-| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 61,449 placed at the end | pass 3 |
-| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass 3 (goal passes) |
-| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | pass 3 (goals pass); own checks |
-| Starting utilization | 52% | 52.0% | own checks in CI at `f8b51c6` |
-| Final utilization | | 57.8% (9,309 um2 of cells) | pass 3 |
-| SLVT share | at most 35% | 6.5% of 61,449 cells | own checks on the final database, pass 3 |
-| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | pass 3 (goal passes) |
-| Issue rate | at least 0.98 words per cycle | 0.999 | pass 3 (goal passes) |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | pass 3; CI at `f8b51c6` |
-| Gate simulation, equivalence, RTL match | pass | 24 of 24 gate-simulation items, equivalence and RTL proofs pass | pass 3 |
-| Clock tree | about 250 ps insertion, port registers within 5% of the period | 286.5 ps mean at SS, skew 78.6 ps, port registers 45.1 ps from the mean | pass 3 |
-| Clock-pin slew | at most 60 ps | 35.4 ps (sign-off's `clock_slew_ps`) | pass 3 |
-| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met; every port buffered | pass 3 |
-| Global route | no overflow | no overflow on M2 to M7 | pass 3 (`runs/global-route.rst`) |
-| Detailed route, DRC, LVS | clean | 0 router violations after detailed route; 21 after the ECO's reroute (routing open); deck and LVS pass; 463.4 mm of wire, 636,824 vias | pass 3 |
-| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | pass 3 |
-| Power on the workload (TT) | recorded | 51.4 mW (SRAMs 35.9 mW, clock 4.5 mW) | pass 3 |
-| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes on the pass's build with the views committed after it | pass 3; `make read-views` |
-| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass 3 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +9.0 ps setup slack (extracted); +173.4 at TT, +222.7 at FF | pass 4 |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | +15.0 / +11.1 / +5.6 ps (func and shift) | pass 4 |
+| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 61,439 placed at the end | pass 4 |
+| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass 4 (goal passes) |
+| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | pass 4 (goals pass); own checks |
+| Starting utilization | 52% | 52.0% | own checks, pass 4 |
+| Final utilization | | 57.8% (9,308 um2 of cells) | pass 4 |
+| SLVT share | at most 35% | 6.5% of 61,439 cells | own checks on the final database, pass 4 |
+| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | pass 4 (goal passes) |
+| Issue rate | at least 0.98 words per cycle | 0.999 | pass 4 (goal passes) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | pass 4; CI at `bf4209a` |
+| Gate simulation, equivalence, RTL match | pass | 24 of 24 gate-simulation items, equivalence and RTL proofs pass | pass 4 |
+| Clock tree | about 250 ps insertion, port registers within 5% of the period | 286.3 ps mean at SS, skew 77.8 ps, port registers 43.7 ps from the mean | pass 4 |
+| Clock-pin slew | at most 60 ps | 44.2 ps (sign-off's `clock_slew_ps`) | pass 4 |
+| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met; every port buffered | pass 4 |
+| Global route | no overflow | no overflow on M2 to M7 | pass 4 (`build/flow/global_route.log`) |
+| Detailed route, DRC, LVS | clean | 0 router violations; the ECO changed nothing; deck and LVS pass; 463.1 mm of wire, 636,160 vias | pass 4 |
+| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | pass 4 |
+| Power on the workload (TT) | recorded | 51.4 mW (SRAMs 35.9 mW, clock 4.5 mW) | pass 4 |
+| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes on the pass's build with the views of `06003cd` | pass 4; record run at `06003cd` |
+| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass 4 |
 
 ## Status
 
@@ -70,38 +65,35 @@ entries, the model and the testbench with its twelve runs, coverage and
 mutants, the constraints for `func` and `shift`, the flow from synthesis to
 GDS and the hand-off views under `make`, the project's own checks, the
 read-back of the views by a top level of eight clusters (`make read-views`),
-and the integration notes (`doc/integration.rst`). Every flow stage now reads
-the constraints after its parasitics, as sign-off does; the global-route
-estimate takes per-layer R and C fitted to the extraction, and its repair
-aims at margins derived from the measured residuals (`doc/margins.rst`,
-`runs/correlation.rst`). In pass 3 setup, hold and slew at every corner, the
-clock tree, DRC, LVS, IR, power and gate simulation pass.
+and the integration notes (`doc/integration.rst`, with the figures of pass 4).
+Every flow stage reads the constraints after its parasitics, as sign-off
+does; the global-route estimate takes per-layer R and C fitted to the
+extraction, and its repair aims at margins derived from the measured
+residuals (`doc/margins.rst`, `runs/correlation.rst`). On pass 4's build every
+check of sign-off passes, `signoff/pending` is empty and `runs/signoff.csv`
+holds its figures.
 
 RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: no
 open item calls for an RTL change. From here on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit message
 and in `runs/`.
 
-Open (each with its figure in `signoff/pending` where sign-off judges it):
-- routing: 21 violations after the ECO. Pass 3's extracted setup was -1.4 ps,
-  and the ECO swapped the threshold voltage of 16 cells, which needs no new
-  wire, yet it routed their 55 nets again against neighbours held as special
-  wires, and the router does not hold corner-spacing and end-of-line rules
-  against those. The repair itself takes up the wires of every net of a cell
-  that it swaps. The ECO now copies every wire before the repair and puts it
-  back where the pins kept their shapes; on a copy of pass 3's routed
-  database it then routed nothing and the routing check found no violation
-  (`runs/eco.rst`). The next pass will show it on a whole run;
-- the global-route repair reaches its 45 ps setup target, but the closing
-  incremental route took pass 3's repaired paths back to +30.2 ps; a second
-  setup round on the rerouted nets, which restored +45.2 ps in a scratch run,
-  is in the flow since pass 3 and has not run in a whole pass
-  (`runs/global-route.rst`);
-- runs/signoff.csv, written only after a whole run has passed its figures,
-  and release 1.0, which waits for SIGNOFF PASS;
-- the integration notes still give figures of an earlier database, marked as
-  such;
-- nine in ten of the 10,457 hold buffers sit on shift paths between
+Open, none of them judged by sign-off:
+- `make signoff` again on the same build at the commit that adds
+  `runs/signoff.csv`, the release run (`signoff run --release`) there, and
+  the tag of release 1.0;
+- setup at SS is +9.0 ps, and the largest residual between the global-route
+  estimate and the extraction was 36.8 ps in pass 4 against the 45 ps
+  margin; the ECO found nothing to mend, so there is little left for a later
+  change (`runs/signoff.rst`);
+- the hold residuals measured on pass 3 (13.0 ps at FF, 18.7 ps at SS, the
+  largest) exceed the 12 ps hold margin of the global-route repair; no
+  endpoint missed hold after extraction in pass 3 or pass 4, and the margin
+  was not derived again;
+- the ECO stage's check round the changed nets only warns; in pass 4 the ECO
+  changed nothing, so the mend of its wires (kept and put back) has run on
+  copies of pass 3's databases only (`runs/eco.rst`);
+- nine in ten of the 10,449 hold buffers sit on shift paths between
   register-file entries behind different clock gates (`runs/signoff.rst`);
   stitching each chain within a gate's registers first has not been tried.
 
@@ -133,22 +125,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in 1,081 s (about 18 minutes) in a fresh clone with an empty HOME
-at commit `f8b51c6`, the commit of pass 3, and in 940 s at `34394f3`, which
-differs from the head only in this file, the run table and the CI excerpt. It
-runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It passed in 1,294 s (about 22 minutes, beside a running pass) in a fresh
+clone with an empty HOME at `bf4209a`, the commit of pass 4; the commits
+after it change only views, records and documents. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
-project's own checks on it (`runs/excerpts/ci_pass3.txt`). The cases
+project's own checks on it (`runs/excerpts/ci_bf4209a.txt`). The cases
 are regenerated with `make cases`.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, both modes' SDC), reads
 the views back as a top level of eight clusters (`make read-views`), then runs
 the whole `signoff run signoff/vc_cluster.toml`, the IR check again with the
-bump grid at its second offset (`-D feed=b`), and `make own-checks`. Pass 3
-took about four and a quarter hours, 111 minutes of them in detailed routing
-on 10 threads. `make correlation` and `make margins` then measure the
+bump grid at its second offset (`-D feed=b`), and `make own-checks`. Pass 4
+took 243 minutes, 109 of them in detailed routing on 10 threads. `make correlation` and `make margins` then measure the
 global-route estimate against the extraction of the routed database
 (`doc/margins.rst`). The committed views in `views/` must equal the rebuilt ones (sign-off's
 `rebuilt` check), so after a change that moves them `make views commit-views`
