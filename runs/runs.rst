@@ -479,6 +479,24 @@ Sign-off runs of the session, each with its own output folder:
      - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, levels,
        faults, record (written, not compared); 24 min
        (``runs/excerpts/signoff_record_pass4.txt``)
+   * - ``signoff run --release`` at ``478bd23`` on the fourth pass's build,
+       first start
+     - killed after 6 min 53 s by the kernel's out-of-memory killer, while it
+       ran beside ``make signoff``'s own run and CI
+     - no verdict; says nothing of the design
+   * - ``make signoff`` at ``478bd23`` on the fourth pass's build
+     - no stage redone; read-back, whole run, IR at offset b, own checks
+     - SIGNOFF PASS, 30 passed (record compared: 21 of 21); IR 1.82% at
+       offset b; every own check passes; exit 0 after 42 min
+       (``runs/excerpts/signoff_final_478bd23.txt``)
+   * - ``signoff run --release`` at ``478bd23`` on the same build, started
+       again with its out-of-memory score raised
+     - the release bars, whole run
+     - SIGNOFF PASS, 30 passed; 24 min (``runs/excerpts/release_478bd23.txt``)
+   * - CI at ``478bd23``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside the two runs
+       above
+     - pass in 1,868 s (``runs/excerpts/ci_478bd23.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

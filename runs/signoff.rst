@@ -551,3 +551,26 @@ commit with its build as it was. ``signoff run signoff/vc_cluster.toml
    SIGNOFF PASS vc_cluster: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 ``runs/signoff.csv`` is that run's output, committed as written.
+
+Release 1.0, at ``478bd23``
+---------------------------
+
+``runs/signoff.csv`` was committed at ``478bd23`` with the records above, and
+the clone was moved to that commit with its build as it was. ``make signoff``
+there redid no stage (no stamp changed) and took 42 minutes: the read-back
+passed at SS, TT and FF, the whole run gave SIGNOFF PASS with 30 checks
+passed and the record compared (21 of 21 figures), the IR run at offset b
+passed (1.82%), and every own check passed
+(``runs/excerpts/signoff_final_478bd23.txt``)::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vc_cluster: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff run signoff/vc_cluster.toml --release`` at the same commit, on the
+same build and with the shared folder beside the clone, gave SIGNOFF PASS, 30
+passed (``runs/excerpts/release_478bd23.txt``). Its first start was killed by
+the kernel's out-of-memory killer after 7 minutes, while it, ``make
+signoff``'s own run and CI ran together; it was started again with its
+out-of-memory score raised, so that any further shortage would stop it rather
+than the other two. CI passed at ``478bd23`` (1,868 s). That commit is tagged
+``v1.0``.

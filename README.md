@@ -8,16 +8,22 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-The block is signed off on the build of the fourth full pass. That pass ran
-as one uninterrupted `make signoff` at `bf4209a` in a fresh clone, from an
-empty build folder to GDS, views and the whole sign-off run, which failed only
-on a stale pending row (routing, now clean) and on the Liberty views, which
-had moved with the database. Those views were committed from that build
-(`06003cd`, no flow input changed), and `signoff run --record` on the same
-build then gave SIGNOFF PASS, 29 checks passed, and wrote `runs/signoff.csv`. Setup, hold,
-slew, the clock tree, routing, DRC, LVS, IR at both feed offsets, power, gate
-simulation and every own check pass (see Status, `runs/signoff.rst`). The
-block is flat and has one level.
+Release 1.0 is tag `v1.0`, commit `478bd23`. It is signed off: at that
+commit `make signoff`, run uninterrupted on the build of the fourth full pass,
+gave SIGNOFF PASS (30 checks passed; IR at both feed offsets and every own
+check pass), and `signoff run signoff/vc_cluster.toml --release` there gave
+SIGNOFF PASS as well (`runs/signoff.rst`, `runs/excerpts/`). The commits
+after the tag add only records and this file.
+
+That build came from one uninterrupted `make signoff` at `bf4209a` in a
+fresh clone, from an empty build folder to GDS, views and the whole sign-off
+run, which failed only on a stale pending row (routing, clean) and on the
+Liberty views, which had moved with the database. Those views were committed
+from that build (`06003cd`, no flow input changed), `signoff run --record` on
+the same build gave SIGNOFF PASS and wrote `runs/signoff.csv` (`478bd23`),
+and `make signoff` at `478bd23` then redid no stage. Setup, hold, slew, the
+clock tree, routing, DRC, LVS, IR, power, gate simulation and every own check
+pass (see Status). The block is flat and has one level.
 
 ![routed vc_cluster](runs/final.png)
 
@@ -71,21 +77,19 @@ does; the global-route estimate takes per-layer R and C fitted to the
 extraction, and its repair aims at margins derived from the measured
 residuals (`doc/margins.rst`, `runs/correlation.rst`). On pass 4's build every
 check of sign-off passes, `signoff/pending` is empty and `runs/signoff.csv`
-holds its figures.
+holds its figures. Release 1.0 (`v1.0`, `478bd23`) passed `make signoff`
+and the release run on that build, and CI at that commit.
 
 RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: no
 open item calls for an RTL change. From here on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit message
 and in `runs/`.
 
-Open, none of them judged by sign-off:
-- `make signoff` again on the same build at the commit that adds
-  `runs/signoff.csv`, the release run (`signoff run --release`) there, and
-  the tag of release 1.0;
-- setup at SS is +9.0 ps, and the largest residual between the global-route
-  estimate and the extraction was 36.8 ps in pass 4 against the 45 ps
-  margin; the ECO found nothing to mend, so there is little left for a later
-  change (`runs/signoff.rst`);
+Open at release 1.0, none of them judged by sign-off:
+- setup at SS is +9.0 ps: the worst endpoint read +45.8 ps at global route
+  and +9.0 ps extracted in pass 4, 36.8 ps apart against the 45 ps margin,
+  and the ECO found nothing to mend, so there is little room left for a
+  later change (`runs/signoff.rst`);
 - the hold residuals measured on pass 3 (13.0 ps at FF, 18.7 ps at SS, the
   largest) exceed the 12 ps hold margin of the global-route repair; no
   endpoint missed hold after extraction in pass 3 or pass 4, and the margin
@@ -125,9 +129,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in 1,294 s (about 22 minutes, beside a running pass) in a fresh
-clone with an empty HOME at `bf4209a`, the commit of pass 4; the commits
-after it change only views, records and documents. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It passed in a fresh clone with an empty HOME at `478bd23`, the release
+commit, in 1,868 s (beside `make signoff` and the release run;
+`runs/excerpts/ci_478bd23.txt`), and at `bf4209a`, the commit of pass 4, in
+1,294 s (beside the pass). The commits between them change only views,
+records and documents. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
 project's own checks on it (`runs/excerpts/ci_bf4209a.txt`). The cases
