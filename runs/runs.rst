@@ -470,9 +470,17 @@ Sign-off runs of the session, each with its own output folder:
      - global route +29.0 ps before repair, +45.8 ps after two setup rounds,
        hold +9.6 ps at FF, no overflow; detailed route 16,935 to 0 violations
        in seven rounds (6,567 s); extraction +9.0 ps, ECO no change
+       (``runs/excerpts/pass4_details.txt``)
    * - hold-buffer count on the fourth pass's global-route database
      - ``scripts/hold_buffers.tcl``
      - 10,449 (9,207 shift-only, 1,242 functional, 761.7 um2)
+       (``runs/excerpts/pass4_details.txt``)
+   * - ``make build/views/vc_cluster.lef`` in the third pass's clone, with
+       the views committed after it in its working tree
+     - every stage's stamp
+     - no stage redone, exit 0: a commit that changes only ``views/`` leaves
+       the build as it is, so ``make signoff`` on the same build goes
+       straight to the read-back and sign-off
    * - ``signoff run --record`` on the fourth pass's build, in its clone at
        ``06003cd`` (views from that build, ``signoff/pending`` empty)
      - whole run, figures written to ``runs/signoff.csv``
@@ -484,6 +492,7 @@ Sign-off runs of the session, each with its own output folder:
      - killed after 6 min 53 s by the kernel's out-of-memory killer, while it
        ran beside ``make signoff``'s own run and CI
      - no verdict; says nothing of the design
+       (``runs/excerpts/release_killed_478bd23.txt``)
    * - ``make signoff`` at ``478bd23`` on the fourth pass's build
      - no stage redone; read-back, whole run, IR at offset b, own checks
      - SIGNOFF PASS, 30 passed (record compared: 21 of 21); IR 1.82% at
@@ -504,5 +513,8 @@ flow's one-line stage summaries and the clock figures after the tree (flow at
 ``631bab2``), the CI run's sign-off and own-check lines (``08c7154``), the
 own checks on the final database, the IR runs at offset b, and the verdict
 lines of the sign-off run on the global-route database (earlier session) and
-of the three whole runs. They are copied from ``build/flow``, the sign-off
-output folders and the CI log of the named runs.
+of the whole runs of each pass; for the fourth pass its verdict and stage
+lines, its global-route, summary, hold-buffer and worst-path lines, the record
+run, ``make signoff`` and the release run at ``478bd23`` with the killed first
+start, and CI at ``bf4209a`` and ``478bd23``. They are copied from
+``build/flow``, the sign-off output folders and the CI log of the named runs.

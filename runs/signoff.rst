@@ -442,11 +442,9 @@ The flow's own one-corner figures (``build/flow/summary.txt``):
      - +14.5
      - +5.7
 
-The first setup round at global route took the worst endpoint from +29.0 to
-+45.5 ps, the hold repair (231 buffers) and legalization left +37.3 ps after
-the closing incremental route, and the second round brought it to +45.8 ps by
-resizing 10 cells. Extraction then read +9.0 ps, 36.8 ps below the estimate,
-within the 45 ps margin of ``doc/margins.rst``. With no endpoint under zero,
+The two setup rounds at global route are in ``runs/global-route.rst``.
+Extraction read +9.0 ps, 36.8 ps below the estimate, within the 45 ps margin
+of ``doc/margins.rst``. With no endpoint under zero,
 the ECO changed nothing and passed the routed database on, so the routing
 that sign-off judged is the detailed router's own, with no net routed again.
 
@@ -509,8 +507,8 @@ outline); the read-back of the views passed at SS, TT and FF.
 Setup at SS is 10.9 ps thinner than the third pass's, whose ECO had swapped 16
 cells' threshold voltage from -1.4 ps; here extraction found no miss, so the
 ECO had nothing to do. The five worst setup paths at SS (sign-off's
-``timing/func/SS/setup.rpt``) all start at
-``u_stream.g_region[3].u_region.size[0]_reg`` and end at write-data registers
+``timing/func/SS/setup.rpt``, lines in ``runs/excerpts/pass4_details.txt``)
+all start at ``u_stream.g_region[3].u_region.size[0]_reg`` and end at write-data registers
 of SRF bank 7, through the bank arbitration:
 
 .. list-table::
@@ -536,7 +534,8 @@ gate, so 73 ps of the period go to skew. And, as in the third pass, the
 64-load write-data select net of ``place3946`` (BUFx5, 52.1 fF, 110 ps of
 slew) makes the ``_52097_`` AO222x2 ahead of the register take 185 ps.
 
-Hold buffers on this pass's global-route database (``scripts/hold_buffers.tcl``):
+Hold buffers on this pass's global-route database (``scripts/hold_buffers.tcl``,
+``runs/excerpts/pass4_details.txt``):
 10,449 in all, 761.7 um2, 9,207 of them on shift-only paths and 1,242 on
 functional ones (third pass: 10,457, 9,204 and 1,253).
 

@@ -41,27 +41,28 @@ records up to date.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +9.0 ps setup slack (extracted); +173.4 at TT, +222.7 at FF | pass 4 |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | +15.0 / +11.1 / +5.6 ps (func and shift) | pass 4 |
-| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 61,439 placed at the end | pass 4 |
-| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass 4 (goal passes) |
-| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | pass 4 (goals pass); own checks |
-| Starting utilization | 52% | 52.0% | own checks, pass 4 |
-| Final utilization | | 57.8% (9,308 um2 of cells) | pass 4 |
-| SLVT share | at most 35% | 6.5% of 61,439 cells | own checks on the final database, pass 4 |
-| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | pass 4 (goal passes) |
-| Issue rate | at least 0.98 words per cycle | 0.999 | pass 4 (goal passes) |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | pass 4; CI at `bf4209a` |
-| Gate simulation, equivalence, RTL match | pass | 24 of 24 gate-simulation items, equivalence and RTL proofs pass | pass 4 |
-| Clock tree | about 250 ps insertion, port registers within 5% of the period | 286.3 ps mean at SS, skew 77.8 ps, port registers 43.7 ps from the mean | pass 4 |
-| Clock-pin slew | at most 60 ps | 44.2 ps (sign-off's `clock_slew_ps`) | pass 4 |
-| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met; every port buffered | pass 4 |
-| Global route | no overflow | no overflow on M2 to M7 | pass 4 (`build/flow/global_route.log`) |
-| Detailed route, DRC, LVS | clean | 0 router violations; the ECO changed nothing; deck and LVS pass; 463.1 mm of wire, 636,160 vias | pass 4 |
-| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | pass 4 |
-| Power on the workload (TT) | recorded | 51.4 mW (SRAMs 35.9 mW, clock 4.5 mW) | pass 4 |
-| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes on the pass's build with the views of `06003cd` | pass 4; record run at `06003cd` |
-| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass 4 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS | `make signoff` and `signoff run --release` at `478bd23` (tag `v1.0`) on pass 4's build |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +9.0 ps setup slack (extracted); +173.4 at TT, +222.7 at FF | pass 4 (`bf4209a`) |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | +15.0 / +11.1 / +5.6 ps (func and shift) | pass 4 (`bf4209a`) |
+| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 61,439 placed at the end | pass 4 (`bf4209a`) |
+| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass 4 (`bf4209a`) (goal passes) |
+| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | pass 4 (`bf4209a`) (goals pass); own checks |
+| Starting utilization | 52% | 52.0% | own checks, pass 4 (`bf4209a`) |
+| Final utilization | | 57.8% (9,308 um2 of cells) | pass 4 (`bf4209a`) |
+| SLVT share | at most 35% | 6.5% of 61,439 cells | own checks on the final database, pass 4 (`bf4209a`) |
+| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | pass 4 (`bf4209a`) (goal passes) |
+| Issue rate | at least 0.98 words per cycle | 0.999 | pass 4 (`bf4209a`) (goal passes) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | pass 4 (`bf4209a`); CI at `bf4209a` |
+| Gate simulation, equivalence, RTL match | pass | 24 of 24 gate-simulation items, equivalence and RTL proofs pass | pass 4 (`bf4209a`) |
+| Clock tree | about 250 ps insertion, port registers within 5% of the period | 286.3 ps mean at SS, skew 77.8 ps, port registers 43.7 ps from the mean | pass 4 (`bf4209a`) |
+| Clock-pin slew | at most 60 ps | 44.2 ps (sign-off's `clock_slew_ps`) | pass 4 (`bf4209a`) |
+| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met; every port buffered | pass 4 (`bf4209a`) |
+| Global route | no overflow | no overflow on M2 to M7 | pass 4 (`bf4209a`; `runs/excerpts/pass4_details.txt`) |
+| Detailed route, DRC, LVS | clean | 0 router violations; the ECO changed nothing; deck and LVS pass; 463.1 mm of wire, 636,160 vias | pass 4 (`bf4209a`) |
+| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | pass 4 (`bf4209a`) |
+| Power on the workload (TT) | recorded | 51.4 mW (SRAMs 35.9 mW, clock 4.5 mW) | pass 4 (`bf4209a`) |
+| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes on the pass's build with the views of `06003cd` | pass 4 (`bf4209a`); record run at `06003cd` |
+| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass 4 (`bf4209a`) |
 
 ## Status
 
