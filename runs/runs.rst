@@ -506,6 +506,9 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, beside the two runs
        above
      - pass in 1,868 s (``runs/excerpts/ci_478bd23.txt``)
+   * - CI at ``bea08f2`` (hand-over records on top of the release)
+     - ``.ci/run`` in a fresh clone with an empty HOME, alone on the machine
+     - pass in 1,179 s
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

@@ -133,8 +133,9 @@ The test command, which CI runs through `.ci/run`, is:
 It passed in a fresh clone with an empty HOME at `478bd23`, the release
 commit, in 1,868 s (beside `make signoff` and the release run;
 `runs/excerpts/ci_478bd23.txt`), and at `bf4209a`, the commit of pass 4, in
-1,294 s (beside the pass). The commits between them change only views,
-records and documents. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+1,294 s (beside the pass), and alone at `bea08f2`, which adds records after
+the release, in 1,179 s. The commits between them change only views, records
+and documents. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
 project's own checks on it (`runs/excerpts/ci_bf4209a.txt`). The cases
