@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import sys
@@ -47,8 +48,8 @@ def swap(block, db):
     print(f"scan: {swapped} flops swapped to scan flops")
 
 
-def clock_source(net):
-    """The port that clocks a net, through clock gates, buffers and inverters."""
+def driving_port(net, through_gates=True):
+    """The port that drives a net through clock gates, buffers and inverters, or else the first clock gate."""
     seen = set()
     while net and net.getName() not in seen:
         seen.add(net.getName())
@@ -57,8 +58,10 @@ def clock_source(net):
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if len(drivers) != 1:
             return None
-        inst = drivers[0].getInst()
-        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        driver = drivers[0].getInst()
+        if not through_gates and driver.getMaster().getName().startswith("ICG"):
+            return driver.getName()
+        inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
         clock = next((iterm for iterm in inputs if iterm.getMTerm().getName() == "CLK"), None)
         if clock is None and len(inputs) == 1:
             clock = inputs[0]
@@ -66,35 +69,112 @@ def clock_source(net):
     return None
 
 
+def clock_gate(inst):
+    return driving_port(pin(inst, "CLK").getNet(), through_gates=False)
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-def serpentine(flops, low, high, stripe):
-    """Order flops in horizontal stripes, east-bound and west-bound in turn, ending on the westmost flop."""
-    last = min(flops, key=lambda inst: centre(inst)[0])
-    flops = [inst for inst in flops if inst is not last]
-    count = max(2, 2 * round((high - low) / stripe / 2))
-    height = (high - low) / count
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def stripe_count(flops):
+    """Stripes that make a serpentine over the flops about shortest: the square root of n h / 3 w."""
+    xs = [centre(inst)[0] for inst in flops]
+    ys = [centre(inst)[1] for inst in flops]
+    width = max(1, max(xs) - min(xs))
+    return max(1, round(math.sqrt(len(flops) * (max(ys) - min(ys)) / (3 * width))))
+
+
+def stripes_of(flops, count):
+    low = min(centre(inst)[1] for inst in flops)
+    height = (max(centre(inst)[1] for inst in flops) + 1 - low) / count
     stripes = [[] for _ in range(count)]
     for inst in flops:
-        index = min(count - 1, max(0, int((centre(inst)[1] - low) / height)))
-        stripes[index].append(inst)
+        stripes[min(count - 1, int((centre(inst)[1] - low) / height))].append(inst)
+    return stripes
+
+
+def serpentine(flops):
+    """Order flops in an even number of stripes, east-bound and west-bound in turn, ending on the westmost flop."""
+    last = min(flops, key=lambda inst: centre(inst)[0])
+    rest = [inst for inst in flops if inst is not last]
+    if not rest:
+        return [last]
     order = []
-    for index, members in enumerate(stripes):
-        members.sort(key=lambda inst: centre(inst)[0], reverse=index % 2 == 1)
-        order.extend(members)
+    for index, members in enumerate(stripes_of(rest, 2 * max(1, round(stripe_count(rest) / 2)))):
+        order.extend(sorted(members, key=lambda inst: centre(inst)[0], reverse=index % 2 == 1))
     return order + [last]
 
 
+def snake(flops, entry):
+    """A gate's flops in a serpentine started from the corner nearest to where the chain comes in."""
+    stripes = stripes_of(flops, stripe_count(flops))
+    best = None
+    for upward in (True, False):
+        for eastward in (True, False):
+            order = []
+            for index, members in enumerate(stripes if upward else stripes[::-1]):
+                order.extend(sorted(members, key=lambda inst: centre(inst)[0], reverse=eastward == (index % 2 == 1)))
+            if best is None or distance(entry, centre(order[0])) < distance(entry, centre(best[0])):
+                best = order
+    return best
+
+
+def chain_order(groups, root):
+    """One chain: the groups out along the upper half of the band and back along the lower, then the group that
+    reaches farthest west, which ends the chain near the scan ports on the west edge."""
+    if root:
+        groups = {**groups, None: root}
+    middles = {name: (sum(centre(inst)[0] for inst in flops) / len(flops),
+                      sum(centre(inst)[1] for inst in flops) / len(flops)) for name, flops in groups.items()}
+    anchor = min(groups, key=lambda name: min(centre(inst)[0] for inst in groups[name]))
+    others = [name for name in groups if name != anchor]
+    split = sorted(middles[name][1] for name in others)[len(others) // 2] if others else 0
+    upper = sorted((name for name in others if middles[name][1] >= split), key=lambda name: middles[name][0])
+    lower = sorted((name for name in others if middles[name][1] < split), key=lambda name: -middles[name][0])
+    order = []
+    position = (0, split)
+    for name in upper + lower:
+        members = snake(groups[name], position)
+        order.extend(members)
+        position = centre(members[-1])
+    return order + serpentine(groups[anchor])
+
+
+def bands(domain, root_name, count):
+    """Split a clock domain into count bands of equal size by height, a gate's flops never split."""
+    groups = {}
+    for inst in domain:
+        groups.setdefault(clock_gate(inst), []).append(inst)
+    if None in groups:
+        raise SystemExit(f"scan: {groups[None][0].getName()} is clocked through neither a gate nor a buffer")
+    items = [(centre(inst)[1], root_name, [inst]) for inst in groups.pop(root_name, [])]
+    items += [(sum(centre(inst)[1] for inst in flops) / len(flops), name, flops) for name, flops in groups.items()]
+    items.sort(key=lambda item: (item[0], item[1]))
+    result = [({}, []) for _ in range(count)]
+    placed = 0
+    for _, name, flops in items:
+        index = min(count - 1, int((placed + len(flops) / 2) * count / len(domain)))
+        if name == root_name:
+            result[index][1].extend(flops)
+        else:
+            result[index][0][name] = flops
+        placed += len(flops)
+    return result
+
+
 def stitch(block, chains_file):
-    """Stitch the placed scan flops into chains by location and connect the scan ports."""
+    """Stitch the placed scan flops into chains, each clock gate's flops in one run, and connect the scan ports."""
     dbu = block.getDbUnitsPerMicron()
     flops = [inst for inst in block.getInsts() if is_flop(inst)]
     domains = {}
     for inst in flops:
-        source = clock_source(pin(inst, "CLK").getNet())
+        source = driving_port(pin(inst, "CLK").getNet())
         if source not in ("clk", "ring_clk"):
             raise SystemExit(f"scan: {inst.getName()} is clocked from {source}, not from clk or ring_clk")
         domains.setdefault(source, []).append(inst)
@@ -114,18 +194,12 @@ def stitch(block, chains_file):
         return any(name == f"{stage}_reg" or (name.startswith(f"{stage}\\[") and name.endswith("_reg"))
                    for stage in first_stages)
 
-    stripe = 4 * block.getRows()[0].getSite().getHeight()
     chains = []
-    clock_flops = sorted(domains["clk"], key=lambda inst: centre(inst)[1])
     count = int(setting("SCAN_CLOCK_CHAINS"))
-    for index in range(count):
-        band = clock_flops[len(clock_flops) * index // count:len(clock_flops) * (index + 1) // count]
-        low, high = centre(band[0])[1], centre(band[-1])[1] + 1
-        chains.append(("clk", index, serpentine(band, low, high, stripe)))
-    ring = domains.get("ring_clk", [])
-    ring_low = min(centre(inst)[1] for inst in ring)
-    ring_high = max(centre(inst)[1] for inst in ring) + 1
-    chains.append(("ring_clk", count, serpentine(ring, ring_low, ring_high, stripe)))
+    for index, (groups, root) in enumerate(bands(domains["clk"], "clk", count)):
+        chains.append(("clk", index, chain_order(groups, root)))
+    (groups, root), = bands(domains.get("ring_clk", []), "ring_clk", 1)
+    chains.append(("ring_clk", count, chain_order(groups, root)))
 
     # a chain must not end on a synchronizer's first stage, so such a flop moves one place up the chain
     for _, index, order in chains:
@@ -176,15 +250,19 @@ def stitch(block, chains_file):
             remove_dead_ties(old)
 
             pin_box = scan_out.getBBox()
-            distance = (abs(centre(last)[0] - (pin_box.xMin() + pin_box.xMax()) // 2)
-                        + abs(centre(last)[1] - (pin_box.yMin() + pin_box.yMax()) // 2)) / dbu
+            reach = (abs(centre(last)[0] - (pin_box.xMin() + pin_box.xMax()) // 2)
+                     + abs(centre(last)[1] - (pin_box.yMin() + pin_box.yMax()) // 2)) / dbu
             inverting = len(order) % 2 == 1
             print(f"chain {index} clock {clock} scan_in[{index}] scan_out[{index}] length {len(order)} "
                   f"inverting {'yes' if inverting else 'no'} last {last.getName()} "
-                  f"distance {distance:.1f}", file=listing)
+                  f"distance {reach:.1f}", file=listing)
             for inst in order:
                 print(f"  {inst.getName()}", file=listing)
-            print(f"scan: chain {index} on {clock}, {len(order)} flops, last flop {distance:.1f} um from its port")
+            gates = [clock_gate(inst) for inst in order]
+            boundaries = sum(1 for before, after in zip(gates, gates[1:]) if before != after)
+            length = sum(distance(centre(before), centre(after)) for before, after in zip(order, order[1:])) / dbu
+            print(f"scan: chain {index} on {clock}, {len(order)} flops behind {len(set(gates))} gates, "
+                  f"{boundaries} boundaries, {length:.0f} um flop to flop, last flop {reach:.1f} um from its port")
 
 
 def move_port(block, bterm, target, occupied):
@@ -234,4 +312,5 @@ def main(argv):
     odb.write_db(db, target)
 
 
-main(sys.argv)
+if __name__ == "__main__":
+    main(sys.argv)

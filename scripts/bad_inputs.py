@@ -112,6 +112,23 @@ def database_fault(kind, source, chains_file, target):
         successor.findITerm("SI").connect(between)
         print(f"bad_inputs: swapped {names[0]} and {names[1]} on chain 4")
 
+    elif kind == "regrouped":
+        # the second and the second-last flop of chain 3 trade places, so the runs of both their gates break
+        chain = scan_shift.read_chains(chains_file)[3]["flops"]
+        names = [chain[1], chain[2], chain[-2], chain[-1]]
+        flops = [block.findInst(name) for name in names]
+        if len(chain) < 6 or any(flop is None for flop in flops):
+            raise ValueError(f"chain 3 of {chains_file} is too short or not in {source}")
+        nets = [flop.findITerm("SI").getNet() for flop in flops]
+        for flop in flops:
+            flop.findITerm("SI").disconnect()
+        second, third, second_last, last = flops
+        second_last.findITerm("SI").connect(nets[0])
+        third.findITerm("SI").connect(nets[3])
+        second.findITerm("SI").connect(nets[2])
+        last.findITerm("SI").connect(nets[1])
+        print(f"bad_inputs: swapped {names[0]} and {names[2]} on chain 3")
+
     elif kind == "slvt":
         swapped = 0
         for inst in block.getInsts():
@@ -139,7 +156,7 @@ def database_fault(kind, source, chains_file, target):
 def main():
     parser = argparse.ArgumentParser(description="faulty copies of the design for the checks to reject")
     parser.add_argument("kind", choices=["cut-link", "swap-links", "reset-removed", "unstitched", "reordered",
-                                         "slvt", "outline"])
+                                         "regrouped", "slvt", "outline"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")

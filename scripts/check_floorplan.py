@@ -7,6 +7,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from scan import driving_port  # noqa: E402
+
 CONFIG = "flow/config.mk"
 TOLERANCE_UM = 0.01
 
@@ -48,24 +51,6 @@ def centre(box):
 def is_flop(inst):
     names = {mterm.getName() for mterm in inst.getMaster().getMTerms()}
     return {"CLK", "D"} <= names
-
-
-def driving_port(net):
-    """The port that drives a net through clock gates, buffers and inverters."""
-    seen = set()
-    while net and net.getName() not in seen:
-        seen.add(net.getName())
-        for bterm in net.getBTerms():
-            return bterm.getName()
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1:
-            return None
-        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
-        clock = next((iterm for iterm in inputs if iterm.getMTerm().getName() == "CLK"), None)
-        if clock is None and len(inputs) == 1:
-            clock = inputs[0]
-        net = clock.getNet() if clock else None
-    return None
 
 
 def layer_range(text):
@@ -256,6 +241,8 @@ def check_scan(block, settings, dbu):
     chains = int(settings["SCAN_CLOCK_CHAINS"])
     visited = set()
     lengths = []
+    gate_chains = {}
+    boundaries = 0
     for index in range(chains + 1):
         clock = "clk" if index < chains else "ring_clk"
         scan_in = block.findBTerm(f"scan_in[{index}]")
@@ -263,6 +250,7 @@ def check_scan(block, settings, dbu):
         net = scan_in.getNet()
         last = None
         length = 0
+        gates = []
         while True:
             loads = scan_inputs(net)
             if len(loads) != 1:
@@ -276,8 +264,17 @@ def check_scan(block, settings, dbu):
             source = driving_port(last.findITerm("CLK").getNet())
             if source != clock:
                 fail(f"chain {index} holds {last.getName()} clocked from {source}, planned {clock}")
+            gates.append(driving_port(last.findITerm("CLK").getNet(), through_gates=False))
             net = last.findITerm("QN").getNet()
         lengths.append(length)
+
+        # each gate's flops in one run: a gate is entered once, and only the root's flops span chains
+        runs = [gate for position, gate in enumerate(gates) if position == 0 or gates[position - 1] != gate]
+        boundaries += max(0, len(runs) - 1)
+        for gate in sorted(set(runs)):
+            if runs.count(gate) > 1:
+                fail(f"chain {index} enters the flops of {gate} {runs.count(gate)} times")
+            gate_chains.setdefault(gate, []).append(index)
         if last is None:
             fail(f"chain {index} has no flops")
             continue
@@ -297,7 +294,14 @@ def check_scan(block, settings, dbu):
     missing = len(scan_flops) - len(visited)
     if missing:
         fail(f"{missing} scan flops are on no chain")
-    print(f"check_floorplan: scan chains of {' '.join(str(length) for length in lengths)} flops")
+    split = sorted(gate for gate, indices in gate_chains.items() if len(indices) > 1 and gate not in ("clk", "ring_clk"))
+    if split:
+        fail(f"the flops of {len(split)} clock gates lie on several chains, first {split[0]} on {gate_chains[split[0]]}")
+    planned = len(gate_chains) + sum(len(indices) - 1 for indices in gate_chains.values()) - (chains + 1)
+    if boundaries != planned:
+        fail(f"{boundaries} boundaries between gates on the chains, planned {planned}")
+    print(f"check_floorplan: scan chains of {' '.join(str(length) for length in lengths)} flops, "
+          f"{len(gate_chains)} clock gates and roots, {boundaries} boundaries between them")
 
 
 def buffered(net):

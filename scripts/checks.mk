@@ -17,7 +17,7 @@ OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_A
   --aspect-tolerance-pct $(OUTLINE_ASPECT_TOLERANCE_PCT) --min-width-um $(OUTLINE_MIN_WIDTH_UM)
 
 .PHONY: own-checks own-checks-placed check-faults check-fault-scan-cut check-fault-scan-swap check-fault-xcheck \
-  check-fault-slvt check-fault-scan-coverage check-fault-scan-order check-fault-outline
+  check-fault-slvt check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline
 
 # $(call own_check,FOLDER,KEY,COMMAND): the log goes to FOLDER/KEY.log, the result line to the screen, and a
 # check that prints no result line counts as failed
@@ -60,7 +60,8 @@ FAULT_LEVEL = $(if $(wildcard $(FLOW_DIR)/final.odb),final,place)
 FAULT_ODB = $(FLOW_DIR)/$(FAULT_LEVEL).odb
 
 check-faults: check-fault-scan-cut check-fault-scan-swap check-fault-xcheck check-fault-slvt \
-  check-fault-scan-coverage check-fault-scan-order check-fault-outline check-fault-views
+  check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline \
+  check-fault-views
 	@echo "check-faults: every check rejected its bad input"
 
 $(FAULTS_DIR)/netlist.v: FORCE
@@ -112,6 +113,13 @@ check-fault-scan-order:
 	  > $(FAULTS_DIR)/reordered.log 2>&1
 	grep "chain 4 position 100: expected " $(FAULTS_DIR)/reordered.log
 	grep "^CHECK scan_coverage FAIL" $(FAULTS_DIR)/reordered.log
+
+# the floorplan check must reject chain 3 once two of its flops behind different gates trade places
+check-fault-chain-groups:
+	@mkdir -p $(FAULTS_DIR)
+	$(CHECK_PYTHON) scripts/bad_inputs.py regrouped $(FAULT_ODB) $(FAULTS_DIR)/regrouped.odb --chains $(CHECK_CHAINS)
+	! $(CHECK_PYTHON) scripts/check_floorplan.py $(FAULTS_DIR)/regrouped.odb > $(FAULTS_DIR)/regrouped.log 2>&1
+	grep "chain 3 enters the flops of .* [0-9] times" $(FAULTS_DIR)/regrouped.log
 
 check-fault-outline:
 	@mkdir -p $(FAULTS_DIR)
