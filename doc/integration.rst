@@ -10,7 +10,9 @@ Every figure below comes from the fourth pass: ``make signoff`` at
 Its views stage wrote the views, ``make read-views`` read them back at SS, TT
 and FF (``build/checks/views/*.log``), and its whole sign-off run and IR run
 at the second offset gave the clock, power and drop figures. ``make signoff``
-prints them again on any new pass.
+prints them again on any new pass. The tables of clock insertion and of port
+margins are written from those logs by ``make integration-tables`` and are not
+edited by hand.
 
 Hand-off views
 --------------
@@ -140,21 +142,7 @@ top must clock the registers that meet the clusters (sequencer, exchange
 registers, link partners, ring host) at the arrival at the cluster's pin plus
 the middle of that range, at every corner.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``clk``
-     - 222.8 to 312.6, middle 267.7
-     - 170.7 to 239.1, middle 204.9
-     - 140.6 to 197.4, middle 169.0
-   * - ``ring_clk``
-     - 46.5 to 54.8, middle 50.6
-     - 35.7 to 42.2, middle 39.0
-     - 29.7 to 35.4, middle 32.5
+.. include:: integration_clocks.rst
 
 The block's own clock figures (``vc_cluster_*.clock.txt`` of the views stage,
 each register's arrival midway between early and late) give a mean of 263.7 ps
@@ -187,39 +175,7 @@ the corner named. The exchange figures are those at the network register
 ports of chains 0 to 7 count against ``clk`` and those of chain 8 against
 ``ring_clk``.
 
-.. list-table:: Block share and margins in ``func`` (``make read-views``, fourth pass)
-   :header-rows: 1
-
-   * - Group
-     - Budget (ps)
-     - Block share (ps)
-     - Setup margin, SS (ps)
-     - Hold margin, thinnest corner (ps)
-   * - north, sequencer (``seq_*``, ``rst_n``)
-     - 500
-     - 578
-     - +106.8 inputs, +329.5 outputs
-     - +33.3 inputs (FF), +106.9 outputs (FF)
-   * - east, exchange (``xch_*``)
-     - 722
-     - 356
-     - +130.3 inputs, +155.4 outputs
-     - +69.5 inputs (FF), +57.8 outputs (FF)
-   * - south, stream link (``link_*``)
-     - 444
-     - 634
-     - +102.2 inputs, +189.7 outputs
-     - +31.3 inputs (FF), +89.8 outputs (FF)
-   * - west, ring (``ring_*``, ``ring_rst_n``)
-     - 4,000
-     - 5,967
-     - +5,498.4 inputs, +5,726.1 outputs
-     - +21.3 inputs (FF), +80.8 outputs (FF)
-   * - west, scan (``scan_in``, ``scan_out``)
-     - 500
-     - 578
-     - +411.7 inputs, +367.5 outputs
-     - +20.4 inputs (FF), +56.7 outputs (FF)
+.. include:: integration_ports.rst
 
 The hold margins are those of an ideal top, with data launched right at the
 balanced edge and no wire; they include the 8 ps of hold uncertainty. The

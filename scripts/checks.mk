@@ -60,8 +60,8 @@ FAULT_LEVEL = $(if $(wildcard $(FLOW_DIR)/final.odb),final,place)
 FAULT_ODB = $(FLOW_DIR)/$(FAULT_LEVEL).odb
 
 check-faults: check-fault-scan-cut check-fault-scan-swap check-fault-xcheck check-fault-slvt \
-  check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline \
-  check-fault-views
+  check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline check-fault-views \
+  check-fault-integration-tables
 	@echo "check-faults: every check rejected its bad input"
 
 $(FAULTS_DIR)/netlist.v: FORCE
@@ -160,3 +160,25 @@ check-fault-views:
 	  scripts/read_views.tcl > /dev/null 2>&1
 	grep "east output: cluster_[0-7]/xch_out\[5\] -> .* over the budget of 722 ps" $(FAULTS_DIR)/late_xch_out.log
 	grep "^CHECK read_views FAIL SS" $(FAULTS_DIR)/late_xch_out.log
+
+# the clock, port and static drop tables of doc/integration.rst, from the read-back logs and both sign-off runs
+.PHONY: integration-tables check-fault-integration-tables
+
+integration-tables:
+	python3 scripts/integration_tables.py --views $(READ_VIEWS_DIR) --limits signoff/$(DESIGN).limits.toml \
+	  --drop a $(SIGNOFF_OUT)/report.json signoff/feed_a.toml --drop b $(SIGNOFF_OUT)_feed_b/report.json \
+	  signoff/feed_b.toml --out doc
+
+# the generator must stop on an FF read-back log without the ring's input hold line, and write no table
+NO_HOLD_DIR = $(FAULTS_DIR)/no_west_hold
+
+check-fault-integration-tables:
+	@test -f $(READ_VIEWS_DIR)/FF.log || { echo "check-fault-integration-tables: run make read-views first"; exit 1; }
+	@rm -rf $(NO_HOLD_DIR) && mkdir -p $(NO_HOLD_DIR)/doc
+	cp $(READ_VIEWS_DIR)/SS.log $(READ_VIEWS_DIR)/TT.log $(NO_HOLD_DIR)/
+	grep -v '^FF  *west  *hold in ' $(READ_VIEWS_DIR)/FF.log > $(NO_HOLD_DIR)/FF.log
+	! cmp -s $(READ_VIEWS_DIR)/FF.log $(NO_HOLD_DIR)/FF.log
+	! python3 scripts/integration_tables.py --views $(NO_HOLD_DIR) --out $(NO_HOLD_DIR)/doc \
+	  > $(FAULTS_DIR)/no_west_hold.log 2>&1
+	grep "no_west_hold/FF.log: no line for port group west hold in" $(FAULTS_DIR)/no_west_hold.log
+	test -z "$$(ls $(NO_HOLD_DIR)/doc)"
