@@ -132,19 +132,23 @@ corner_slack = for corner in ss ff; do \
 
 $(FLOW_DIR)/eco.hash: FORCE $(FLOW_DIR)/route.odb
 	@$(STAMP) $@ $(FLOW_DIR)/route.odb $(SDC_FILE) flow/corners.tcl flow/libraries.tcl flow/constraints.tcl flow/summary.tcl \
-	  flow/extract.tcl flow/corner_slack.tcl flow/eco.tcl flow/eco_route.tcl flow/wires.tcl \
+	  flow/extract.tcl flow/corner_slack.tcl flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/eco_check.tcl \
+	  flow/drc_tiling.tcl \
 	  -- $(call settings,$(ECO_SETTINGS))
 
 # extraction of the routed database and hold buffers wherever it still misses; only the changed nets are routed
-# again, and the changed database is extracted and must time no worse than the routed one
+# again, a DRC marker round them stops the stage, and the changed database is extracted and must time no worse
+# than the routed one
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	@date +%s > $(FLOW_DIR)/eco.start
-	rm -f $(FLOW_DIR)/eco_placed.odb $(FLOW_DIR)/route_slack_*.txt $(FLOW_DIR)/eco_slack_*.txt
+	rm -f $(FLOW_DIR)/eco_placed.odb $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/route_slack_*.txt \
+	  $(FLOW_DIR)/eco_slack_*.txt
 	openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/extract.log flow/extract.tcl
 	$(call corner_slack,route)
 	openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/eco.log flow/eco.tcl
 	if [ -f $(FLOW_DIR)/eco_placed.odb ]; then \
 	  openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl && \
+	  openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/eco_check.log flow/eco_check.tcl && \
 	  EXTRACT_STAGE=eco openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/eco_extract.log \
 	    flow/extract.tcl && \
 	  $(call corner_slack,eco); \
@@ -155,7 +159,8 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 FINISH_SETTINGS = DESIGN PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO FILL_CELLS ROUTE_THREADS
 
 $(FLOW_DIR)/final.hash: FORCE $(FLOW_DIR)/eco.odb
-	@$(STAMP) $@ $(FLOW_DIR)/eco.odb flow/finish.tcl flow/stream.py -- $(call settings,$(FINISH_SETTINGS))
+	@$(STAMP) $@ $(FLOW_DIR)/eco.odb flow/finish.tcl flow/drc_tiling.tcl flow/stream.py \
+	  -- $(call settings,$(FINISH_SETTINGS))
 
 # fill, final checks, the database, DEF and netlist, then the GDS from the DEF
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash

@@ -108,6 +108,7 @@ proc open_nets {block} {
 if {[llength [open_nets $block]] == 0} {
   puts "ECO: no net to route"
   write_db $::env(FLOW_DIR)/eco.odb
+  close [open $::env(FLOW_DIR)/eco_nets.txt w]
   exit
 }
 
@@ -166,36 +167,19 @@ for {set pass 1} {$pass <= [llength $rounds]} {incr pass} {
 
 # every changed net routed
 set unrouted {}
-set xs {}
-set ys {}
 foreach net [lsort -unique $routed] {
   if {[$net getWire] eq "NULL"} {
     lappend unrouted [$net getName]
-  }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
   }
 }
 if {[llength $unrouted] > 0} {
   error "[llength $unrouted] nets left unrouted: [lrange $unrouted 0 9]"
 }
 
-# the router saw the held nets only as special wires, so the changed region is checked again with every net as it
-# is written, 5 um round the routed nets' cells
-set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-drt::check_drc -box $box -output_file $::env(FLOW_DIR)/eco_check_drc.rpt
-set file [open $::env(FLOW_DIR)/eco_check_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "ECO: $violations violations in the check of $box (dbu)"
-# the checker also reports false markers where shapes cross the edge of a worker's view (runs/finish-checks.rst),
-# so a marker here is reported and left to sign-off's routing check
-if {$violations > 0} {
-  puts "ECO: WARNING $violations markers round the changed nets (eco_check_drc.rpt)"
-}
-
+# the database and the routed nets' names, which flow/eco_check.tcl checks in a session of its own
 write_db $::env(FLOW_DIR)/eco.odb
+set stream [open $::env(FLOW_DIR)/eco_nets.txt w]
+foreach net [lsort -unique $routed] {
+  puts $stream [$net getName]
+}
+close $stream

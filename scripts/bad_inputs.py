@@ -77,7 +77,47 @@ def reset_removed(source, target):
     print(f"bad_inputs: took {count} reset masks out of {path}")
 
 
-def database_fault(kind, source, chains_file, target):
+def short_site(block, layer):
+    """An M2 segment of 1 to 3 um on one routed net, as its centre line, and another routed net whose cells
+    span it and at most 20 um."""
+    import odb
+
+    micron = block.getDbUnitsPerMicron()
+    nets = [net for net in block.getNets() if not net.isSpecial() and net.getSigType() == "SIGNAL"
+            and net.getWire() is not None and re.fullmatch(r"\w+", net.getName())]
+    spans = []
+    for net in nets:
+        cells = [iterm.getInst().getBBox() for iterm in net.getITerms()]
+        if len(cells) < 2:
+            continue
+        span = odb.Rect(min(cell.xMin() for cell in cells), min(cell.yMin() for cell in cells),
+                        max(cell.xMax() for cell in cells), max(cell.yMax() for cell in cells))
+        if span.dx() <= 20 * micron and span.dy() <= 20 * micron:
+            spans.append((net, span))
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    for victim in nets:
+        paths.begin(victim.getWire())
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia() or shape.getTechLayer().getName() != layer.getName():
+                    continue
+                box = shape.getBox()
+                length = box.dx() - box.dy()
+                if box.dy() != layer.getWidth() or not micron <= length <= 3 * micron:
+                    continue
+                half = box.dy() // 2
+                x1, x2, y = box.xMin() + half, box.xMax() - half, box.yMin() + half
+                for net, span in spans:
+                    if net.getId() != victim.getId() and span.xMin() <= x1 and x2 <= span.xMax() \
+                            and span.yMin() <= y <= span.yMax():
+                        return (x1, x2, y), victim, net
+    raise ValueError("no M2 segment of 1 to 3 um lies within the cells of another routed net")
+
+
+def database_fault(kind, source, chains_file, nets_file, target):
     import odb
 
     db = odb.dbDatabase.create()
@@ -150,23 +190,43 @@ def database_fault(kind, source, chains_file, target):
         print(f"bad_inputs: core cut to {core.dx() / block.getDbUnitsPerMicron():.2f} x "
               f"{(core.dy() - cut) / block.getDbUnitsPerMicron():.2f} um")
 
+    elif kind == "short":
+        # the aggressor alone is listed for the ECO stage's check, which runs round its cells
+        layer = db.getTech().findLayer("M2")
+        (x1, x2, y), victim, aggressor = short_site(block, layer)
+        odb.dbWire_destroy(aggressor.getWire())
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire_create(aggressor))
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(x1, y)
+        encoder.addPoint(x2, y)
+        encoder.end()
+        with open(nets_file, "w") as nets:
+            nets.write(aggressor.getName() + "\n")
+        micron = block.getDbUnitsPerMicron()
+        print(f"bad_inputs: the wiring of {aggressor.getName()} replaced by M2 on that of {victim.getName()}, "
+              f"{x1 / micron:.3f} to {x2 / micron:.3f} um at y = {y / micron:.3f} um")
+
     odb.write_db(db, target)
 
 
 def main():
     parser = argparse.ArgumentParser(description="faulty copies of the design for the checks to reject")
     parser.add_argument("kind", choices=["cut-link", "swap-links", "reset-removed", "unstitched", "reordered",
-                                         "regrouped", "slvt", "outline"])
+                                         "regrouped", "slvt", "outline", "short"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
+    parser.add_argument("--nets")
     args = parser.parse_args()
+    if args.kind == "short" and args.nets is None:
+        parser.error("short needs --nets, the list of changed nets for the ECO stage's check")
     if args.kind in ("cut-link", "swap-links"):
         netlist_fault(args.kind, args.source, args.chains, args.target)
     elif args.kind == "reset-removed":
         reset_removed(args.source, args.target)
     else:
-        database_fault(args.kind, args.source, args.chains, args.target)
+        database_fault(args.kind, args.source, args.chains, args.nets, args.target)
 
 
 if __name__ == "__main__":

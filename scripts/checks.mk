@@ -17,7 +17,8 @@ OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_A
   --aspect-tolerance-pct $(OUTLINE_ASPECT_TOLERANCE_PCT) --min-width-um $(OUTLINE_MIN_WIDTH_UM)
 
 .PHONY: own-checks own-checks-placed check-faults check-fault-scan-cut check-fault-scan-swap check-fault-xcheck \
-  check-fault-slvt check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline
+  check-fault-slvt check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline \
+  check-fault-eco
 
 # $(call own_check,FOLDER,KEY,COMMAND): the log goes to FOLDER/KEY.log, the result line to the screen, and a
 # check that prints no result line counts as failed
@@ -128,6 +129,22 @@ check-fault-outline:
 	  > $(FAULTS_DIR)/outline.log 2>&1
 	grep "core aspect 1.500" $(FAULTS_DIR)/outline.log
 	grep "^CHECK outline FAIL" $(FAULTS_DIR)/outline.log
+
+# the ECO stage's check must stop on a copy of the routed database in which one net's wiring is replaced by an
+# M2 segment laid exactly on another net's M2 wire, with that net listed as changed. It needs a routed database,
+# which check-faults does not have when only the placed one is built, so it stays out of that list.
+ECO_FAULT_ODB = $(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/eco.odb),eco,route).odb
+ECO_FAULT_DIR = $(FAULTS_DIR)/eco
+
+check-fault-eco:
+	@test -f $(ECO_FAULT_ODB) || { echo "check-fault-eco: $(ECO_FAULT_ODB) is not built yet"; exit 1; }
+	@mkdir -p $(ECO_FAULT_DIR)
+	$(CHECK_PYTHON) scripts/bad_inputs.py short $(ECO_FAULT_ODB) $(ECO_FAULT_DIR)/eco.odb \
+	  --nets $(ECO_FAULT_DIR)/eco_nets.txt
+	! FLOW_DIR=$(ECO_FAULT_DIR) $(CHECK_OPENROAD) flow/eco_check.tcl > $(ECO_FAULT_DIR)/eco_check.log 2>&1
+	grep "ECO check left [1-9][0-9]* DRC markers round the changed nets" $(ECO_FAULT_DIR)/eco_check.log
+	grep -A1 "^violation type: Short" $(ECO_FAULT_DIR)/eco_check_drc.rpt \
+	  | grep -w "net:$$(cat $(ECO_FAULT_DIR)/eco_nets.txt)"
 
 FORCE:
 
