@@ -18,6 +18,26 @@ proc chain_ends {inst} {
   return $ends
 }
 
+source scripts/clock_gate.tcl
+
+# the register that launches into a buffer chain
+proc chain_start {inst} {
+  while {[string match hold* [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "no driver on [$net getName]"
+    }
+    set inst $driver
+  }
+  return $inst
+}
+
 set count 0
 set area 0.0
 set shift {}
@@ -50,8 +70,37 @@ proc groups {names} {
   return [lsort -stride 2 -index 1 -integer -decreasing $counts]
 }
 
+# shift-only buffers between flops behind one gate, at a boundary between two, or after a scan_in port's buffer
+set within 0
+set boundary 0
+set port 0
+foreach name $shift {
+  set inst [$block findInst $name]
+  set start [chain_start $inst]
+  if {[$start findITerm CLK] eq "NULL"} {
+    incr port
+    continue
+  }
+  set launch [clock_gate $start]
+  set kind within
+  foreach end [chain_ends $inst] {
+    if {[clock_gate [$block findInst [string range $end 0 end-3]]] ne $launch} {
+      set kind boundary
+    }
+  }
+  incr $kind
+}
+set latches 0
+foreach inst [$block getInsts] {
+  if {[string match DLL* [[$inst getMaster] getName]] || [string match DHL* [[$inst getMaster] getName]]} {
+    incr latches
+  }
+}
+
 puts [format "hold buffers %d, area %.1f um2, shift-only %d, functional %d" $count $area [llength $shift] \
   [llength $functional]]
+puts "shift-only buffers within a gate's flops $within, at boundaries between gates $boundary, after scan_in $port;\
+  latches $latches"
 puts "shift-only ends by group: [lrange [groups $shift] 0 19]"
 puts "functional ends by group: [lrange [groups $functional] 0 19]"
 if {$count == 0} {

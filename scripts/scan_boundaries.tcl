@@ -8,26 +8,7 @@ read_constraints -placement
 unset_case_analysis [get_ports scan_en]
 set margin $::env(HOLD_MARGIN_PS)
 
-proc clock_gate {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [lsearch -inline -all -not -exact [lmap iterm [$net getITerms] \
-      {expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ""]
-    if {[llength $driver] != 1} {
-      error "clock net [$net getName] of [$inst getName] has [llength $driver] drivers"
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set inputs [lsearch -inline -all -not -exact [lmap iterm [$driver getITerms] \
-      {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-    set net [[lindex $inputs 0] getNet]
-  }
-  error "[$inst getName] has no clock source"
-}
+source scripts/clock_gate.tcl
 
 proc fast_arrival {name} {
   set vertex [lindex [[get_pins $name/CLK] vertices] 0]
