@@ -164,7 +164,9 @@ $(FLOW_DIR)/final.hash: FORCE $(FLOW_DIR)/eco.odb
 
 # fill, final checks, the database, DEF and netlist, then the GDS from the DEF
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	@date +%s > $(FLOW_DIR)/finish.start
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/finish.log flow/finish.tcl
+	@echo "finishing took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/finish.start) )) s" | tee $(FLOW_DIR)/finish_runtime.txt
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	klayout -zz -r flow/stream.py > $(FLOW_DIR)/stream.log 2>&1 || { tail $(FLOW_DIR)/stream.log; exit 1; }
@@ -191,6 +193,7 @@ commit-views: $(VIEWS_DIR)/$(DESIGN).lef
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.hash
 	@mkdir -p $(VIEWS_DIR)
+	@date +%s > $(FLOW_DIR)/views.start
 	grep -v set_driving_cell $(SDC_FILE) > $(FLOW_DIR)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
@@ -199,6 +202,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.hash
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	$(OPENROAD) -log $(FLOW_DIR)/abstract.log flow/abstract.tcl
+	@echo "views took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/views.start) )) s" | tee $(FLOW_DIR)/views_runtime.txt
 
 # the global-route estimate against the extraction of the routed database, net by net, and per-layer R and C
 # fitted to the extraction (runs/correlation.rst); LAYER_RC=platform times the estimate on the platform's values
@@ -264,10 +268,15 @@ feed-points: $(FLOW_DIR)/pdn.odb
 # the IR check again with the bump grid at its other offset, then the project's own checks on the final layout
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 
+# $(call timed,NAME,COMMAND): the command's time goes to build/flow/signoff_runtime.txt
+timed = start=$$(date +%s); $(2) || status=1; \
+  echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/signoff_runtime.txt
+
 signoff: $(VIEWS_DIR)/$(DESIGN).lef
+	@rm -f $(FLOW_DIR)/signoff_runtime.txt
 	@status=0; \
-	$(MAKE) --no-print-directory read-views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D feed=b --only ir --out $(SIGNOFF_OUT)_feed_b || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call timed,read-views,$(MAKE) --no-print-directory read-views); \
+	$(call timed,sign-off run,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)); \
+	$(call timed,IR at offset b,signoff run $(SIGNOFF_CONFIG) -D feed=b --only ir --out $(SIGNOFF_OUT)_feed_b); \
+	$(call timed,own checks,$(MAKE) --no-print-directory own-checks); \
 	exit $$status

@@ -95,8 +95,9 @@ export ROUTE_MAX_SETUP_MISS_PS = 30
 # long upper-layer nets read up to 19% light and gave the slew misses (doc/margins.rst); one line, since
 # scripts/check_floorplan.py reads this file line by line
 export ROUTE_LAYER_RC = M2 0.03021 0.1431 M3 0.03144 0.1309 M4 0.01768 0.1750 M5 0.01845 0.1648 M6 0.01121 0.1797 M7 0.01189 0.1623
-# ten of the fifteen cores: the detailed route is the longest stage, and the rest leaves room for one four-thread job beside it
-export ROUTE_THREADS = 10
+# fourteen of the fifteen cores: the detailed route is the longest stage and runs with nothing beside it, one core
+# left for the session; a fixed count, so that a rerun routes the same
+export ROUTE_THREADS = 14
 # a clean run converges in well under twenty rounds, and more only burn the hour
 export ROUTE_END_ITERATION = 20
 
