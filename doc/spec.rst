@@ -640,6 +640,80 @@ registers, and the SRAM clock pins on the register tree. The aim is about
 ``ring_clk`` tree is small and serves the ring node on the west side. Flops and
 clock buffers are LVT.
 
+Scan
+----
+
+Every flop is an ``SDFH`` scan flop on ``scan_en``, whose only output is
+``QN``, so a chain inverts where it holds an odd number of flops. The eight
+``clk`` chains and the ``ring_clk`` chain start and end at ``scan_in[i]`` and
+``scan_out[i]`` on the west edge, each port moved along the edge to the
+height of its chain's end. A synchronizer's first stage never ends a chain.
+
+A clock gate (the ``ICG`` of a unit stage or of a register-file entry) and
+the flops that it clocks form a group, and the ungated flops of each clock
+form one more. The 299 gates hold 32 flops in the median and 244 at most (the
+IR), and the ungated ``clk`` flops number 374. A chain enters each group once
+and takes its flops in a serpentine of square-root stripe count over the
+group's box. The ``clk`` flops are cut into eight bands of equal count by
+height, a gate's flops never split between bands, so the chains differ by
+less than the largest group. In its band a chain visits the groups eastward
+along the upper half and westward along the lower half, and ends with the
+group that reaches farthest west, so that its last flop lies near the west
+edge. The group count per chain less one is the number of boundaries: 296
+over the nine chains on the placement of ``dabb4bb``. The order costs scan
+wire, because a register file's entries interleave in the placement: 49.6 mm
+from flop to flop there, against 18.0 mm for the order by location alone.
+
+A scan link meets hold when the launching flop's clock-to-``QN`` and the wire
+exceed the capturing flop's hold time, the 8 ps of hold uncertainty and the
+capture clock's lead over the launch clock. The flow repairs hold on shift
+paths with a 12 ps margin at both corners. Before repair, on the clock tree
+of ``dabb4bb`` (``scripts/scan_boundaries.tcl``), 78 of the 10,470 links
+within a group came under that margin, all with positive slack, and at the
+boundaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture clock less launch clock at FF
+     - Boundaries
+     - Median hold slack
+     - Under the 12 ps margin
+   * - under -10 ps
+     - 19
+     - +25.1 ps
+     - 0
+   * - -10 to -2 ps
+     - 33
+     - +13.9 ps
+     - 13
+   * - -2 to +2 ps
+     - 194
+     - +8.2 ps
+     - 173
+   * - +2 to +10 ps
+     - 32
+     - +8.2 ps
+     - 22
+   * - over +10 ps
+     - 18
+     - -6.2 ps
+     - 14
+
+Two of three boundaries join gates whose clocks arrive within 2 ps of each
+other, so no order of the groups changes their slack, and most of them still
+fall under the margin by a few picoseconds, which one hold buffer covers. A
+lockup latch (``DLLx1``, transparent while the launch clock is low) would
+give half a shift period of hold at each boundary, but it costs a cell
+wherever one buffer serves and adds a latch to the netlist's structure and
+equivalence checks. Ordering only the 18 boundaries whose capture clock comes
+more than 10 ps late would save a few buffers at the price of long scan
+wires. The chains therefore place no lockup latch, the groups are ordered
+for wire length, and the hold repair takes the boundaries. On the global-route
+database of that run, 366 hold buffers sit on shift-only paths: 248 at
+boundaries, 109 inside groups and 9 after the ``scan_in`` ports' buffers
+(``scripts/hold_buffers.tcl``).
+
 Floorplan
 ---------
 

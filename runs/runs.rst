@@ -510,6 +510,35 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, alone on the machine
      - pass in 1,179 s
 
+   * - scratch run of the gate-group stitching, placement under ``make``
+       with a first order of the groups (clone of ``d73b9b1`` with the new
+       ``flow/scan.py`` copied in)
+     - placement
+     - chains of 1,318 to 1,356 flops, but three ended 72 to 105.5 um from
+       their ports; 791 s on 4 threads
+   * - the same, stitch and ``flow/place.tcl`` again by hand on the same
+       global placement with the order of ``dabb4bb``
+     - placement, floorplan check, own checks on the placed database
+     - 296 boundaries, last flops 3.2 to 28.0 um from their ports, 49.6 mm
+       of scan wire (18.0 mm by location); every check passed
+       (``runs/scan-groups.rst``)
+   * - the same, tree and repair under ``make``
+     - clock tree
+     - setup +27.4 ps at SS, hold +10.8 ps at FF (estimates); 1,519 hold
+       buffers, 323 of them shift-only; 2,362 s
+   * - the same, global route under ``make`` (flow of ``76fc1ab``)
+     - global route, repaired
+     - no overflow; setup +45.2 ps at SS, hold +6.0 ps at FF (estimates);
+       56,702 cells, 8,787.1 um2; 1,695 hold buffers, 366 shift-only;
+       1,812 s beside CI
+   * - scan shift on the netlist of that global-route database
+     - ``scripts/scan_shift.py``
+     - pass, nine chains, 122 s
+   * - CI at ``ca7256a``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
+       run's tree stage
+     - pass in 1,500 s
+
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
 flow's one-line stage summaries and the clock figures after the tree (flow at

@@ -1,0 +1,113 @@
+scan-groups: chains stitched by clock-gate group
+================================================
+
+Release 1.0 carried 10,449 hold buffers on its global-route database, 9,207
+of them on shift-only paths into ``SI`` pins (``runs/signoff.rst``, pass 4).
+Its chains were stitched by location alone, so consecutive flops often sat
+behind different register-file entry gates, and every such link came under
+the 12 ps hold margin of the repair. ``flow/scan.py`` now keeps each gate's
+flops in one run of a chain, and the specification's scan section gives the
+order and the boundary treatment.
+
+The scratch run used its own clone and build folder, with the flow of
+``dabb4bb`` (stitching) and ``76fc1ab`` (the same stitching; detailed routing
+on 14 threads, which only the later stages read). Synthesis, floorplan and
+the power grid ran under ``make``. Placement ran under ``make`` once with a
+first version of the order, whose chains ended up to 105.5 um from their
+ports; the stitch and ``flow/place.tcl`` were then run again by hand on the
+same global placement with the committed order, and the stamp written, so
+that ``make`` took the result as its own. The tree and global route ran
+under ``make`` from there.
+
+Chains and boundaries
+---------------------
+
+On the placement, ``scan: chain ...`` lines of the stitch::
+
+   scan: chain 0 on clk, 1318 flops behind 22 gates, 21 boundaries, 5959 um flop to flop, last flop 3.4 um from its port
+   scan: chain 4 on clk, 1325 flops behind 56 gates, 55 boundaries, 5944 um flop to flop, last flop 3.2 um from its port
+   scan: chain 7 on clk, 1336 flops behind 37 gates, 36 boundaries, 5489 um flop to flop, last flop 28.0 um from its port
+   scan: chain 8 on ring_clk, 89 flops behind 1 gates, 0 boundaries, 163 um flop to flop, last flop 13.1 um from its port
+
+The nine chains hold 1,318 to 1,356 flops on ``clk`` and 89 on ``ring_clk``,
+with 296 boundaries between 301 groups (299 gates and the two clock roots).
+The floorplan check passed with the new rule (``check_floorplan: scan chains
+of 1318 1356 1324 1342 1325 1344 1341 1336 89 flops, 301 clock gates and
+roots, 296 boundaries between them``), and ``check-fault-chain-groups`` saw
+it fail on chain 3 with two flops of different gates swapped (``chain 3
+enters the flops of u_datapath.g_file\[11\].u_file.g_entry\[10\].u_gate.u_icg
+3 times``). The own checks on the placed database passed, scan shift through
+the nine chains included (118 s).
+
+Flop to flop, the chains measure 49.6 mm, against 18.0 mm for the order by
+location of 1.0 on the same placement (the old stitcher run on the same
+database). A register file's 16 entries interleave in the placement, so each
+gate's serpentine spans much of the file. The global route's demand rose from
+801,904 to 844,042 (30.3% of the resource, M3 48.8%), with no overflow.
+
+Boundary figures before repair, on ``clock_tree.odb``
+(``scripts/scan_boundaries.tcl``): 78 of the 10,470 links within groups and
+222 of the 296 boundaries under 12 ps of hold slack; the spread by clock
+arrival is tabulated in the specification. No lockup latch is placed.
+
+Hold buffers and timing
+-----------------------
+
+``scripts/hold_buffers.tcl`` on ``cts.odb`` and ``global_route.odb``::
+
+   hold buffers 1519, area 110.7 um2, shift-only 323, functional 1196
+   shift-only buffers within a gate's flops 71, at boundaries between gates 243, after scan_in 9; latches 0
+   hold buffers 1695, area 123.6 um2, shift-only 366, functional 1329
+   shift-only buffers within a gate's flops 109, at boundaries between gates 248, after scan_in 9; latches 0
+
+Flow summary (``build/flow/summary.txt``, one corner per column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route repaired
+     - 1.0, pass 4 (``bf4209a``)
+     - Scratch run (``76fc1ab``)
+   * - Hold buffers, all
+     - 10,449 (761.7 um2)
+     - 1,695 (123.6 um2)
+   * - Shift-only hold buffers, lockup latches
+     - 9,207, none
+     - 366, none
+   * - Functional hold buffers
+     - 1,242
+     - 1,329
+   * - Cells
+     - 65,463
+     - 56,702
+   * - Cell area, utilization
+     - 9,425.3 um2, 57.8%
+     - 8,787.1 um2, 55.4%
+   * - Setup at SS, estimate (after the tree, at global route, repaired)
+     - +41.9, +29.0, +45.8 ps
+     - +27.4, +13.9, +45.2 ps
+   * - Hold at SS, estimate (repaired)
+     - +23.9 ps
+     - +20.8 ps
+   * - Setup, hold at FF, estimate (repaired)
+     - +221.5, +9.6 ps
+     - +238.3, +6.0 ps
+   * - Stage times on 4 threads: placement, tree, global route
+     - 859, 2,930, 1,154 s
+     - 791 (first make run), 2,362, 1,812 s
+
+The cell counts of the summary include the physical cells; the counts of
+``runs/signoff.rst`` are those of sign-off. The repair after the tree stopped
+at +25.7 ps against its 40 ps aim (``RSZ-0062``), on the same bank write-gate
+enable that led 1.0's list, and the global-route repair brought setup back
+to +45.2 ps in its two rounds. The functional hold buffers moved by 87, most
+of them on the link inputs and SRF banks as before. The global-route stage
+ran beside CI, which is why it took longer than pass 4's.
+
+Scan shift through the nine chains on the netlist written from
+``global_route.odb`` (``scripts/write_netlist.tcl``, then
+``scripts/scan_shift.py``) passed::
+
+   CHECK scan_shift PASS 9 chains, lengths 1318/1356/1324/1342/1325/1344/1341/1336/89, 1429 cycles in 122 s
+
+Chains 4, 6 and 8 invert (odd length), the others do not.
