@@ -8,12 +8,18 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-Release 1.0 is tag `v1.0`, commit `478bd23`. It is signed off: at that
-commit `make signoff`, run uninterrupted on the build of the fourth full pass,
-gave SIGNOFF PASS (30 checks passed; IR at both feed offsets and every own
-check pass), and `signoff run signoff/vc_cluster.toml --release` there gave
-SIGNOFF PASS as well (`runs/signoff.rst`, `runs/excerpts/`). The commits
-after the tag add only records and this file.
+Release 1.0 is commit `478bd23`. It is signed off: at that commit `make
+signoff`, run uninterrupted on the build of the fourth full pass, gave
+SIGNOFF PASS (30 checks passed; IR at both feed offsets and every own check
+pass), and `signoff run signoff/vc_cluster.toml --release` there gave SIGNOFF
+PASS as well (`runs/signoff.rst`, `runs/excerpts/`). A release is named by
+its commit on `main`, never by a tag, because tags do not travel with the
+branch.
+
+| Release | Commit | Signed by | Change |
+|---|---|---|---|
+| 1.0 | `478bd23` | `make signoff` at `478bd23` on pass 4's build (pass 4 itself was `make signoff` at `bf4209a` from an empty build folder); `signoff run --release` at `478bd23`; CI at `478bd23` | first release |
+| 1.1 | not released | | scan chains stitched by clock-gate group, to remove the shift-only hold buffers of 1.0 |
 
 That build came from one uninterrupted `make signoff` at `bf4209a` in a
 fresh clone, from an empty build folder to GDS, views and the whole sign-off
@@ -41,7 +47,7 @@ records up to date.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS | `make signoff` and `signoff run --release` at `478bd23` (tag `v1.0`) on pass 4's build |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS | `make signoff` and `signoff run --release` at `478bd23` on pass 4's build |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +9.0 ps setup slack (extracted); +173.4 at TT, +222.7 at FF | pass 4 (`bf4209a`) |
 | Hold at SS, TT and FF, 8 ps uncertainty | met | +15.0 / +11.1 / +5.6 ps (func and shift) | pass 4 (`bf4209a`) |
 | Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 61,439 placed at the end | pass 4 (`bf4209a`) |
@@ -78,7 +84,7 @@ does; the global-route estimate takes per-layer R and C fitted to the
 extraction, and its repair aims at margins derived from the measured
 residuals (`doc/margins.rst`, `runs/correlation.rst`). On pass 4's build every
 check of sign-off passes, `signoff/pending` is empty and `runs/signoff.csv`
-holds its figures. Release 1.0 (`v1.0`, `478bd23`) passed `make signoff`
+holds its figures. Release 1.0 (`478bd23`) passed `make signoff`
 and the release run on that build, and CI at that commit.
 
 RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: no
@@ -151,7 +157,9 @@ global-route estimate against the extraction of the routed database
 (`doc/margins.rst`). The committed views in `views/` must equal the rebuilt ones (sign-off's
 `rebuilt` check), so after a change that moves them `make views commit-views`
 comes first and the new views are committed with it. `make check-faults`
-shows each own check rejecting its bad input.
+shows each own check rejecting its bad input. `make integration-tables`
+writes the tables of `doc/integration.rst` from the read-back logs and the
+`report.json` of both sign-off runs.
 
 `build/` is a link to a folder outside the checkout, made by hand:
 
