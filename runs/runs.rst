@@ -522,6 +522,10 @@ Sign-off runs of the session, each with its own output folder:
      - 296 boundaries, last flops 3.2 to 28.0 um from their ports, 49.6 mm
        of scan wire (18.0 mm by location); every check passed
        (``runs/scan-groups.rst``)
+   * - the same, placement again under ``make`` after the stitcher's
+       refactor (same chains)
+     - placement
+     - 884 s on 4 threads; ``place.odb`` byte-equal to the hand-run one
    * - the same, tree and repair under ``make``
      - clock tree
      - setup +27.4 ps at SS, hold +10.8 ps at FF (estimates); 1,519 hold

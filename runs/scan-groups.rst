@@ -15,9 +15,14 @@ on 14 threads, which only the later stages read). Synthesis, floorplan and
 the power grid ran under ``make``. Placement ran under ``make`` once with a
 first version of the order, whose chains ended up to 105.5 um from their
 ports; the stitch and ``flow/place.tcl`` were then run again by hand on the
-same global placement with the committed order, and the stamp written, so
-that ``make`` took the result as its own. The tree and global route ran
-under ``make`` from there.
+same global placement with the order of ``dabb4bb``, and the tree started
+under ``make`` on that database. A later ``make`` target in the same clone
+found the stitcher's file changed (the gate walk moved into a shared
+function, with the same chains) and ran the whole placement again (884 s):
+its ``place.odb`` was byte-equal to the hand-run one, since the tree stage's
+content stamp, taken on the first, matched the second when ``make signoff``
+later started from it. The global route and the later stages ran under
+``make``.
 
 Chains and boundaries
 ---------------------
@@ -94,7 +99,7 @@ Flow summary (``build/flow/summary.txt``, one corner per column):
      - +238.3, +6.0 ps
    * - Stage times on 4 threads: placement, tree, global route
      - 859, 2,930, 1,154 s
-     - 791 (first make run), 2,362, 1,812 s
+     - 884, 2,362, 1,812 s
 
 The cell counts of the summary include the physical cells; the counts of
 ``runs/signoff.rst`` are those of sign-off. The repair after the tree stopped

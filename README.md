@@ -21,6 +21,23 @@ branch.
 | 1.0 | `478bd23` | `make signoff` at `478bd23` on pass 4's build (pass 4 itself was `make signoff` at `bf4209a` from an empty build folder); `signoff run --release` at `478bd23`; CI at `478bd23` | first release |
 | 1.1 | not released | | scan chains stitched by clock-gate group, to remove the shift-only hold buffers of 1.0 |
 
+Release 1.1 is under way and not signed off. Its flow stitches each scan chain
+by clock-gate group (`flow/scan.py`, the specification's scan section), and
+a scratch run of that flow through global route, in a clone of its own, gave
+the figures below against pass 4 of 1.0, by the same counting
+(`runs/scan-groups.rst`). The full pass from an empty build folder, the
+release run and the final figures are still to come; until then the targets
+table below gives release 1.0.
+
+| Figure at global route, repaired | 1.0, pass 4 (`bf4209a`) | Scratch run (`76fc1ab`) |
+|---|---|---|
+| Hold buffers on shift-only paths, lockup latches | 9,207, none | 366, none |
+| Hold buffers on functional paths | 1,242 | 1,329 |
+| Cells, cell area, utilization | 65,463, 9,425.3 um2, 57.8% | 56,702, 8,787.1 um2, 55.4% |
+| Setup at SS, hold at SS and FF (estimates) | +45.8, +23.9, +9.6 ps | +45.2, +20.8, +6.0 ps |
+| Scan wire, flop to flop, on the placement | 18.0 mm (order by location) | 49.6 mm |
+| Global-route demand, overflow | 801,904, none | 844,042, none |
+
 That build came from one uninterrupted `make signoff` at `bf4209a` in a
 fresh clone, from an empty build folder to GDS, views and the whole sign-off
 run, which failed only on a stale pending row (routing, clean) and on the
@@ -92,21 +109,36 @@ open item calls for an RTL change. From here on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit message
 and in `runs/`.
 
-Open at release 1.0, none of them judged by sign-off:
+Open at release 1.0, none of them judged by sign-off, and where 1.1 stands:
 - setup at SS is +9.0 ps: the worst endpoint read +45.8 ps at global route
   and +9.0 ps extracted in pass 4, 36.8 ps apart against the 45 ps margin,
   and the ECO found nothing to mend, so there is little room left for a
-  later change (`runs/signoff.rst`);
+  later change (`runs/signoff.rst`); the 1.1 flow reads +45.2 ps at global
+  route on the scratch run, and its extracted figure comes with the pass;
 - the hold residuals measured on pass 3 (13.0 ps at FF, 18.7 ps at SS, the
   largest) exceed the 12 ps hold margin of the global-route repair; no
   endpoint missed hold after extraction in pass 3 or pass 4, and the margin
-  was not derived again;
-- the ECO stage's check round the changed nets only warns; in pass 4 the ECO
-  changed nothing, so the mend of its wires (kept and put back) has run on
-  copies of pass 3's databases only (`runs/eco.rst`);
-- nine in ten of the 10,449 hold buffers sit on shift paths between
-  register-file entries behind different clock gates (`runs/signoff.rst`);
-  stitching each chain within a gate's registers first has not been tried.
+  has not yet been derived again: `make correlation` and `make margins` on
+  the 1.1 pass are to set it in `doc/margins.rst`;
+- the ECO stage's check round the changed nets now stops the stage
+  (`flow/eco_check.tcl`, in a session of its own), and `make check-fault-eco`
+  has seen it fail on a short, but only on a small routed database of the
+  flow's example design, not yet on `vc_cluster`; the mend of the ECO's wires
+  (kept and put back) has still run on copies of pass 3's databases only
+  (`runs/eco.rst`);
+- the shift-only hold buffers, nine in ten of 1.0's 10,449, come down to
+  366 of 1,695 on the scratch run's global-route database; the final count,
+  the wire length and the power of 1.1 come with its pass;
+- the order by gate group costs scan wire (49.6 mm from flop to flop against
+  18.0 mm by location), because a register file's entries interleave in the
+  placement; an order inside each group better than a serpentine has not
+  been tried;
+- the static drop table of `doc/integration.rst` is still copied by hand:
+  its writer (`scripts/integration_tables.py --drop`) has run only on
+  hand-made reports until a sign-off run of the 1.1 flow gives real ones;
+- detailed routing on this host runs slower than pass 4's: on the scratch
+  run the first two rounds took 39 and about 48 minutes on 14 threads (16,935
+  violations after the first round in pass 4, 17,913 here).
 
 ## Layout of the repository
 
@@ -136,12 +168,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `478bd23`, the release
-commit, in 1,868 s (beside `make signoff` and the release run;
-`runs/excerpts/ci_478bd23.txt`), and at `bf4209a`, the commit of pass 4, in
-1,294 s (beside the pass), and alone at `bea08f2`, which adds records after
-the release, in 1,179 s. The commits between them change only views, records
-and documents. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It passed in a fresh clone with an empty HOME at `ca7256a`, the first commit
+with the chains stitched by gate group, in 1,500 s (beside a scratch run's tree
+stage). For release 1.0 it passed at `478bd23` in 1,868 s (beside `make
+signoff` and the release run; `runs/excerpts/ci_478bd23.txt`), at `bf4209a`,
+the commit of pass 4, in 1,294 s (beside the pass), and alone at `bea08f2`,
+which adds records after that release, in 1,179 s. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
 project's own checks on it (`runs/excerpts/ci_bf4209a.txt`). The cases
@@ -152,7 +184,9 @@ hand-off views (LEF, Liberty and SPEF at SS, TT and FF, both modes' SDC), reads
 the views back as a top level of eight clusters (`make read-views`), then runs
 the whole `signoff run signoff/vc_cluster.toml`, the IR check again with the
 bump grid at its second offset (`-D feed=b`), and `make own-checks`. Pass 4
-took 243 minutes, 109 of them in detailed routing on 10 threads. `make correlation` and `make margins` then measure the
+took 243 minutes, 109 of them in detailed routing on 10 threads; detailed
+routing now takes 14 threads (`ROUTE_THREADS`), and each stage and each step
+of `make signoff` writes its time to `build/flow/*_runtime.txt`. `make correlation` and `make margins` then measure the
 global-route estimate against the extraction of the routed database
 (`doc/margins.rst`). The committed views in `views/` must equal the rebuilt ones (sign-off's
 `rebuilt` check), so after a change that moves them `make views commit-views`
