@@ -542,6 +542,10 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
        run's tree stage
      - pass in 1,500 s
+   * - CI at ``f832434`` (the flow as it stands for the 1.1 pass)
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
+       run's detailed route on 14 threads
+     - pass in 1,833 s
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

@@ -168,9 +168,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `ca7256a`, the first commit
-with the chains stitched by gate group, in 1,500 s (beside a scratch run's tree
-stage). For release 1.0 it passed at `478bd23` in 1,868 s (beside `make
+It passed in a fresh clone with an empty HOME at `f832434`, whose flow is
+the one for the 1.1 pass, in 1,833 s (beside a scratch run's detailed route
+on 14 threads), and at `ca7256a`, the first commit with the chains stitched
+by gate group, in 1,500 s. For release 1.0 it passed at `478bd23` in 1,868 s (beside `make
 signoff` and the release run; `runs/excerpts/ci_478bd23.txt`), at `bf4209a`,
 the commit of pass 4, in 1,294 s (beside the pass), and alone at `bea08f2`,
 which adds records after that release, in 1,179 s. It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
