@@ -445,3 +445,33 @@ no setup, hold or slew miss (+9.0 ps setup at SS, +5.6 ps hold at FF), so the
 stage reported "no change" and passed the routed database on. The kept and
 restored wires therefore did not run in a whole pass; the routing check of
 that pass found no violation, and its pending row is gone.
+
+The check round the changed nets
+--------------------------------
+
+The check after the ECO's routing used to print a warning only. It now runs
+in ``flow/eco_check.tcl``, a session of its own that reads the written
+``eco.odb`` and the list of nets routed again, checks 5 um round their cells
+at the two tilings of the finish stage (``flow/drc_tiling.tcl``) and stops
+the recipe on any marker that both report. It runs apart from the routing
+session because there the checker still holds the held nets as the router's
+special wires: on a small routed database of the flow's example design, with
+a short laid between two held nets, the check in the routing session found
+no marker and a fresh read of the written database found 7.
+
+``make check-fault-eco`` on the scratch run's ``eco.odb`` of the 1.1 flow
+(``runs/scan-groups.rst``) replaced the wiring of net ``_00005_`` by one M2
+segment on a wire of ``_00004_`` and ran the check on that copy, which
+stopped in 78 s::
+
+   bad_inputs: the wiring of _00005_ replaced by M2 on that of _00004_, 102.393 to 103.761 um at y = 127.557 um
+   ECO: check of 96790 121090 113216 144590 (dbu)
+   ECO: 7 DRC markers found at both tilings, of 9 and 11
+   Error: eco_check.tcl, 37 ECO check left 7 DRC markers round the changed nets (eco_check_drc.rpt)
+   violation type: Short
+           srcs: net:_00004_ net:_00005_
+           bbox = (102.3840, 127.5480) - (103.7700, 127.5660) on Layer M2
+
+In that run the extracted route had no miss (+23.6 ps setup at SS, +4.6 ps
+hold at FF), so the ECO changed nothing and the check itself did not run in
+the stage.

@@ -116,3 +116,47 @@ Scan shift through the nine chains on the netlist written from
    CHECK scan_shift PASS 9 chains, lengths 1318/1356/1324/1342/1325/1344/1341/1336/89, 1429 cycles in 122 s
 
 Chains 4, 6 and 8 invert (odd length), the others do not.
+
+Detailed route and extraction
+-----------------------------
+
+``make signoff`` in the same clone took the global-route database on
+(no earlier stage was redone). The detailed route ended clean in seven
+rounds, 10,312 s on 14 threads::
+
+   [INFO DRT-0199]   Number of violations = 17913.
+   [INFO DRT-0199]   Number of violations = 2111.
+   [INFO DRT-0199]   Number of violations = 1443.
+   [INFO DRT-0199]   Number of violations = 53.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first three rounds took about 39, 48 and 40 minutes, the last four
+about 45 together. The ECO stage's extraction and one-corner slack
+(``route_slack_ss.txt``, ``route_slack_ff.txt``, 468 s for the stage) found no
+miss, so the ECO changed nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed and extracted
+     - 1.0, pass 4 (``bf4209a``)
+     - Scratch run (``76fc1ab``)
+   * - Setup at SS, FF
+     - +9.0, +222.5 ps
+     - +23.6, +239.4 ps
+   * - Hold at SS, FF
+     - +14.5, +5.7 ps
+     - +15.3, +4.6 ps
+   * - Router violations, wire, vias
+     - 0, 463.1 mm, 636,160
+     - 0, 487.4 mm, 617,137
+   * - Detailed route
+     - 6,567 s on 10 threads, seven rounds
+     - 10,312 s on 14 threads, seven rounds
+
+Setup at SS came out 21.6 ps below the global-route estimate of +45.2 ps,
+within the 45 ps margin. The wire grew by 24.3 mm, about the 31.6 mm that the
+order adds to the scan wire between flops; M2 carries 74.5 mm, M3 147.8 mm
+and M4 121.9 mm.

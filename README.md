@@ -24,17 +24,21 @@ branch.
 Release 1.1 is under way and not signed off. Its flow stitches each scan chain
 by clock-gate group (`flow/scan.py`, the specification's scan section), and
 a scratch run of that flow through global route, in a clone of its own, gave
-the figures below against pass 4 of 1.0, by the same counting
-(`runs/scan-groups.rst`). The full pass from an empty build folder, the
-release run and the final figures are still to come; until then the targets
-table below gives release 1.0.
+the figures below against pass 4 of 1.0, by the same counting, and its
+`make signoff` then routed and extracted the database (`runs/scan-groups.rst`).
+The full pass from an empty build folder, the whole sign-off run, the release
+run and the final figures are still to come; until then the targets table
+below gives release 1.0.
 
-| Figure at global route, repaired | 1.0, pass 4 (`bf4209a`) | Scratch run (`76fc1ab`) |
+| Figure | 1.0, pass 4 (`bf4209a`) | Scratch run (`76fc1ab`) |
 |---|---|---|
-| Hold buffers on shift-only paths, lockup latches | 9,207, none | 366, none |
-| Hold buffers on functional paths | 1,242 | 1,329 |
-| Cells, cell area, utilization | 65,463, 9,425.3 um2, 57.8% | 56,702, 8,787.1 um2, 55.4% |
-| Setup at SS, hold at SS and FF (estimates) | +45.8, +23.9, +9.6 ps | +45.2, +20.8, +6.0 ps |
+| Setup at SS and FF, routed and extracted | +9.0, +222.5 ps | +23.6, +239.4 ps |
+| Hold at SS and FF, routed and extracted | +14.5, +5.7 ps | +15.3, +4.6 ps |
+| Detailed route: violations, wire, vias, time | 0, 463.1 mm, 636,160; 6,567 s on 10 threads | 0, 487.4 mm, 617,137; 10,312 s on 14 threads |
+| Hold buffers on shift-only paths, lockup latches (global route) | 9,207, none | 366, none |
+| Hold buffers on functional paths (global route) | 1,242 | 1,329 |
+| Cells, cell area, utilization (flow summary, global route) | 65,463, 9,425.3 um2, 57.8% | 56,702, 8,787.1 um2, 55.4% |
+| Setup at SS, hold at SS and FF (global-route estimates) | +45.8, +23.9, +9.6 ps | +45.2, +20.8, +6.0 ps |
 | Scan wire, flop to flop, on the placement | 18.0 mm (order by location) | 49.6 mm |
 | Global-route demand, overflow | 801,904, none | 844,042, none |
 
@@ -113,8 +117,9 @@ Open at release 1.0, none of them judged by sign-off, and where 1.1 stands:
 - setup at SS is +9.0 ps: the worst endpoint read +45.8 ps at global route
   and +9.0 ps extracted in pass 4, 36.8 ps apart against the 45 ps margin,
   and the ECO found nothing to mend, so there is little room left for a
-  later change (`runs/signoff.rst`); the 1.1 flow reads +45.2 ps at global
-  route on the scratch run, and its extracted figure comes with the pass;
+  later change (`runs/signoff.rst`); the 1.1 flow read +45.2 ps at global
+  route and +23.6 ps extracted on the scratch run, and the pass is to
+  confirm it;
 - the hold residuals measured on pass 3 (13.0 ps at FF, 18.7 ps at SS, the
   largest) exceed the 12 ps hold margin of the global-route repair; no
   endpoint missed hold after extraction in pass 3 or pass 4, and the margin
@@ -122,10 +127,10 @@ Open at release 1.0, none of them judged by sign-off, and where 1.1 stands:
   the 1.1 pass are to set it in `doc/margins.rst`;
 - the ECO stage's check round the changed nets now stops the stage
   (`flow/eco_check.tcl`, in a session of its own), and `make check-fault-eco`
-  has seen it fail on a short, but only on a small routed database of the
-  flow's example design, not yet on `vc_cluster`; the mend of the ECO's wires
-  (kept and put back) has still run on copies of pass 3's databases only
-  (`runs/eco.rst`);
+  saw it stop on a short laid in the scratch run's `eco.odb` (`runs/eco.rst`);
+  in that run and in pass 4 the ECO had nothing to mend, so neither the check
+  nor the mend of the ECO's wires (kept and put back) has run inside a
+  whole pass, the latter only on copies of pass 3's databases;
 - the shift-only hold buffers, nine in ten of 1.0's 10,449, come down to
   366 of 1,695 on the scratch run's global-route database; the final count,
   the wire length and the power of 1.1 come with its pass;
@@ -136,9 +141,10 @@ Open at release 1.0, none of them judged by sign-off, and where 1.1 stands:
 - the static drop table of `doc/integration.rst` is still copied by hand:
   its writer (`scripts/integration_tables.py --drop`) has run only on
   hand-made reports until a sign-off run of the 1.1 flow gives real ones;
-- detailed routing on this host runs slower than pass 4's: on the scratch
-  run the first two rounds took 39 and about 48 minutes on 14 threads (16,935
-  violations after the first round in pass 4, 17,913 here).
+- detailed routing on this host ran slower than pass 4's: 10,312 s on 14
+  threads on the scratch run against 6,567 s on 10 in pass 4, with 17,913
+  violations after the first round against 16,935, so a pass here is
+  budgeted at about six hours.
 
 ## Layout of the repository
 
