@@ -132,18 +132,32 @@ constraints, as sign-off reads them (``runs/correlation.rst``):
   incremental route that closes the repair lengthens the changed nets and
   took the third pass's worst endpoints from +45.2 to +30.2 ps, so a second
   setup round runs on those routes (``runs/global-route.rst``).
-- **Hold, 12 ps.** On the 11,895 endpoints within 30 ps at FF the estimate
-  read at most 11.6 ps better (6.3 ps at the 99th percentile of those within
-  15 ps); at SS, 10.1 ps. The margin stays at 12 ps, which now covers a
-  measured residual. The four-ps misses of the pass at FF came from the order
-  in which the constraints were read, not from the estimate: read after the
-  parasitics, the estimate itself put those endpoints under 2 ps.
+  On the 1.1 flow's scratch run the residual was at most 37.4 ps on the 95
+  endpoints within 60 ps at SS (33.4 ps at the 90th percentile), which 45 ps
+  covers with the ECO's 5 ps.
+- **Hold, 12 ps.** The margin covers the largest residual at FF, where hold
+  binds. On the routed database of the 1.1 flow (scratch run of ``76fc1ab``,
+  whose flow inputs the later commits leave unchanged, ``runs/correlation.rst``), the
+  estimate read at most 10.3 ps better than the extraction on the 11,375
+  endpoints within 30 ps at FF (3.7 ps at the 99th percentile), so 12 ps
+  leaves 1.7 ps. At SS the largest residual was 15.4 ps, on 12 endpoints
+  within 30 ps; the margin does not cover it, but no endpoint's SS estimate
+  on that global-route database lay under 20 ps, so the repair never works
+  at SS and those endpoints kept +15.3 ps or more after extraction. The
+  residuals measured on the third pass of 1.0 were larger (13.0 ps at FF and
+  18.7 ps at SS); the cause of the difference was not traced. A margin of 16 ps, which would cover the SS residual as
+  well, would put 1,793 more FF endpoints of that database under the margin,
+  1,538 of them scan inputs. The ECO on the extraction repairs any endpoint
+  that misses after all.
 - **Slew, 28%.** Over the 11,519 pins whose estimated slew at SS is above
   150 ps, extracted slew was at most 1.386 times the estimate (1.122 at the
   90th percentile). A margin of 1 - 1/1.386 = 28% keeps the worst such pin
   within the 320 ps limit. On the pass every pin that missed had an estimate
   of 260 ps or more on the fitted values; 111 pins of the global-route database
-read over 230 ps on them.
+  read over 230 ps on them. On the 1.1 flow's scratch run the ratio reached
+  1.469 (1.322 at the 99th percentile) over 10,974 pins, which by the same
+  rule would ask for 32%; no pin missed slew after extraction there, and the
+  margin stays at 28% for the pass, which measures it again.
 
 The placement and tree-stage margins are not derived here; they are carried
 from the runs that set them (``runs/place.rst``, ``runs/global-route.rst``).

@@ -252,3 +252,44 @@ extraction. The largest hold residuals, 13.0 ps at FF and 18.7 ps at SS, are
 above the 12 ps margin, but no endpoint missed hold after extraction, so the
 ECO had none to mend. The largest setup residual, 40.7 ps, is 1.2 ps above
 the 39.5 ps from which the 45 ps target was derived.
+
+The 1.1 flow, scratch run
+-------------------------
+
+``make correlation`` and ``make margins`` ran on the routed database of the
+scratch run of the chains stitched by gate group (flow of ``76fc1ab``,
+``runs/scan-groups.rst``), each session on 4 threads beside the run's finish
+stage. From ``correlation_fitted.json``, ``margins_ss.json`` and
+``margins_ff.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass of 1.0
+     - Scratch run of 1.1
+   * - Signal wire C, est./ext. total (30,984 nets)
+     - 68,665 / 67,012 fF
+     - 72,689 / 72,470 fF
+   * - Clock wire C, est./ext. total (2,155 nets)
+     - 7,697 / 7,030 fF
+     - 7,712 / 7,252 fF
+   * - Setup residual at SS, largest (endpoints within 60 ps)
+     - 40.7 ps (101)
+     - 37.4 ps (95)
+   * - Hold residual at FF, largest and p99 (endpoints within 30 ps)
+     - 13.0 ps (11,859)
+     - 10.3 ps, 3.7 ps (11,375)
+   * - Hold residual at SS, largest
+     - 18.7 ps (55)
+     - 15.4 ps (12)
+   * - Slew ratio ext./est., p99 and largest
+     - 1.276, 1.373
+     - 1.322, 1.469
+
+The signal layers fitted again lie within 3% of ``ROUTE_LAYER_RC`` (M3
+0.1345 against 0.1309 fF/um the most apart). ``doc/margins.rst`` derives the
+hold margin from these figures: 12 ps covers the FF residual, and at SS no
+endpoint's estimate lay under 20 ps. The slew ratio asks for 32% by the rule
+of that page, against the 28% that the flow uses; no pin missed slew after
+extraction. The 1.1 pass measures all of these again.
