@@ -542,6 +542,24 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
        run's tree stage
      - pass in 1,500 s
+   * - the scratch run, ``make signoff`` from its global-route database
+       (flow of ``76fc1ab``)
+     - detailed route, extraction, ECO, finish, views, read-back, whole
+       sign-off run
+     - routed clean in seven rounds (10,312 s on 14 threads); +23.6 ps setup
+       at SS, +4.6 ps hold at FF; the ECO changed nothing (468 s); finish
+       358 s, views 525 s; read-back passed at SS, TT and FF; SIGNOFF FAIL,
+       28 passed, failing only on rebuilt and record (2,220 s)
+   * - ``signoff run --record`` on the same build with its views in place
+     - whole sign-off run
+     - SIGNOFF PASS, 29 passed; ``runs/signoff.csv`` written (``e8cadb5``)
+   * - ``make correlation`` and ``make margins`` on that routed database
+     - estimate against extraction
+     - hold residual 10.3 ps at FF, 15.4 ps at SS; setup 37.4 ps; slew ratio
+       1.469 (``runs/correlation.rst``)
+   * - ``make check-fault-eco`` on that ``eco.odb``
+     - the ECO stage's check on a laid short
+     - stopped with 7 markers at both tilings, the short among them (78 s)
    * - CI at ``f832434`` (the flow as it stands for the 1.1 pass)
      - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
        run's detailed route on 14 threads

@@ -160,3 +160,82 @@ Setup at SS came out 21.6 ps below the global-route estimate of +45.2 ps,
 within the 45 ps margin. The wire grew by 24.3 mm, about the 31.6 mm that the
 order adds to the scan wire between flops; M2 carries 74.5 mm, M3 147.8 mm
 and M4 121.9 mm.
+
+Whole sign-off run
+------------------
+
+The finish stage (358 s) and the views (525 s) followed, and the read-back
+of the views passed at SS, TT and FF. The whole run gave (2,220 s, beside the
+record run below)::
+
+   FAIL  record       19 of 21 items passed, 0 s
+           fail cell_area_um2: 8669.8, recorded as 9307.9 (within 186)
+           fail wire_length_um: 4.8737e+05, recorded as 4.6309e+05 (within 9.26e+03)
+   SIGNOFF FAIL vc_cluster (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+Rebuilt failed because the views moved (the LEF with the scan ports, the
+Liberty views with the database), and record because the cell area and the
+wire moved past 2% of 1.0's figures. Every other check passed. The views were
+committed from this build and ``signoff run --record`` on the same build,
+with those views in place, gave SIGNOFF PASS with 29 checks passed and wrote
+``runs/signoff.csv`` (``e8cadb5``). No flow input changed between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, final database (sign-off's figures)
+     - 1.0, pass 4 (``bf4209a``)
+     - Scratch run (``76fc1ab``)
+   * - Hold buffers: all, shift-only, functional; lockup latches
+     - 10,449, 9,207, 1,242; none
+     - 1,695, 366, 1,329; none
+   * - Placed cells, cell area, utilization
+     - 61,439, 9,307.9 um2, 57.8%
+     - 52,678, 8,669.8 um2, 55.4%
+   * - Setup at SS / TT / FF
+     - +9.0 / +173.4 / +222.7 ps
+     - +23.6 / +196.1 / +239.4 ps
+   * - Hold at SS / TT / FF (func and shift)
+     - +15.0 / +11.1 / +5.6 ps
+     - +15.3 / +10.1 / +4.6 ps
+   * - Clock arrival at SS, skew, port registers, clock-pin slew
+     - 286.3 ps, 77.8 ps, 43.7 ps, 44.2 ps
+     - 286.1 ps, 84.8 ps, 48.0 ps, 56.1 ps
+   * - Wire, vias, router violations
+     - 463.1 mm, 636,160, 0
+     - 487.4 mm, 617,137, 0
+   * - Power on the workload at TT, clock share, SRAMs
+     - 51.4 mW, 4.5 mW, 35.9 mW
+     - 51.3 mW, 4.5 mW, 35.9 mW
+   * - Static IR drop at offset a
+     - 2.18%
+     - 2.18%
+
+The five worst setup paths at SS (sign-off's ``timing/func/SS/setup.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+   * - ``u_stream.g_region[3].u_region.level[0]_reg``
+     - ``u_stream.g_bank[3].u_bank.u_write_gate.u_icg`` (enable)
+     - +23.6
+   * - ``u_stream.g_region[3].u_region.size[0]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[3]_reg``
+     - +24.0
+   * - ``u_stream.g_region[3].u_region.size[0]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[26]_reg``
+     - +25.3
+   * - ``u_stream.g_region[3].u_region.size[0]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[48]_reg``
+     - +28.3
+   * - ``u_stream.g_region[3].u_region.size[0]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[43]_reg``
+     - +28.6
+
+They are the same families as in 1.0, the bank arbitration from stream region
+3 into bank 7's write data and bank 3's write gate; what dominates them was
+not traced on this run. The clock-pin slew rose from 44.2 to 56.1 ps, against
+the 60 ps limit, and the skew from 77.8 to 84.8 ps; the cause was not traced.
