@@ -22,25 +22,31 @@ branch.
 | 1.1 | not released | | scan chains stitched by clock-gate group, to remove the shift-only hold buffers of 1.0 |
 
 Release 1.1 is under way and not signed off. Its flow stitches each scan chain
-by clock-gate group (`flow/scan.py`, the specification's scan section), and
-a scratch run of that flow through global route, in a clone of its own, gave
-the figures below against pass 4 of 1.0, by the same counting, and its
-`make signoff` then routed and extracted the database (`runs/scan-groups.rst`).
-The full pass from an empty build folder, the whole sign-off run, the release
-run and the final figures are still to come; until then the targets table
-below gives release 1.0.
+by clock-gate group (`flow/scan.py`, the specification's scan section). A
+scratch run of that flow (flow of `76fc1ab`, in a clone and build folder of
+its own; no flow input has changed since) went from synthesis through `make
+signoff`: its whole sign-off run failed only on `rebuilt` and `record`, since
+the views and the cell area and wire had moved, and every other check passed.
+The views in `views/` and `runs/signoff.csv` now come from that build, where
+`signoff run --record` with them gave SIGNOFF PASS (`e8cadb5`). The figures
+below are that run's against pass 4 of 1.0, by the same counting
+(`runs/scan-groups.rst`). The pass from an empty build folder and the release
+run are still to come; until then the targets table gives release 1.0.
 
-| Figure | 1.0, pass 4 (`bf4209a`) | Scratch run (`76fc1ab`) |
+| Figure, final database | 1.0, pass 4 (`bf4209a`) | Scratch run (`76fc1ab`) |
 |---|---|---|
-| Setup at SS and FF, routed and extracted | +9.0, +222.5 ps | +23.6, +239.4 ps |
-| Hold at SS and FF, routed and extracted | +14.5, +5.7 ps | +15.3, +4.6 ps |
-| Detailed route: violations, wire, vias, time | 0, 463.1 mm, 636,160; 6,567 s on 10 threads | 0, 487.4 mm, 617,137; 10,312 s on 14 threads |
-| Hold buffers on shift-only paths, lockup latches (global route) | 9,207, none | 366, none |
-| Hold buffers on functional paths (global route) | 1,242 | 1,329 |
-| Cells, cell area, utilization (flow summary, global route) | 65,463, 9,425.3 um2, 57.8% | 56,702, 8,787.1 um2, 55.4% |
-| Setup at SS, hold at SS and FF (global-route estimates) | +45.8, +23.9, +9.6 ps | +45.2, +20.8, +6.0 ps |
+| Hold buffers on shift-only paths, lockup latches | 9,207, none | 366, none |
+| Hold buffers on functional paths, all | 1,242, 10,449 | 1,329, 1,695 |
+| Placed cells, cell area, final utilization | 61,439, 9,307.9 um2, 57.8% | 52,678, 8,669.8 um2, 55.4% |
+| Setup at SS / TT / FF | +9.0 / +173.4 / +222.7 ps | +23.6 / +196.1 / +239.4 ps |
+| Hold at SS / TT / FF, func and shift | +15.0 / +11.1 / +5.6 ps | +15.3 / +10.1 / +4.6 ps |
+| Clock arrival, skew, port registers, clock-pin slew | 286.3, 77.8, 43.7, 44.2 ps | 286.1, 84.8, 48.0, 56.1 ps |
+| Wire, vias, router violations | 463.1 mm, 636,160, 0 | 487.4 mm, 617,137, 0 |
+| Power on the workload (TT), clock, SRAMs | 51.4, 4.5, 35.9 mW | 51.3, 4.5, 35.9 mW |
+| Static IR drop at offset a | 2.18% | 2.18% |
 | Scan wire, flop to flop, on the placement | 18.0 mm (order by location) | 49.6 mm |
-| Global-route demand, overflow | 801,904, none | 844,042, none |
+| Detailed route | 6,567 s on 10 threads | 10,312 s on 14 threads |
+| Whole sign-off run | SIGNOFF PASS after the record (30 passed at `478bd23`) | SIGNOFF FAIL on rebuilt and record only (28 passed); `--record` with the new views SIGNOFF PASS (29 passed) |
 
 That build came from one uninterrupted `make signoff` at `bf4209a` in a
 fresh clone, from an empty build folder to GDS, views and the whole sign-off
@@ -117,14 +123,14 @@ Open at release 1.0, none of them judged by sign-off, and where 1.1 stands:
 - setup at SS is +9.0 ps: the worst endpoint read +45.8 ps at global route
   and +9.0 ps extracted in pass 4, 36.8 ps apart against the 45 ps margin,
   and the ECO found nothing to mend, so there is little room left for a
-  later change (`runs/signoff.rst`); the 1.1 flow read +45.2 ps at global
-  route and +23.6 ps extracted on the scratch run, and the pass is to
-  confirm it;
-- the hold residuals measured on pass 3 (13.0 ps at FF, 18.7 ps at SS, the
-  largest) exceed the 12 ps hold margin of the global-route repair; no
-  endpoint missed hold after extraction in pass 3 or pass 4, and the margin
-  has not yet been derived again: `make correlation` and `make margins` on
-  the 1.1 pass are to set it in `doc/margins.rst`;
+  later change (`runs/signoff.rst`); on the 1.1 flow's scratch run it read
+  +45.2 ps at global route and +23.6 ps at sign-off;
+- the hold residuals measured on pass 3 (13.0 ps at FF, 18.7 ps at SS)
+  exceeded the 12 ps hold margin; measured again on the 1.1 flow's scratch
+  run they are 10.3 ps at FF, which 12 ps covers, and 15.4 ps at SS, where no
+  estimate came within 20 ps, so the margin stays (`doc/margins.rst`); the
+  slew ratio there asks for 32% against the flow's 28%, with no slew miss;
+  the pass measures them again;
 - the ECO stage's check round the changed nets now stops the stage
   (`flow/eco_check.tcl`, in a session of its own), and `make check-fault-eco`
   saw it stop on a short laid in the scratch run's `eco.odb` (`runs/eco.rst`);
@@ -132,19 +138,22 @@ Open at release 1.0, none of them judged by sign-off, and where 1.1 stands:
   nor the mend of the ECO's wires (kept and put back) has run inside a
   whole pass, the latter only on copies of pass 3's databases;
 - the shift-only hold buffers, nine in ten of 1.0's 10,449, come down to
-  366 of 1,695 on the scratch run's global-route database; the final count,
-  the wire length and the power of 1.1 come with its pass;
+  366 of 1,695 on the scratch run; the clock-pin slew rose there from 44.2 to
+  56.1 ps against the 60 ps limit, and the skew from 77.8 to 84.8 ps, for
+  causes not traced;
 - the order by gate group costs scan wire (49.6 mm from flop to flop against
   18.0 mm by location), because a register file's entries interleave in the
   placement; an order inside each group better than a serpentine has not
   been tried;
-- the static drop table of `doc/integration.rst` is still copied by hand:
-  its writer (`scripts/integration_tables.py --drop`) has run only on
-  hand-made reports until a sign-off run of the 1.1 flow gives real ones;
+- the prose figures of `doc/integration.rst` outside its generated tables
+  are still those of pass 4 of 1.0;
 - detailed routing on this host ran slower than pass 4's: 10,312 s on 14
   threads on the scratch run against 6,567 s on 10 in pass 4, with 17,913
-  violations after the first round against 16,935, so a pass here is
-  budgeted at about six hours.
+  violations after the first round against 16,935; a pass here takes about
+  six hours (scratch run: synthesis, floorplan and grid about 33 minutes,
+  placement 884 s,
+  tree 2,362 s, global route 1,812 s beside CI, detailed route 10,312 s,
+  extraction and ECO 468 s, finish 358 s, views 525 s, sign-off run 2,220 s).
 
 ## Layout of the repository
 
