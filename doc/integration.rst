@@ -5,14 +5,15 @@ Integration notes
 Each copy is identical, so the cluster index comes from the ring's enumerate
 packet, not from a strap.
 
-Every figure below comes from the fourth pass: ``make signoff`` at
-``bf4209a`` in a fresh clone with an empty build folder (``runs/signoff.rst``).
-Its views stage wrote the views, ``make read-views`` read them back at SS, TT
-and FF (``build/checks/views/*.log``), and its whole sign-off run and IR run
-at the second offset gave the clock, power and drop figures. ``make signoff``
-prints them again on any new pass. The tables of clock insertion and of port
-margins are written from those logs by ``make integration-tables`` and are not
-edited by hand.
+The views in ``views/`` and the tables of clock insertion, port margins and
+static drop come from the scratch run of the 1.1 flow (``76fc1ab``, in a
+clone and build folder of its own, ``runs/scan-groups.rst``). Its views
+stage wrote the views, ``make read-views`` read them back at SS, TT and FF
+(``build/checks/views/*.log``), and its whole sign-off run and IR run at the
+second offset gave the drop figures. ``make integration-tables`` writes
+those tables from the logs and from both runs' ``report.json``, and they are
+not edited by hand. The figures in the text outside the tables are still
+those of the fourth pass of 1.0 (``bf4209a``, ``runs/signoff.rst``).
 
 Hand-off views
 --------------
@@ -233,12 +234,15 @@ or write until an enumerate has passed.
 Scan
 ----
 
-Each cluster has nine chains, stitched by location. ASAP7's scan flop has
-only an inverted output, so a chain inverts where it holds an odd number of
-inverting links. In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the
+Each cluster has nine chains. Each chain takes the flops of one clock gate
+in one run, so that consecutive flops share a clock except at the boundaries
+between gates (296 in all, the specification's scan section). ASAP7's scan
+flop has only an inverted output, so a chain inverts where it holds an odd
+number of flops. In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the
 clock gates pass the clock through their test enable. The lengths and the
 inversion are those that the own check ``scan_shift`` found by shifting
-through each chain of the fourth pass's final netlist (``make own-checks``).
+through each chain of the scratch run of the 1.1 flow (``76fc1ab``, netlist
+of its global-route database, ``runs/scan-groups.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -247,21 +251,21 @@ through each chain of the fourth pass's final netlist (``make own-checks``).
      - Clock
      - Flops
      - Inverting
-   * - 0, 4
+   * - 0, 1, 2, 3, 5, 7
      - ``clk``
-     - 1,335
-     - yes
-   * - 1, 2, 3, 5, 6, 7
-     - ``clk``
-     - 1,336
+     - 1,318, 1,356, 1,324, 1,342, 1,344, 1,336
      - no
+   * - 4, 6
+     - ``clk``
+     - 1,325, 1,341
+     - yes
    * - 8
      - ``ring_clk``
      - 89
      - yes
 
-Eight clusters have 72 chains. Run side by side, a load takes 1,336 shift
-cycles, 13.4 us at 100 MHz.
+Eight clusters have 72 chains. Run side by side, a load takes 1,356 shift
+cycles, 13.6 us at 100 MHz.
 
 Resets and power-up
 -------------------
@@ -306,24 +310,7 @@ its own over the block and the remainder is spare; a top that puts a grid or a
 redistribution layer between the bumps and the straps, or feeds them
 elsewhere, must keep that drop within the remainder.
 
-.. list-table:: Static drop budget (fourth pass)
-   :header-rows: 1
-
-   * - Offset
-     - Feed points, VDD / VSS
-     - Block's static drop
-     - Limit
-     - Left to the top
-   * - a (VDD grid from 10 um, VSS from 30 um)
-     - 20 / 16
-     - 2.18% (15.3 mV), whole sign-off run
-     - 3% (21.0 mV)
-     - 0.82% (5.7 mV)
-   * - b (VDD from 30 um, VSS from 10 um)
-     - 16 / 20
-     - 1.82% (12.7 mV), IR run at offset b
-     - 3% (21.0 mV)
-     - 1.18% (8.3 mV)
+.. include:: integration_drop.rst
 
 The top must therefore keep its own drop to the block within 0.82% of the
 supply (5.7 mV) where its bumps sit at offset a, and within 1.18% (8.3 mV)

@@ -192,7 +192,9 @@ def drop_row(offset, report_path, feeds_path, limit):
             raise SystemExit(f"{report_path}: {rail} was fed at {fed[1]} points, {feeds_path} has {count}")
 
     # worst rail
+    # a check's own figures carry their value in a table of their own
     figures = {**report.get("figures", {}), **ir.get("figures", {})}
+    figures = {name: value.get("value") if isinstance(value, dict) else value for name, value in figures.items()}
     for name in ("ir_drop_pct", "ir_drop_mv"):
         if not isinstance(figures.get(name), (int, float)) or figures[name] <= 0:
             raise SystemExit(f"{report_path}: no figure {name}")
