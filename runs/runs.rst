@@ -550,6 +550,11 @@ Sign-off runs of the session, each with its own output folder:
        at SS, +4.6 ps hold at FF; the ECO changed nothing (468 s); finish
        358 s, views 525 s; read-back passed at SS, TT and FF; SIGNOFF FAIL,
        28 passed, failing only on rebuilt and record (2,220 s)
+   * - the same ``make signoff``: IR at offset b and the own checks
+     - IR run, own checks on the final database
+     - IR 1.82% at offset b (788 s); scan shift through the nine chains on
+       the final netlist and every other own check passed; 248 minutes from
+       the global-route database, exit 1 on the whole run's verdict
    * - ``signoff run --record`` on the same build with its views in place
      - whole sign-off run
      - SIGNOFF PASS, 29 passed; ``runs/signoff.csv`` written (``e8cadb5``)

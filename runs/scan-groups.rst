@@ -239,3 +239,16 @@ They are the same families as in 1.0, the bank arbitration from stream region
 3 into bank 7's write data and bank 3's write gate; what dominates them was
 not traced on this run. The clock-pin slew rose from 44.2 to 56.1 ps, against
 the 60 ps limit, and the skew from 77.8 to 84.8 ps; the cause was not traced.
+
+The IR run at offset b passed (1.82%, 788 s), and the own checks on the final
+database all passed (``build/checks/final``)::
+
+   CHECK scan_shift PASS 9 chains, lengths 1318/1356/1324/1342/1325/1344/1341/1336/89, 1429 cycles in 126 s
+   CHECK slvt_share PASS 7.6% SLVT (4028 of 52678 cells, LVT 16034, RVT 32616), limit 35%
+   CHECK scan_coverage PASS 10775 of 10775 registers on 9 chains, 0 excepted, 299 clock gates, 9 of 9 chains in the listed order
+
+``make signoff`` in that clone took 248 minutes from the global-route
+database, and exited 1 on the whole run's verdict.
+
+``runs/final_1.1_scratch.png`` is the picture of that final database written
+by the finish stage; ``runs/final.png`` stays the one of release 1.0.
