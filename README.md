@@ -30,8 +30,9 @@ the views and the cell area and wire had moved, and every other check passed.
 The views in `views/` and `runs/signoff.csv` now come from that build, where
 `signoff run --record` with them gave SIGNOFF PASS (`e8cadb5`). The figures
 below are that run's against pass 4 of 1.0, by the same counting
-(`runs/scan-groups.rst`). The pass from an empty build folder and the release
-run are still to come; until then the targets table gives release 1.0.
+(`runs/scan-groups.rst`; its layout in `runs/final_1.1_scratch.png`). The
+pass from an empty build folder and the release run are still to come; until
+then the targets table gives release 1.0.
 
 | Figure, final database | 1.0, pass 4 (`bf4209a`) | Scratch run (`76fc1ab`) |
 |---|---|---|
@@ -43,7 +44,8 @@ run are still to come; until then the targets table gives release 1.0.
 | Clock arrival, skew, port registers, clock-pin slew | 286.3, 77.8, 43.7, 44.2 ps | 286.1, 84.8, 48.0, 56.1 ps |
 | Wire, vias, router violations | 463.1 mm, 636,160, 0 | 487.4 mm, 617,137, 0 |
 | Power on the workload (TT), clock, SRAMs | 51.4, 4.5, 35.9 mW | 51.3, 4.5, 35.9 mW |
-| Static IR drop at offset a | 2.18% | 2.18% |
+| Static IR drop at offsets a and b | 2.18%, 1.82% | 2.18%, 1.82% |
+| Own checks on the final database, scan shift through the nine chains | pass | pass |
 | Scan wire, flop to flop, on the placement | 18.0 mm (order by location) | 49.6 mm |
 | Detailed route | 6,567 s on 10 threads | 10,312 s on 14 threads |
 | Whole sign-off run | SIGNOFF PASS after the record (30 passed at `478bd23`) | SIGNOFF FAIL on rebuilt and record only (28 passed); `--record` with the new views SIGNOFF PASS (29 passed) |
