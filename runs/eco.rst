@@ -455,9 +455,18 @@ in ``flow/eco_check.tcl``, a session of its own that reads the written
 at the two tilings of the finish stage (``flow/drc_tiling.tcl``) and stops
 the recipe on any marker that both report. It runs apart from the routing
 session because there the checker still holds the held nets as the router's
-special wires: on a small routed database of the flow's example design, with
-a short laid between two held nets, the check in the routing session found
-no marker and a fresh read of the written database found 7.
+special wires: on a small routed database of the flow's example design
+(``gcd`` on the ASAP7 platform, routed in a folder outside the project), with
+a short laid between two held nets, the check inside the routing session
+reported no marker (that log was not kept), while ``flow/eco_check.tcl`` on
+the written database, and on a clean copy, gave::
+
+   ECO: 7 DRC markers found at both tilings, of 7 and 7
+   Error: eco_check.tcl, 37 ECO check left 7 DRC markers round the changed nets (eco_check_drc.rpt)
+   violation type: Short
+           srcs: net:_003_ net:_004_
+
+   ECO: 0 DRC markers found at both tilings, of 0 and 0
 
 ``make check-fault-eco`` on the scratch run's ``eco.odb`` of the 1.1 flow
 (``runs/scan-groups.rst``) replaced the wiring of net ``_00005_`` by one M2

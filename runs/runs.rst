@@ -510,6 +510,10 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, alone on the machine
      - pass in 1,179 s
 
+   * - scratch run of the gate-group stitching, ``make pdn`` in a clone of
+       ``d73b9b1``
+     - synthesis, floorplan, power grid
+     - 48,349 cells after synthesis; about 4 minutes
    * - scratch run of the gate-group stitching, placement under ``make``
        with a first order of the groups (clone of ``d73b9b1`` with the new
        ``flow/scan.py`` copied in)
@@ -522,6 +526,14 @@ Sign-off runs of the session, each with its own output folder:
      - 296 boundaries, last flops 3.2 to 28.0 um from their ports, 49.6 mm
        of scan wire (18.0 mm by location); every check passed
        (``runs/scan-groups.rst``)
+   * - the stitcher of ``d73b9b1`` (order by location) run on the same
+       released global placement, for comparison
+     - stitch only, not kept
+     - 18.0 mm of scan wire from flop to flop, against 49.6 mm
+   * - ``scripts/scan_boundaries.tcl`` on the scratch run's ``clock_tree.odb``
+     - hold slack of every scan link before repair
+     - 78 of 10,470 links within gates and 222 of 296 boundaries under 12 ps
+       (the specification's scan section)
    * - the same, placement again under ``make`` after the stitcher's
        refactor (same chains)
      - placement
@@ -562,6 +574,12 @@ Sign-off runs of the session, each with its own output folder:
      - estimate against extraction
      - hold residual 10.3 ps at FF, 15.4 ps at SS; setup 37.4 ps; slew ratio
        1.469 (``runs/correlation.rst``)
+   * - ``flow/eco_check.tcl`` and ``make check-fault-eco`` on a small routed
+       database of the flow's example design, outside the project
+     - the ECO stage's check, clean and with a laid short
+     - 0 markers clean, 7 with the short; the check inside the routing
+       session had found none, so it moved to a session of its own
+       (``runs/eco.rst``)
    * - ``make check-fault-eco`` on that ``eco.odb``
      - the ECO stage's check on a laid short
      - stopped with 7 markers at both tilings, the short among them (78 s)
@@ -579,5 +597,8 @@ lines of the sign-off run on the global-route database (earlier session) and
 of the whole runs of each pass; for the fourth pass its verdict and stage
 lines, its global-route, summary, hold-buffer and worst-path lines, the record
 run, ``make signoff`` and the release run at ``478bd23`` with the killed first
-start, and CI at ``bf4209a`` and ``478bd23``. They are copied from
+start, and CI at ``bf4209a`` and ``478bd23``; for the 1.1 scratch run its
+placement, tree and global-route lines (``scan_groups_scratch.txt``) and its
+routing, sign-off, record, IR and own-check lines
+(``signoff_scratch_1.1.txt``). They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

@@ -13,8 +13,17 @@ The scratch run used its own clone and build folder, with the flow of
 ``dabb4bb`` (stitching) and ``76fc1ab`` (the same stitching; detailed routing
 on 14 threads, which only the later stages read). Synthesis, floorplan and
 the power grid ran under ``make``. Placement ran under ``make`` once with a
-first version of the order, whose chains ended up to 105.5 um from their
-ports; the stitch and ``flow/place.tcl`` were then run again by hand on the
+first version of the order, which ended each chain on the ungated flops and
+left three chain ends far from their ports, against the 40 um that the
+floorplan check allows::
+
+   scan: chain 3 on clk, 1342 flops behind 38 gates, 37 boundaries, 9837 um flop to flop, last flop 105.5 um from its port
+   scan: chain 5 on clk, 1344 flops behind 42 gates, 41 boundaries, 9520 um flop to flop, last flop 72.1 um from its port
+   scan: chain 7 on clk, 1336 flops behind 37 gates, 36 boundaries, 8977 um flop to flop, last flop 76.0 um from its port
+
+That order also took 85 mm of scan wire with four-row stripes in every group.
+The committed order ends each chain with the group that reaches farthest west
+and sizes each serpentine by its group's box; the stitch and ``flow/place.tcl`` were then run again by hand on the
 same global placement with the order of ``dabb4bb``, and the tree started
 under ``make`` on that database. A later ``make`` target in the same clone
 found the stitcher's file changed (the gate walk moved into a shared
@@ -165,7 +174,8 @@ Whole sign-off run
 ------------------
 
 The finish stage (358 s) and the views (525 s) followed, and the read-back
-of the views passed at SS, TT and FF. The whole run gave (2,220 s, beside the
+of the views passed at SS, TT and FF. The lines of this section are in
+``runs/excerpts/signoff_scratch_1.1.txt``. The whole run gave (2,220 s, beside the
 record run below)::
 
    FAIL  record       19 of 21 items passed, 0 s

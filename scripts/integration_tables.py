@@ -191,13 +191,13 @@ def drop_row(offset, report_path, feeds_path, limit):
         if int(fed[1]) != count:
             raise SystemExit(f"{report_path}: {rail} was fed at {fed[1]} points, {feeds_path} has {count}")
 
-    # worst rail
-    # a check's own figures carry their value in a table of their own
-    figures = {**report.get("figures", {}), **ir.get("figures", {})}
-    figures = {name: value.get("value") if isinstance(value, dict) else value for name, value in figures.items()}
+    # worst rail, from the check's own figures, each a table with its value
+    figures = {}
     for name in ("ir_drop_pct", "ir_drop_mv"):
-        if not isinstance(figures.get(name), (int, float)) or figures[name] <= 0:
-            raise SystemExit(f"{report_path}: no figure {name}")
+        figure = ir.get("figures", {}).get(name)
+        figures[name] = figure.get("value") if isinstance(figure, dict) else None
+        if not isinstance(figures[name], (int, float)) or figures[name] <= 0:
+            raise SystemExit(f"{report_path}: no figure {name} in the ir check")
     drop_pct, drop_mv = figures["ir_drop_pct"], figures["ir_drop_mv"]
     worst = max(drops, key=drops.get)
     if f"{drops[worst]:.2f}" != f"{drop_pct:.2f}":

@@ -70,9 +70,11 @@ in `runs/`. SRAM timing rests on typical-only views, and SRAM power on the
 limits' figures, so both are estimates. "Pass 4" is `make signoff` at
 `bf4209a` in a fresh clone with an empty build folder, uninterrupted, with its
 whole run on the final database (`runs/excerpts/signoff_pass4.txt`). The
-commits after `bf4209a` change no flow input: they add the views and
-`runs/signoff.csv` from that build, empty `signoff/pending` and bring the
-records up to date.
+commits after `bf4209a` up to `478bd23` change no flow input: they add the
+views and `runs/signoff.csv` from that build, empty `signoff/pending` and
+bring the records up to date. This table is release 1.0's; the views and
+record now committed are the 1.1 scratch run's, whose figures are in the
+table above.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -107,14 +109,24 @@ entries, the model and the testbench with its twelve runs, coverage and
 mutants, the constraints for `func` and `shift`, the flow from synthesis to
 GDS and the hand-off views under `make`, the project's own checks, the
 read-back of the views by a top level of eight clusters (`make read-views`),
-and the integration notes (`doc/integration.rst`, with the figures of pass 4).
-Every flow stage reads the constraints after its parasitics, as sign-off
+and the integration notes (`doc/integration.rst`). Every flow stage reads the constraints after its parasitics, as sign-off
 does; the global-route estimate takes per-layer R and C fitted to the
 extraction, and its repair aims at margins derived from the measured
 residuals (`doc/margins.rst`, `runs/correlation.rst`). On pass 4's build every
-check of sign-off passes, `signoff/pending` is empty and `runs/signoff.csv`
-holds its figures. Release 1.0 (`478bd23`) passed `make signoff`
+check of sign-off passed, and release 1.0 (`478bd23`) passed `make signoff`
 and the release run on that build, and CI at that commit.
+
+Closed for 1.1: the chains stitched by clock-gate group with the boundary
+choice derived in the specification (`dabb4bb`, `023810b`), the chain-order
+rule of the floorplan check with its bad input (`dabb4bb`), the hold-buffer
+count by kind (`7c20e22`), the ECO stage's check that stops the stage
+(`ca7256a`), the generated tables of the integration notes (`1739f8e`,
+`c3614ce`), the releases table, detailed routing on 14 threads with every
+stage timed (`76fc1ab`), and the hold margin derived again on the 1.1 flow
+(`a80e8bb`). The views in `views/`, `runs/signoff.csv` and the generated
+tables of `doc/integration.rst` come from the scratch run of `76fc1ab`
+(`e8cadb5`, `c3614ce`), `signoff/pending` is empty, and the pass from an
+empty build folder and the release run of 1.1 are open.
 
 RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: no
 open item calls for an RTL change. From here on an RTL change needs a
@@ -152,10 +164,10 @@ Open at release 1.0, none of them judged by sign-off, and where 1.1 stands:
 - detailed routing on this host ran slower than pass 4's: 10,312 s on 14
   threads on the scratch run against 6,567 s on 10 in pass 4, with 17,913
   violations after the first round against 16,935; a pass here takes about
-  six hours (scratch run: synthesis, floorplan and grid about 33 minutes,
-  placement 884 s,
-  tree 2,362 s, global route 1,812 s beside CI, detailed route 10,312 s,
-  extraction and ECO 468 s, finish 358 s, views 525 s, sign-off run 2,220 s).
+  five and a half hours (scratch run: synthesis, floorplan and grid about 4
+  minutes, placement 884 s, tree 2,362 s, global route 1,812 s beside CI,
+  detailed route 10,312 s, extraction and ECO 468 s, finish 358 s, views
+  525 s, sign-off run 2,220 s, IR at offset b 788 s).
 
 ## Layout of the repository
 
