@@ -97,7 +97,7 @@ Pins
 
 Positions are pin centres in the block's own coordinates, x from the west edge
 on the north and south edges and y from the south edge on the east and west
-edges (LEF of the fourth pass, read back by ``make read-views``). Signal pins
+edges (the LEF in ``views/``, read back by ``make read-views``). Signal pins
 are 0.2 um deep, 0.024 um wide on M4 and M5 and 0.032 um wide on M6.
 
 .. list-table::
@@ -123,7 +123,7 @@ are 0.2 um deep, 0.024 um wide on M4 and M5 and 0.032 um wide on M6.
      - ``ring_in_*``, ``ring_clk``, ``scan_en``, ``ring_rst_n``,
        ``ring_out_*``; ``scan_in`` and ``scan_out`` among them
      - 46.160 to 75.216, 76.176, 76.688, 78.096, 78.608 to 117.456; 45.328 to
-       139.536
+       141.072
 
 VDD and VSS have 17 vertical M9 straps each (1.6 um wide, 10.8 um pitch,
 y 2.151 to 151.209, VDD centred at 7.36 um plus multiples of 10.8 um and VSS
@@ -241,8 +241,8 @@ flop has only an inverted output, so a chain inverts where it holds an odd
 number of flops. In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the
 clock gates pass the clock through their test enable. The lengths and the
 inversion are those that the own check ``scan_shift`` found by shifting
-through each chain of the scratch run of the 1.1 flow (``76fc1ab``, netlist
-of its global-route database, ``runs/scan-groups.rst``).
+through each chain of the scratch run of the 1.1 flow (``76fc1ab``, final
+netlist, ``runs/scan-groups.rst``).
 
 .. list-table::
    :header-rows: 1
