@@ -587,6 +587,10 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
        run's detailed route on 14 threads
      - pass in 1,833 s
+   * - CI at ``169fb18`` (hand-over check, alone on the machine)
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass in 1,784 s, placement 1,045 s of it; over the 20 minutes that
+       CI aims at, on this slower host
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

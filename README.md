@@ -197,7 +197,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `f832434`, whose flow is
+It passed in a fresh clone with an empty HOME at `169fb18`, alone on the
+machine, in 1,784 s (placement 1,045 s of it, so over the 20 minutes aimed
+at on this slower host), at `f832434`, whose flow is
 the one for the 1.1 pass, in 1,833 s (beside a scratch run's detailed route
 on 14 threads), and at `ca7256a`, the first commit with the chains stitched
 by gate group, in 1,500 s. For release 1.0 it passed at `478bd23` in 1,868 s (beside `make
