@@ -11,8 +11,8 @@ STAMP = python3 flow/stamp.py
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route eco finish views correlation margins check-floorplan check-floorplan-rotated \
-  clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route eco finish views correlation margins clock-probe check-floorplan \
+  check-floorplan-rotated clean-flow FORCE
 
 # each stage reruns when the content of its inputs or its settings change, never on dates alone
 synth: $(FLOW_DIR)/synth.v
@@ -225,6 +225,13 @@ margins: $(FLOW_DIR)/eco.odb
 	  done; \
 	  python3 scripts/compare_estimate.py $$measures $(FLOW_DIR)/margins_estimate_$$corner \
 	    $(FLOW_DIR)/margins_extraction_$$corner --out $(FLOW_DIR)/margins_$$corner.json || exit 1; \
+	done
+
+# where the views' clock figures come from: the slowest leaf nets, the earliest and latest registers and their
+# clock paths, one corner a session (runs/clock.rst)
+clock-probe: $(VIEWS_DIR)/$(DESIGN).lef
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) scripts/clock_probe.tcl > $(FLOW_DIR)/clock_probe_$$corner.txt || exit 1; \
 	done
 
 check-floorplan: $(FLOW_DIR)/place.odb
