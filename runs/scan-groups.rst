@@ -59,6 +59,22 @@ database). A register file's 16 entries interleave in the placement, so each
 gate's serpentine spans much of the file. The global route's demand rose from
 801,904 to 844,042 (30.3% of the resource, M3 48.8%), with no overflow.
 
+An order inside each group shorter than the serpentine was tried on the same
+``released.odb``, not in the flow (``runs/patches/scan_two_opt.diff``, in a
+clone of ``d1a41f2``): each group's flops on a nearest-neighbour path from
+where the chain comes in, shortened by segment reversals (2-opt), and the
+group that ends the chain on a path that ends on its westmost flop. The
+stitch took 16 s, and the groups, their order, the boundaries and the chain
+ends stayed as they were::
+
+   scan: chain 0 on clk, 1318 flops behind 22 gates, 21 boundaries, 4925 um flop to flop, last flop 3.4 um from its port
+   scan: chain 7 on clk, 1336 flops behind 37 gates, 36 boundaries, 4490 um flop to flop, last flop 28.0 um from its port
+   scan: chain 8 on ring_clk, 89 flops behind 1 gates, 0 boundaries, 134 um flop to flop, last flop 13.1 um from its port
+
+Flop to flop the nine chains measured 40.5 mm against 49.6 mm. The rest of
+the placement, the floorplan check, the tree, the hold repair and routing
+were not run on that order.
+
 Boundary figures before repair, on ``clock_tree.odb``
 (``scripts/scan_boundaries.tcl``): 78 of the 10,470 links within groups and
 222 of the 296 boundaries under 12 ps of hold slack; the spread by clock
