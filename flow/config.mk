@@ -115,6 +115,9 @@ export ECO_HOLD_ROUNDS = 1
 # off: on the pass of 1a913bf the repair's new buffer at (137, 66) um could reach its pin only across two held
 # M2 wires, and three routing passes left the shorts (runs/eco.rst)
 export ECO_SLEW_REPAIR = 0
+# 1 or 0: a driver whose net misses its slew limit after routing is swapped to the next faster flavour of the same
+# footprint (R to L, L to SL), which keeps every wire; the 1.1 pass left one pin 1.3 ps over at SS (runs/eco.rst)
+export ECO_SLEW_SWAP = 1
 
 # finishing
 # the filler takes the implant of its neighbours, so each threshold voltage needs its own

@@ -30,7 +30,7 @@ if {$::env(ECO_HOLD_ROUNDS) > 1} {
 
 # with nothing to mend, or hold rounds off, the routed database goes on as it is
 file delete $::env(FLOW_DIR)/eco.odb $::env(FLOW_DIR)/eco_placed.odb
-if {$setup >= 0 && ($slews == 0 || !$::env(ECO_SLEW_REPAIR))
+if {$setup >= 0 && ($slews == 0 || (!$::env(ECO_SLEW_REPAIR) && !$::env(ECO_SLEW_SWAP)))
     && ([llength $endpoints] == 0 || $::env(ECO_HOLD_ROUNDS) == 0)} {
   pass_on
   exit
@@ -141,6 +141,71 @@ global_route -start_incremental
 # long nets that the detailed route made slower than the global-route estimate
 if {$slews > 0 && $::env(ECO_SLEW_REPAIR)} {
   repair_design
+}
+
+# the pins over their slew limit, from the checker's own report; a line that does not parse, or a count that
+# differs from the checker's, stops the stage
+proc slew_violators {} {
+  set path $::env(FLOW_DIR)/eco_slew.rpt
+  sta::redirect_file_begin $path
+  report_check_types -max_slew -violators -digits 1
+  sta::redirect_file_end
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "ECO: unread line in eco_slew.rpt: $line"
+    }
+    lappend pins $pin
+  }
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    error "ECO: eco_slew.rpt names [llength $pins] pins, the checker counts $count"
+  }
+  return $pins
+}
+
+# the next faster flavour of a master with the same footprint, or an empty string
+proc faster_flavour {master} {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set faster [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
+      if {$faster ne "NULL" && [footprint $faster] == [footprint $master]} {
+        return $faster
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# the driver of each net over its slew limit goes one flavour faster, which keeps every wire
+if {$slews > 0 && $::env(ECO_SLEW_SWAP)} {
+  set swaps 0
+  set swapped_drivers [dict create]
+  foreach pin [lsort -unique [slew_violators]] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $swapped_drivers [$inst getName]]} continue
+      dict set swapped_drivers [$inst getName] 1
+      set faster [faster_flavour [$inst getMaster]]
+      if {$faster eq ""} {
+        puts "ECO: $pin misses its slew limit, and [$inst getName] ([[$inst getMaster] getName]) has no faster flavour"
+        continue
+      }
+      puts "ECO: $pin misses its slew limit; [$inst getName] swapped from [[$inst getMaster] getName] to\
+        [$faster getName]"
+      $inst swapMaster $faster
+      incr swaps
+    }
+  }
+  puts "ECO: $swaps drivers swapped for slew, [sta::max_slew_violation_count] slew misses left on these parasitics"
 }
 if {$setup < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
