@@ -133,21 +133,30 @@ constraints, as sign-off reads them (``runs/correlation.rst``):
   took the third pass's worst endpoints from +45.2 to +30.2 ps, so a second
   setup round runs on those routes (``runs/global-route.rst``).
   On the 1.1 flow's scratch run the residual was at most 37.4 ps on the 95
-  endpoints within 60 ps at SS (33.4 ps at the 90th percentile), which 45 ps
-  covers with the ECO's 5 ps.
-- **Hold, 12 ps.** The margin covers the largest residual at FF, where hold
-  binds. On the routed database of the 1.1 flow (scratch run of ``76fc1ab``,
-  whose flow inputs the later commits leave unchanged, ``runs/correlation.rst``), the
-  estimate read at most 10.3 ps better than the extraction on the 11,375
-  endpoints within 30 ps at FF (3.7 ps at the 99th percentile), so 12 ps
-  leaves 1.7 ps. At SS the largest residual was 15.4 ps, on 12 endpoints
-  within 30 ps; the margin does not cover it, but no endpoint's SS estimate
-  on that global-route database lay under 20 ps, so the repair never works
-  at SS and those endpoints kept +15.3 ps or more after extraction. The
+  endpoints within 60 ps at SS (33.4 ps at the 90th percentile), and on the
+  1.1 pass 34.0 ps on 99 (30.5 ps), which 45 ps covers with the ECO's 5 ps.
+- **Hold, 12 ps.** The margin covers the residual at FF, where hold binds,
+  on every endpoint that the repair can reach. On the routed database of the
+  1.1 pass (``make signoff`` at ``d1a41f2``, ``runs/correlation.rst``), the
+  estimate read at most 14.2 ps better than the extraction on the 11,402
+  endpoints within 30 ps at FF (3.9 ps at the 99th percentile). Four
+  endpoints read more than 12 ps better, all link input data registers
+  (``stored[56]`` and ``stored[57]`` of ``u_link_in``, 12.3 to 14.2 ps), and
+  their estimates were 24.6 to 35.4 ps, so the repair did not act on them and
+  they kept +11.4 ps or more after extraction. By the rule of the largest
+  residual the margin would be 15 ps, which would put 850 more FF endpoints
+  under it on that database's estimate, 670 of them scan inputs; 12 ps is
+  kept, and the ECO on the extraction mends an endpoint that misses all the
+  same. On the scratch run of the same flow the largest residual at FF was
+  10.3 ps over 11,375 endpoints (3.7 ps at the 99th percentile). At SS the largest residual was 15.4 ps, on 12 endpoints
+  within 30 ps on the scratch run and 11.5 ps on 13 on the pass; no
+  endpoint's SS estimate on the scratch run's global-route database lay under
+  20 ps, so the repair never works at SS, and those endpoints kept +15.3 ps
+  or more after extraction (+18.4 ps on the pass). The
   residuals measured on the third pass of 1.0 were larger (13.0 ps at FF and
-  18.7 ps at SS); the cause of the difference was not traced. A margin of 16 ps, which would cover the SS residual as
-  well, would put 1,793 more FF endpoints of that database under the margin,
-  1,538 of them scan inputs. The ECO on the extraction repairs any endpoint
+  18.7 ps at SS); the cause of the difference was not traced. On the scratch run a margin of 16 ps, which would
+  cover the SS residual as well, would have put 1,793 more FF endpoints under
+  the margin, 1,538 of them scan inputs. The ECO on the extraction repairs any endpoint
   that misses after all.
 - **Slew, 28%.** Over the 11,519 pins whose estimated slew at SS is above
   150 ps, extracted slew was at most 1.386 times the estimate (1.122 at the
@@ -155,9 +164,13 @@ constraints, as sign-off reads them (``runs/correlation.rst``):
   within the 320 ps limit. On the pass every pin that missed had an estimate
   of 260 ps or more on the fitted values; 111 pins of the global-route database
   read over 230 ps on them. On the 1.1 flow's scratch run the ratio reached
-  1.469 (1.322 at the 99th percentile) over 10,974 pins, which by the same
-  rule would ask for 32%; no pin missed slew after extraction there, and the
-  margin stays at 28% for the pass, which measures it again.
+  1.469 (1.322 at the 99th percentile) over 10,974 pins, and on the 1.1 pass
+  1.455 (1.241) over 10,959, which by the same rule asks for 32%. No pin
+  missed slew after extraction on the scratch run; on the pass one pin did,
+  ``_51848_/A`` at 321.3 ps, and the ECO's flavour swap mended it
+  (``runs/eco.rst``). The margin stays at 28% in release 1.1, since a change
+  reruns the flow from global route; 32% is the derived value for the next
+  pass.
 
 The placement and tree-stage margins are not derived here; they are carried
 from the runs that set them (``runs/place.rst``, ``runs/global-route.rst``).

@@ -253,13 +253,15 @@ above the 12 ps margin, but no endpoint missed hold after extraction, so the
 ECO had none to mend. The largest setup residual, 40.7 ps, is 1.2 ps above
 the 39.5 ps from which the 45 ps target was derived.
 
-The 1.1 flow, scratch run
--------------------------
+The 1.1 flow, scratch run and pass
+----------------------------------
 
 ``make correlation`` and ``make margins`` ran on the routed database of the
 scratch run of the chains stitched by gate group (flow of ``76fc1ab``,
 ``runs/scan-groups.rst``), each session on 4 threads beside the run's finish
-stage. From ``correlation_fitted.json``, ``margins_ss.json`` and
+stage, and on that of the 1.1 pass (``make signoff`` at ``d1a41f2``,
+``runs/signoff.rst``) after the pass had ended (469 s, beside the restart of
+its ECO stage). From ``correlation_fitted.json``, ``margins_ss.json`` and
 ``margins_ff.json``:
 
 .. list-table::
@@ -268,28 +270,38 @@ stage. From ``correlation_fitted.json``, ``margins_ss.json`` and
    * - Figure
      - Third pass of 1.0
      - Scratch run of 1.1
-   * - Signal wire C, est./ext. total (30,984 nets)
-     - 68,665 / 67,012 fF
+     - 1.1 pass
+   * - Signal wire C, est./ext. total
+     - 68,665 / 67,012 fF (30,984 nets)
      - 72,689 / 72,470 fF
-   * - Clock wire C, est./ext. total (2,155 nets)
-     - 7,697 / 7,030 fF
+     - 72,664 / 72,374 fF (30,979 nets)
+   * - Clock wire C, est./ext. total
+     - 7,697 / 7,030 fF (2,155 nets)
      - 7,712 / 7,252 fF
+     - 7,711 / 7,232 fF (2,156 nets)
    * - Setup residual at SS, largest (endpoints within 60 ps)
      - 40.7 ps (101)
      - 37.4 ps (95)
+     - 34.0 ps (99)
    * - Hold residual at FF, largest and p99 (endpoints within 30 ps)
      - 13.0 ps (11,859)
      - 10.3 ps, 3.7 ps (11,375)
+     - 14.2 ps, 3.9 ps (11,402)
    * - Hold residual at SS, largest
      - 18.7 ps (55)
      - 15.4 ps (12)
+     - 11.5 ps (13)
    * - Slew ratio ext./est., p99 and largest
      - 1.276, 1.373
      - 1.322, 1.469
+     - 1.241, 1.455
 
-The signal layers fitted again lie within 3% of ``ROUTE_LAYER_RC`` (M3
-0.1345 against 0.1309 fF/um the most apart). ``doc/margins.rst`` derives the
-hold margin from these figures: 12 ps covers the FF residual, and at SS no
-endpoint's estimate lay under 20 ps. The slew ratio asks for 32% by the rule
-of that page, against the 28% that the flow uses; no pin missed slew after
-extraction. The 1.1 pass measures all of these again.
+The signal layers fitted again lie within 3% of ``ROUTE_LAYER_RC`` on the
+scratch run (M3 0.1345 against 0.1309 fF/um the most apart) and within 3.4%
+on the pass (M7 0.1568 against 0.1623 fF/um). ``doc/margins.rst`` derives the
+hold margin from these figures: on the pass four FF endpoints read more than
+12 ps better than extracted, all with estimates of 24.6 ps or more, so the
+repair never reached them, and 12 ps is kept. The slew ratio asks for 32% by
+the rule of that page on both runs, against the 28% that the flow uses; on
+the pass one pin missed slew after extraction by 1.3 ps, which the ECO's
+flavour swap mended (``runs/eco.rst``).

@@ -484,3 +484,42 @@ stopped in 78 s::
 In that run the extracted route had no miss (+23.6 ps setup at SS, +4.6 ps
 hold at FF), so the ECO changed nothing and the check itself did not run in
 the stage.
+
+Flavour swap for slew, 1.1 pass
+-------------------------------
+
+The 1.1 pass (``make signoff`` at ``d1a41f2`` from an empty build folder,
+``runs/signoff.rst``) routed with one slew miss at SS, which the extraction
+showed and the ECO, with its slew repair off, passed on::
+
+   route at ss: setup 22.7 ps, hold 18.4 ps, 0 endpoints under 0 ps of hold, 1 slew misses
+   ECO: setup 22.7 ps, hold 7.1 ps at the worse corner, 0 hold misses, 1 slew misses
+   ECO: no change, route.odb passed on
+
+Sign-off's ``electrical`` check failed on it in ``func`` and ``shift``:
+``_51848_/A 0.3213 ns (at most 0.32)``. The pin is the input of an inverter
+at (126, 65) um on net ``_02702_``, which ``row_q[6]`` of bank 6's row
+address, an ``SDFHx1_ASAP7_75t_L`` at (38, 65) um, drives through 88 um of
+wire (23.2 fF) beside the scan input of ``row_q[4]``.
+
+The ECO now swaps the driver of each net over its slew limit to the next
+faster flavour of the same footprint (``ECO_SLEW_SWAP``, ``a6d692c``): the
+flavours differ only in their implant layers, so every wire stays, and no net
+is routed again. The pins come from ``report_check_types -max_slew
+-violators``, and a line of that report that does not parse, or a count that
+differs from ``sta::max_slew_violation_count``, stops the stage. On a copy of
+the pass's routed database, the recipe's steps in their own folder gave::
+
+   ECO: _51848_/A misses its slew limit; u_stream.g_bank\[6\].u_bank.row_q\[6\]_reg swapped from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+   ECO: 1 drivers swapped for slew, 0 slew misses left on these parasitics
+   ECO: 0 nets to route again: 
+   ECO: wires put back on 5 nets whose pins kept their shapes
+   ECO: 1 cells new or of another master
+   ECO: no net to route
+   ECO: no net was routed again, so none is checked
+   eco at ss: setup 22.7 ps, hold 18.4 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+   eco at ff: setup 240.3 ps, hold 7.1 ps, 0 endpoints under 0 ps of hold, 0 slew misses
+
+The five nets whose wires were put back are the first case of that mend
+inside a run of the stage; the global route's incremental end had taken
+their wires although their pins kept their shapes.

@@ -571,5 +571,46 @@ passed (``runs/excerpts/release_478bd23.txt``). Its first start was killed by
 the kernel's out-of-memory killer after 7 minutes, while it, ``make
 signoff``'s own run and CI ran together; it was started again with its
 out-of-memory score raised, so that any further shortage would stop it rather
-than the other two. CI passed at ``478bd23`` (1,868 s). That commit is tagged
-``v1.0``.
+than the other two. CI passed at ``478bd23`` (1,868 s). The release is named
+by that commit in the README's releases table; it has no tag.
+
+Release 1.1: the pass at ``d1a41f2``
+------------------------------------
+
+``make signoff`` at ``d1a41f2`` (which had landed with CI green) ran
+uninterrupted in a fresh clone with an empty build folder and the shared
+folder beside it, detailed routing on 14 threads. Beside it ran CI at
+``71df62c`` during the tree and global route, short probes of 4 threads or
+fewer, and, beside its whole sign-off run, the record run below. It took
+17,907 s (``runs/excerpts/signoff_pass_1.1.txt``): placement 1,082 s, tree and
+repair 2,766 s, global route and repair 1,510 s, detailed route 8,325 s (five
+rounds, 17,888 violations after the first and none after the fifth),
+extraction and ECO 405 s, finish 336 s, views 378 s, read-back 15 s, the
+whole sign-off run 2,065 s, IR at offset b 612 s and the own checks 139 s.
+
+Synthesis, floorplan, grid, placement and the tree before its repair were
+byte-equal to those of the scratch run of the same flow (``76fc1ab``,
+``runs/scan-groups.rst``). After the tree's repair the first difference in
+the logs is ``optimize_mirroring``, which mirrored 17,962 instances here and
+17,961 there from the same legal placement (HPWL 414,767.4 um before it in
+both); four runs of it on the scratch run's ``clock_tree.odb``, at 1 and 4
+threads, gave one result, so the cause was not found. From there on the two
+builds differ slightly: the pass's final database has 52,636 placed cells
+(52,678), +22.7 ps of setup at SS (+23.6) and +7.1 ps of hold at FF (+4.6).
+
+The whole run gave ``SIGNOFF FAIL vc_cluster (not signed off): 28 passed;
+failed: electrical, rebuilt``. ``rebuilt`` failed because the Liberty views
+moved with the database (the LEF did not); ``record`` passed against the
+scratch run's ``runs/signoff.csv`` (21 of 21). ``electrical`` failed on one
+pin, ``_51848_/A`` at 321.3 ps against Liberty's 320 ps at SS, in both modes:
+the ECO had seen it and, with its slew repair off, passed the routed database
+on (``runs/eco.rst``). IR at offset b passed (1.82%), and every own check
+passed on the final database: scan shift through the nine chains (107 s), the
+four-state reset, SLVT 7.7% of 52,636 cells, scan coverage and the outline.
+The views were committed from that build (``21d68b5``), and ``signoff run
+--record`` on it with them gave ``SIGNOFF FAIL ... 28 passed; failed:
+electrical``.
+
+Hold buffers on the pass's final database by ``scripts/hold_buffers.tcl``:
+1,666 in all, 356 on shift-only paths (101 within a gate's flops, 246 at
+boundaries, 9 after ``scan_in``), 1,310 on functional paths, no latch.
