@@ -5,15 +5,16 @@ Integration notes
 Each copy is identical, so the cluster index comes from the ring's enumerate
 packet, not from a strap.
 
-The views in ``views/`` and the tables of clock insertion, port margins and
-static drop come from the scratch run of the 1.1 flow (``76fc1ab``, in a
-clone and build folder of its own, ``runs/scan-groups.rst``). Its views
-stage wrote the views, ``make read-views`` read them back at SS, TT and FF
-(``build/checks/views/*.log``), and its whole sign-off run and IR run at the
-second offset gave the drop figures. ``make integration-tables`` writes
-those tables from the logs and from both runs' ``report.json``, and they are
-not edited by hand. The figures in the text outside the tables are still
-those of the fourth pass of 1.0 (``bf4209a``, ``runs/signoff.rst``).
+The views in ``views/``, the tables of clock insertion, port margins and
+static drop, and the figures in the text come from release 1.1: ``make
+signoff`` at ``a6d692c`` on the build of the 1.1 pass (``make signoff`` at
+``d1a41f2`` in a fresh clone from an empty build folder), whose ECO stage and
+the stages after it were redone (``runs/signoff.rst``). Its views stage wrote
+the views, ``make read-views``
+read them back at SS, TT and FF (``build/checks/views/*.log``), and its whole
+sign-off run and IR run at the second offset gave the drop figures. ``make
+integration-tables`` writes those tables from the logs and from both runs'
+``report.json``, and they are not edited by hand.
 
 Hand-off views
 --------------
@@ -54,7 +55,7 @@ view does not load.
 Outline and array
 -----------------
 
-The block is 183.06 x 153.36 um (LEF of the fourth pass). The arrangement
+The block is 183.06 x 153.36 um (LEF of release 1.1). The arrangement
 below is the one that ``make read-views`` links and that these notes assume;
 the top may choose another, since every budget holds at a cluster's own pins.
 Eight copies form two rows of four, and cluster numbers are the ring order.
@@ -137,7 +138,7 @@ Clocks
 ``clk`` (1.111 ns in ``func``) enters at the centre of the north edge on M5,
 and ``ring_clk`` (10 ns, asynchronous to ``clk``) on the west edge on M6. In
 ``shift`` both run at 10 ns. The Liberty views give the insertion from the pin
-to the registers, rising edge, as below (``make read-views``, fourth pass).
+to the registers, rising edge, as below (``make read-views``, release 1.1).
 The port budgets count from the mean arrival at the block's registers, so the
 top must clock the registers that meet the clusters (sequencer, exchange
 registers, link partners, ring host) at the arrival at the cluster's pin plus
@@ -146,16 +147,19 @@ the middle of that range, at every corner.
 .. include:: integration_clocks.rst
 
 The block's own clock figures (``vc_cluster_*.clock.txt`` of the views stage,
-each register's arrival midway between early and late) give a mean of 263.7 ps
-and a skew of 75.8 ps at SS, 200.5 and 58.9 ps at TT, and 164.7 and 50.0 ps at
-FF, within 5 ps of the middles above. The whole sign-off run, with a driving
-cell on the clock port, measured 286.3 ps and 77.8 ps at SS.
+each register's arrival midway between early and late) give a mean of 261.6 ps
+and a skew of 78.1 ps at SS, 198.6 and 59.8 ps at TT, and 163.0 and 49.6 ps at
+FF, within 3 ps of the middles above. The whole sign-off run, with a driving
+cell on the clock port, measured 284.6 ps and 79.8 ps at SS. At SS, 99.8% of
+the registers lie within 70.8 ps of each other; the earliest are operand
+registers of an ALU and the latest ten hang on one leaf of the ungated tree
+in the south-east (``runs/clock.rst``).
 
 Across the eight instances the top must hold the skew between the ``clk``
 pins, and between each pin and its own registers, within the hold margins of
 the next section. The exchange runs through a register and tolerates the
 most. The ring hops join two clusters directly, so the ``ring_clk`` skew
-between neighbours must stay under the hop's hold margin, 115.5 ps at FF.
+between neighbours must stay under the hop's hold margin, 116.0 ps at FF.
 
 Port budgets
 ------------
@@ -180,10 +184,10 @@ ports of chains 0 to 7 count against ``clk`` and those of chain 8 against
 
 The hold margins are those of an ideal top, with data launched right at the
 balanced edge and no wire; they include the 8 ps of hold uncertainty. The
-thinnest are the scan inputs (+20.4 ps at FF, ``scan_in[8]``, the ring-clocked
-chain), the ring reset (+21.3 ps at FF, ``ring_rst_n``), the stream-link
-inputs (+31.3 ps at FF, ``link_in_data[0]``) and the sequencer inputs (+33.3
-ps at FF, ``seq_imm[6]``); every input's thinnest corner is FF. The top keeps
+thinnest are the scan inputs (+18.2 ps at FF, ``scan_in[8]``, the ring-clocked
+chain), the ring reset (+22.2 ps at FF, ``ring_rst_n``), the sequencer inputs
+(+30.3 ps at FF, ``seq_imm[16]``) and the stream-link inputs (+31.7 ps at FF,
+``link_in_data[6]``); every input's thinnest corner is FF. The top keeps
 them if, at every corner, the register that launches an input is clocked no
 more than that input's margin before the cluster's balanced edge (the arrival
 at the cluster's clock pin plus the middle of the insertion range above); the
@@ -241,8 +245,7 @@ flop has only an inverted output, so a chain inverts where it holds an odd
 number of flops. In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the
 clock gates pass the clock through their test enable. The lengths and the
 inversion are those that the own check ``scan_shift`` found by shifting
-through each chain of the scratch run of the 1.1 flow (``76fc1ab``, final
-netlist, ``runs/scan-groups.rst``).
+through each chain of release 1.1 (final netlist, ``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +320,7 @@ supply (5.7 mV) where its bumps sit at offset a, and within 1.18% (8.3 mV)
 at offset b; the smaller figure holds for any other offset that the top has
 not analysed with the block. The analysis takes each SRF bank at 1.5 mW and
 the scratchpad SRAM at 0.8 mW (``signoff/vc_cluster.limits.toml``). On the
-workload at TT the block drew 51.4 mW, of which the SRAMs 35.9 mW and the
+workload at TT the block drew 51.3 mW, of which the SRAMs 35.9 mW and the
 clock 4.5 mW (whole sign-off run).
 
 Estimates
@@ -326,3 +329,10 @@ Estimates
 The kit's SRAM views are typical only. Every Liberty view therefore carries
 SRAM timing taken from the typical view with a 10% derate, and the SRAM power
 above rests on the limits' figures and the kit's models. Both are estimates.
+
+The block's own hold slack at FF is +7.1 ps (whole sign-off run, each corner
+timed alone with the block's extraction). The Liberty views carry no internal
+paths, so a top that reads them sees none of that slack. Eight copies timed
+flat at the top, with the top's wires and each copy's parasitics, have not
+been analysed here, and +7.1 ps leaves little for any difference between such
+an analysis and the block's own; the top should time the copies flat at FF.

@@ -111,3 +111,15 @@ a sibling leaf) and took the worst clock-pin slew at the tree stage from 72.6
 to 48.7 ps at SS with the skew unchanged. The patch is
 ``runs/patches/clock_far_sinks.diff``; repair, routing and sign-off on it
 were not run, and it is not in the 1.1 flow, whose figures stand as above.
+
+On release 1.1
+--------------
+
+On the final database of release 1.1 (``a6d692c``, the 1.1 pass's build,
+``runs/signoff.rst``) the same two causes stand
+(``runs/excerpts/clock_probe_1.1.txt``): the same leaf net under bank 3's
+write gate, 9.9 x 99.6 um with 25.2 fF, gives the worst clock-pin slew, 58.6
+ps at TT, with the next leaf at 34.0 ps; at SS the latest ten registers,
+302.4 to 302.7 ps, are again those on ``clkbuf_leaf_33_clk_regs`` behind
+``clkbuf_repeat_3``, the earliest are ``b`` of ``g_alu[1]`` (224.6 ps), and
+99.8% of the registers lie within 70.8 ps (226.5 to 297.3 ps).

@@ -591,6 +591,69 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME
      - pass in 1,784 s, placement 1,045 s of it; over the 20 minutes that
        CI aims at, on this slower host
+   * - ``scripts/clock_probe.tcl`` at SS and TT on the scratch run's final
+       database
+     - where the clock-pin slew and the skew come from
+     - one leaf of bank 3's write gate at 56.1 ps (next 33.8 ps); the latest
+       ten registers on one ungated leaf behind a 95 um repeater
+       (``runs/clock.rst``)
+   * - ``flow/clock_tree.tcl`` alone, twice, on the scratch run's
+       ``place.odb`` with ``runs/patches/clock_far_sinks.diff`` and a first
+       version of it
+     - tree-stage clock figures
+     - midway repeater: skew 91.7 ps at SS against 87.1; far registers moved
+       or on sibling leaves: worst clock-pin slew 48.7 ps at SS against
+       72.6, skew 87.0 ps (about 3 minutes each)
+   * - ``flow/scan.py stitch`` on the scratch run's ``released.odb`` with
+       ``runs/patches/scan_two_opt.diff``
+     - scan wire of an in-group 2-opt order
+     - 40.5 mm flop to flop against 49.6 mm, groups, boundaries and chain
+       ends unchanged (16 s)
+   * - CI at ``71df62c``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside the 1.1 pass's
+       tree and global route
+     - pass in 1,612 s (``runs/excerpts/ci_71df62c.txt``)
+   * - the 1.1 pass: ``make signoff`` at ``d1a41f2`` from an empty build
+       folder in a fresh clone
+     - synthesis to GDS, views, read-back, whole sign-off run, IR at offset
+       b, own checks
+     - 17,907 s; routed clean in five rounds (8,325 s on 14 threads); the ECO
+       passed one slew miss on; SIGNOFF FAIL, 28 passed, failing on
+       electrical (one pin 1.3 ps over at SS) and rebuilt (views moved);
+       IR 1.82% at offset b and every own check pass
+       (``runs/excerpts/signoff_pass_1.1.txt``)
+   * - ``signoff run --record`` on the pass's build with its views committed
+       (``21d68b5``)
+     - whole sign-off run
+     - SIGNOFF FAIL, 28 passed, failing on electrical only (1,997 s, beside
+       the pass's whole run); its ``runs/signoff.csv`` was not committed
+   * - ``make correlation`` and ``make margins`` on the pass's routed
+       database
+     - estimate against extraction
+     - hold residual 14.2 ps at FF on four endpoints with estimates of
+       24.6 ps or more, 11.5 ps at SS; setup 34.0 ps; slew ratio 1.455
+       (469 s)
+   * - ``flow/eco.tcl`` with the flavour swap and the recipe's later steps on
+       a copy of the pass's routed database
+     - ECO for slew
+     - one flop swapped from L to SL, no slew miss left, no net routed,
+       setup and hold unchanged (``runs/eco.rst``)
+   * - ``make views`` at ``a6d692c`` on a copy of the pass's build
+     - extraction and ECO, finishing, views
+     - 926 + 374 + 428 s; the same swap; views equal to those of ``21d68b5``
+   * - ``make signoff`` at ``a6d692c`` on that build
+     - read-back, whole sign-off run, IR at offset b, own checks
+     - SIGNOFF PASS, 30 passed (2,316 s); IR 1.82% at offset b; every own check passed; 3,119 s in all
+       (``runs/excerpts/signoff_release_1.1.txt``)
+   * - ``signoff run --release`` at ``a6d692c`` on that build
+     - the release bars
+     - SIGNOFF PASS, 30 passed (2,480 s, beside the run above;
+       ``runs/excerpts/release_a6d692c.txt``)
+   * - ``scripts/clock_probe.tcl`` at SS and TT on release 1.1's final
+       database
+     - clock figures
+     - the same leaf at 58.6 ps at TT; the same late tail
+       (``runs/excerpts/clock_probe_1.1.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
@@ -604,5 +667,9 @@ run, ``make signoff`` and the release run at ``478bd23`` with the killed first
 start, and CI at ``bf4209a`` and ``478bd23``; for the 1.1 scratch run its
 placement, tree and global-route lines (``scan_groups_scratch.txt``) and its
 routing, sign-off, record, IR and own-check lines
-(``signoff_scratch_1.1.txt``). They are copied from
+(``signoff_scratch_1.1.txt``); for release 1.1 the pass's stage, route,
+sign-off, IR, own-check and hold-buffer lines (``signoff_pass_1.1.txt``), the
+release build's (``signoff_release_1.1.txt``), the release run
+(``release_a6d692c.txt``), the clock probe (``clock_probe_1.1.txt``) and CI
+at ``71df62c``. They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

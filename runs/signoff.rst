@@ -614,3 +614,69 @@ electrical``.
 Hold buffers on the pass's final database by ``scripts/hold_buffers.tcl``:
 1,666 in all, 356 on shift-only paths (101 within a gate's flops, 246 at
 boundaries, 9 after ``scan_in``), 1,310 on functional paths, no latch.
+
+Release 1.1, at ``a6d692c``
+---------------------------
+
+``a6d692c`` adds the ECO's flavour swap for slew (``runs/eco.rst``) to the
+commit of the pass's views (``21d68b5``). A clone of it used a copy of the
+pass's build folder, so that the pass's own outputs stayed as they were.
+``make views`` there found the ECO stage's inputs changed and no earlier
+stage's (their content stamps matched), and redid extraction and ECO (926 s,
+beside the margins run), finishing (374 s) and views (428 s). The ECO swapped
+``row_q[6]`` of bank 6 from ``SDFHx1_ASAP7_75t_L`` to ``SDFHx1_ASAP7_75t_SL``,
+left no slew miss at SS or FF, routed no net and kept setup (+22.7 ps at SS)
+and hold (+7.1 ps at FF) as they were. The new views were equal to those of
+``21d68b5``.
+
+``make signoff`` at ``a6d692c`` on that build then redid no stage: the
+read-back passed at SS, TT and FF, and the whole run gave ``SIGNOFF PASS
+vc_cluster: 30 passed; not applicable: frozen, antenna, levels, faults``
+(2,316 s), with ``record`` passing against the committed
+``runs/signoff.csv`` (21 of 21 figures; that file came from the scratch run,
+``e8cadb5``). IR at offset b passed (1.82%, 600 s), and every own check
+passed on the final database, scan shift through the nine chains included
+(179 s); ``make signoff`` took 3,119 s in all
+(``runs/excerpts/signoff_release_1.1.txt``). ``signoff run
+signoff/vc_cluster.toml --release --out build/signoff/release`` at the same
+commit, on the same build and with
+the shared folder beside the clone, gave SIGNOFF PASS, 30 passed, in 2,480 s
+beside that run (``runs/excerpts/release_a6d692c.txt``). CI had passed at
+``71df62c``, whose CI-run inputs ``a6d692c`` leaves unchanged apart from the
+ECO stage's, which CI does not run.
+
+Against pass 4 of 1.0, on the final database of release 1.1: hold buffers on
+shift-only paths 356 against 9,207 (the target was at most 1,000), no lockup
+latch, functional 1,310 against 1,242, all 1,666 against 10,449; placed
+cells 52,636 against 61,439; cell area 8,665.2 against 9,307.9 um2;
+utilization 55.4% against 57.8%; setup at SS +22.7 ps against +9.0; hold
++18.4 / +12.0 / +7.1 ps at SS / TT / FF against +15.0 / +11.1 / +5.6; wire
+487.3 against 463.1 mm; power on the workload at TT 51.3 against 51.4 mW,
+4.5 mW of it in the clock in both. The layout picture is ``runs/final.png``
+(``runs/final_1.0.png`` is release 1.0's).
+
+The five worst setup paths at SS of release 1.1 (sign-off's
+``timing/func/SS/setup.rpt``), all from region 0's level register to bank
+7's write data, where the scratch run's ran from region 3 (``runs/scan-groups.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+   * - ``u_stream.g_region[0].u_region.level[10]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[26]_reg``
+     - +22.7
+   * - ``u_stream.g_region[0].u_region.level[10]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[48]_reg``
+     - +24.7
+   * - ``u_stream.g_region[0].u_region.level[10]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[23]_reg``
+     - +26.0
+   * - ``u_stream.g_region[0].u_region.level[10]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[25]_reg``
+     - +26.5
+   * - ``u_stream.g_region[0].u_region.level[10]_reg``
+     - ``u_stream.g_bank[7].u_bank.wdata_q[30]_reg``
+     - +26.8
