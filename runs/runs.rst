@@ -649,6 +649,10 @@ Sign-off runs of the session, each with its own output folder:
      - the release bars
      - SIGNOFF PASS, 30 passed (2,480 s, beside the run above;
        ``runs/excerpts/release_a6d692c.txt``)
+   * - ``signoff run --record`` at ``a6d692c`` on the release build
+     - whole sign-off run
+     - SIGNOFF PASS, 29 passed (1,340 s, beside CI); ``runs/signoff.csv``
+       written and committed
    * - ``scripts/clock_probe.tcl`` at SS and TT on release 1.1's final
        database
      - clock figures

@@ -655,6 +655,14 @@ utilization 55.4% against 57.8%; setup at SS +22.7 ps against +9.0; hold
 4.5 mW of it in the clock in both. The layout picture is ``runs/final.png``
 (``runs/final_1.0.png`` is release 1.0's).
 
+After the release, ``signoff run --record --out build/signoff/record`` at
+``a6d692c`` on the same build gave ``SIGNOFF PASS vc_cluster: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`` (1,340 s, beside CI) and
+wrote ``runs/signoff.csv``, which is committed as written, so that later runs
+compare against release 1.1's own figures (cell area 8,665.2 um2, setup
++22.7 ps, hold +7.1 ps, wire 487,278 um, power 51.27 mW) rather than the
+scratch run's.
+
 The five worst setup paths at SS of release 1.1 (sign-off's
 ``timing/func/SS/setup.rpt``), all from region 0's level register to bank
 7's write data, where the scratch run's ran from region 3 (``runs/scan-groups.rst``):

@@ -149,7 +149,8 @@ Open at release 1.1, none of them judged by sign-off:
   net of bank 3's write gate that reaches `wdata_q[55]`, which global
   placement put 112 um north of its SRAM pin (why is not traced); the skew's
   late tail is ten registers behind one repeater 95 um from their leaf
-  (`runs/clock.rst`, measured on the scratch run's final database). A patch
+  (`runs/clock.rst`, on the scratch run's final database and on the
+  release's). A patch
   that moves far registers to a nearer leaf or gives them a sibling leaf took
   the worst slew at the tree stage from 72.6 to 48.7 ps at SS
   (`runs/patches/clock_far_sinks.diff`); repair, routing and sign-off were
