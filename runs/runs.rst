@@ -653,6 +653,9 @@ Sign-off runs of the session, each with its own output folder:
      - whole sign-off run
      - SIGNOFF PASS, 29 passed (1,340 s, beside CI); ``runs/signoff.csv``
        written and committed
+   * - CI at ``d7f6aa3``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside the record run
+     - pass in 1,514 s (``runs/excerpts/ci_d7f6aa3.txt``)
    * - ``scripts/clock_probe.tcl`` at SS and TT on release 1.1's final
        database
      - clock figures

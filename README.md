@@ -195,10 +195,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `71df62c` in 1,612 s
-(beside the 1.1 pass's tree and global route; `runs/excerpts/ci_71df62c.txt`);
-the commits after it change the ECO stage, which CI does not run, the views
-and records. Before that it passed at `d1a41f2`, the commit of the 1.1 pass,
+It passed in a fresh clone with an empty HOME at `d7f6aa3`, the records of
+release 1.1, in 1,514 s (beside the record run; `runs/excerpts/ci_d7f6aa3.txt`),
+and at `71df62c` in 1,612 s (beside the 1.1 pass's tree and global route;
+`runs/excerpts/ci_71df62c.txt`). Before that it passed at `d1a41f2`, the commit of the 1.1 pass,
 in 1,717 s, alone at `169fb18` in 1,784 s (placement 1,045 s of it, so over the 20
 minutes aimed at on this slower host), and, for release 1.0, at `478bd23` in
 1,868 s (`runs/excerpts/ci_478bd23.txt`). It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
