@@ -500,7 +500,18 @@ Sign-off's ``electrical`` check failed on it in ``func`` and ``shift``:
 ``_51848_/A 0.3213 ns (at most 0.32)``. The pin is the input of an inverter
 at (126, 65) um on net ``_02702_``, which ``row_q[6]`` of bank 6's row
 address, an ``SDFHx1_ASAP7_75t_L`` at (38, 65) um, drives through 88 um of
-wire (23.2 fF) beside the scan input of ``row_q[4]``.
+wire (23.2 fF) beside the scan input of ``row_q[4]``. ``report_check_types
+-max_slew -violators`` and ``report_net`` on the pass's final database at SS,
+with the views' extraction::
+
+   _51848_/A                             320.0  321.3   -1.3 (VIOLATED)
+   Net _02702_
+    Wire capacitance: 23.22-23.22
+   Driver pins
+    u_stream.g_bank[6].u_bank.row_q[6]_reg/QN output (SDFHx1_ASAP7_75t_L) (38, 65)
+   Load pins
+    _51848_/A input (INVx1_ASAP7_75t_R) 0.42-0.58 (126, 65)
+    u_stream.g_bank[6].u_bank.row_q[4]_reg/SI input (SDFHx1_ASAP7_75t_L) 0.45-0.57 (36, 64)
 
 The ECO now swaps the driver of each net over its slew limit to the next
 faster flavour of the same footprint (``ECO_SLEW_SWAP``, ``a6d692c``): the

@@ -622,6 +622,16 @@ Sign-off runs of the session, each with its own output folder:
        electrical (one pin 1.3 ps over at SS) and rebuilt (views moved);
        IR 1.82% at offset b and every own check pass
        (``runs/excerpts/signoff_pass_1.1.txt``)
+   * - ``detailed_placement`` and ``optimize_mirroring`` four times on the
+       scratch run's ``clock_tree.odb``, at 1 and 4 threads
+     - whether the mirroring repeats
+     - 17,088 mirrored each time, byte-equal databases; the pass's one-cell
+       difference from the scratch run is not explained (``runs/signoff.rst``)
+   * - ``report_check_types -max_slew`` and ``report_net`` on the pass's
+       final database at SS
+     - the pin that failed ``electrical``
+     - ``_51848_/A`` 321.3 ps against 320, on an 88 um net (23.2 fF) from
+       ``row_q[6]`` of bank 6 (``runs/eco.rst``)
    * - ``signoff run --record`` on the pass's build with its views committed
        (``21d68b5``)
      - whole sign-off run

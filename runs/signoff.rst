@@ -593,8 +593,18 @@ byte-equal to those of the scratch run of the same flow (``76fc1ab``,
 ``runs/scan-groups.rst``). After the tree's repair the first difference in
 the logs is ``optimize_mirroring``, which mirrored 17,962 instances here and
 17,961 there from the same legal placement (HPWL 414,767.4 um before it in
-both); four runs of it on the scratch run's ``clock_tree.odb``, at 1 and 4
-threads, gave one result, so the cause was not found. From there on the two
+both); ``cts.log`` of the pass against the scratch run's, the only lines that
+differ::
+
+   < [INFO DPL-0020] Mirrored 17962 instances
+   > [INFO DPL-0020] Mirrored 17961 instances
+   < [INFO DPL-0022] HPWL after           409155.0 u
+   > [INFO DPL-0022] HPWL after           409154.4 u
+
+``detailed_placement`` and ``optimize_mirroring`` run four times on the
+scratch run's ``clock_tree.odb`` (before the repair, so not the same input),
+twice at 1 and twice at 4 threads, each gave ``Mirrored 17088 instances``
+and byte-equal databases, so the cause was not found. From there on the two
 builds differ slightly: the pass's final database has 52,636 placed cells
 (52,678), +22.7 ps of setup at SS (+23.6) and +7.1 ps of hold at FF (+4.6).
 
@@ -613,7 +623,9 @@ electrical``.
 
 Hold buffers on the pass's final database by ``scripts/hold_buffers.tcl``:
 1,666 in all, 356 on shift-only paths (101 within a gate's flops, 246 at
-boundaries, 9 after ``scan_in``), 1,310 on functional paths, no latch.
+boundaries, 9 after ``scan_in``), 1,310 on functional paths, no latch; the
+same counts on its ``global_route.odb``, and 1,519 (323 shift-only) on its
+``cts.odb`` (``runs/excerpts/signoff_pass_1.1.txt``).
 
 Release 1.1, at ``a6d692c``
 ---------------------------

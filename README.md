@@ -196,7 +196,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It passed in a fresh clone with an empty HOME at `d7f6aa3`, the records of
-release 1.1, in 1,514 s (beside the record run; `runs/excerpts/ci_d7f6aa3.txt`),
+release 1.1, in 1,514 s (beside the record run, and over the 20 minutes that
+CI aims at on this slower host; `runs/excerpts/ci_d7f6aa3.txt`),
 and at `71df62c` in 1,612 s (beside the 1.1 pass's tree and global route;
 `runs/excerpts/ci_71df62c.txt`). Before that it passed at `d1a41f2`, the commit of the 1.1 pass,
 in 1,717 s, alone at `169fb18` in 1,784 s (placement 1,045 s of it, so over the 20
