@@ -128,8 +128,9 @@ and in `runs/`.
 
 Open at release 1.1, none of them judged by sign-off:
 - setup at SS is +22.7 ps, against +42.2 ps after the global-route
-  repair; the 45 ps margin covers that gap with little room
-  (`runs/signoff.rst`, `doc/margins.rst`);
+  repair; the largest setup residual of the estimate on the pass was 34.0
+  ps, which the 45 ps margin covers with the ECO's 5 ps and 6 ps to spare
+  (`runs/correlation.rst`, `doc/margins.rst`);
 - the slew ratio of the estimate asks for a 32% margin against the flow's
   28% on both 1.1 runs, and on the pass one pin missed by 1.3 ps, which only
   the ECO's flavour swap mended; the margin stays at 28% in 1.1, and 32% is
