@@ -59,7 +59,8 @@ PLACE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO TIE_HIGH TIE_L
 
 $(FLOW_DIR)/place.hash: FORCE $(FLOW_DIR)/pdn.odb
 	@$(STAMP) $@ $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/synth_hierarchy.txt $(SDC_FILE) flow/scan.py flow/guides.py \
-	  flow/timing.tcl flow/constraints.tcl flow/initial_place.tcl flow/global_place.tcl flow/place.tcl -- $(call settings,$(PLACE_SETTINGS))
+	  flow/timing.tcl flow/constraints.tcl flow/initial_place.tcl flow/global_place.tcl flow/mirror.tcl flow/place.tcl \
+	  -- $(call settings,$(PLACE_SETTINGS))
 
 # scan swap, guided global placement, stitching by location, then repair and legal placement
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
@@ -83,7 +84,7 @@ CTS_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO MACRO_HALO SRAM_
 $(FLOW_DIR)/cts.hash: FORCE $(FLOW_DIR)/place.odb
 	@$(STAMP) $@ $(FLOW_DIR)/place.odb $(SDC_FILE) flow/timing.tcl flow/corners.tcl flow/libraries.tcl flow/constraints.tcl \
 	  flow/sram_clock.tcl \
-	  flow/clock_branches.tcl flow/clock_figures.tcl flow/summary.tcl flow/clock_tree.tcl flow/cts.tcl \
+	  flow/clock_branches.tcl flow/clock_figures.tcl flow/summary.tcl flow/clock_tree.tcl flow/mirror.tcl flow/cts.tcl \
 	  -- $(call settings,$(CTS_SETTINGS))
 
 # clock trees with the SRAM clock pins hung on the register tree, then setup and hold repair at both corners

@@ -15,7 +15,8 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells [ord::get_db_block]
 check_placement -verbose
 
 # functional mode at both corners, as the constraints state it

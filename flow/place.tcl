@@ -11,7 +11,8 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells [ord::get_db_block]
 check_placement -verbose
 
 # every supply pin on the grid after repair

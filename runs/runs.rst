@@ -671,6 +671,26 @@ Sign-off runs of the session, each with its own output folder:
      - clock figures
      - the same leaf at 58.6 ps at TT; the same late tail
        (``runs/excerpts/clock_probe_1.1.txt``)
+   * - rebuild of ``bb71b49``: ``make signoff`` in a fresh clone with an
+       empty build folder (AMD EPYC)
+     - tree stage so far
+     - ``Mirrored 17961 instances``, HPWL after 409,154.4 um, as the 1.1
+       scratch run (``runs/rebuild.rst``)
+   * - the tree stage's repair twice more from that rebuild's
+       ``clock_tree.odb``, side by side under load, with the database written
+       before and after ``optimize_mirroring``
+     - whether the repair and the mirroring repeat
+     - databases before the mirroring byte-equal; 17,961 and 17,962 mirrored,
+       the difference one clock buffer's orientation (``runs/rebuild.rst``)
+   * - ``optimize_mirroring`` in fresh sessions on that database (eleven runs:
+       environment, allocator settings, allocations ahead of the read)
+     - whether a fresh session repeats
+     - 17,962 every time, byte-equal
+   * - ``flow/mirror.tcl`` on the same database and on the rebuild's
+       placement
+     - whether the replacement repeats and keeps the gain
+     - byte-equal at 1 and 4 threads and with more environment; HPWL within
+       0.004% of the tool's; ``place.odb`` byte-equal to the tool's
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
