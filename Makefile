@@ -8,6 +8,8 @@ export RTL_FILES SDC_FILE
 OPENROAD = openroad -threads 4 -exit -no_init
 OPENROAD_PYTHON = openroad -python -exit -no_init
 STAMP = python3 flow/stamp.py
+# every stage time names the host, since the same flow ran three times faster on one host than on another
+HOST_CPU := $(shell lscpu | sed -n 's/^Model name: *//p' | head -1)
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
@@ -32,7 +34,10 @@ $(FLOW_DIR)/synth.hash: FORCE
 	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl -- $(call settings,$(SYNTH_SETTINGS))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
+	@date +%s > $(FLOW_DIR)/synth.start
 	TMPDIR=/tmp yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	@echo "synthesis took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/synth.start) )) s on 1 thread, $(HOST_CPU)" \
+	  | tee $(FLOW_DIR)/synth_runtime.txt
 
 FLOORPLAN_SETTINGS = DESIGN PLATFORM_DIR SYNTH_VT CORE_UTILIZATION CORE_ASPECT CORE_MIN_WIDTH CORE_MARGIN SRF_MACRO \
   SCRATCHPAD_MACRO SRF_CHANNEL SRF_END_MARGIN MACRO_HALO PINS_NORTH PINS_EAST PINS_SOUTH PINS_WEST PIN_LAYER_NORTH \
@@ -44,7 +49,10 @@ $(FLOW_DIR)/floorplan.hash: FORCE $(FLOW_DIR)/synth.v
 	  -- $(call settings,$(FLOORPLAN_SETTINGS))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	@date +%s > $(FLOW_DIR)/floorplan.start
 	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/floorplan.log flow/floorplan.py
+	@echo "floorplan took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/floorplan.start) )) s on 1 thread, $(HOST_CPU)" \
+	  | tee $(FLOW_DIR)/floorplan_runtime.txt
 
 PDN_SETTINGS = PLATFORM_DIR GRID_TOP_LAYER SRF_MACRO SCRATCHPAD_MACRO MACRO_HALO SIGNAL_LAYERS CLOCK_LAYERS
 
@@ -52,7 +60,10 @@ $(FLOW_DIR)/pdn.hash: FORCE $(FLOW_DIR)/floorplan.odb
 	@$(STAMP) $@ $(FLOW_DIR)/floorplan.odb flow/pdn.tcl -- $(call settings,$(PDN_SETTINGS))
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
+	@date +%s > $(FLOW_DIR)/pdn.start
 	$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl
+	@echo "power grid took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/pdn.start) )) s on 4 threads, $(HOST_CPU)" \
+	  | tee $(FLOW_DIR)/pdn_runtime.txt
 
 PLACE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO TIE_HIGH TIE_LOW PORT_BUFFER SLEW_MARGIN_PCT \
   CAP_MARGIN_PCT PLACE_DENSITY SCAN_CLOCK_CHAINS SCAN_SYNC_FIRST_STAGE PIN_PITCH
@@ -75,7 +86,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/scan_stitch.log flow/scan.py stitch $(FLOW_DIR)/released.odb \
 	  $(FLOW_DIR)/stitched.odb $(FLOW_DIR)/scan_chains.txt
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
-	@echo "placement took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s on 4 threads" \
+	@echo "placement took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s on 4 threads, $(HOST_CPU)" \
 	  | tee $(FLOW_DIR)/place_runtime.txt
 
 CTS_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO MACRO_HALO SRAM_CLOCK_PIN SRAM_CLOCK_RADIUS CTS_BUFFERS \
@@ -92,7 +103,8 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	@date +%s > $(FLOW_DIR)/cts.start
 	$(OPENROAD) -log $(FLOW_DIR)/clock_tree.log flow/clock_tree.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
-	@echo "clock tree and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s on 4 threads" \
+	@echo "clock tree and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s" \
+	  "on 4 threads, $(HOST_CPU)" \
 	  | tee $(FLOW_DIR)/cts_runtime.txt
 
 GLOBAL_ROUTE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE CAP_MARGIN_PCT \
@@ -108,7 +120,8 @@ $(FLOW_DIR)/global_route.hash: FORCE $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.hash
 	@date +%s > $(FLOW_DIR)/global_route.start
 	$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl
-	@echo "global route and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/global_route.start) )) s on 4 threads" \
+	@echo "global route and repair took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/global_route.start) )) s" \
+	  "on 4 threads, $(HOST_CPU)" \
 	  | tee $(FLOW_DIR)/global_route_runtime.txt
 
 $(FLOW_DIR)/route.hash: FORCE $(FLOW_DIR)/global_route.odb
@@ -118,7 +131,8 @@ $(FLOW_DIR)/route.hash: FORCE $(FLOW_DIR)/global_route.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	@date +%s > $(FLOW_DIR)/route.start
 	openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(FLOW_DIR)/detailed_route.log flow/detailed_route.tcl
-	@echo "detailed route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s on $(ROUTE_THREADS) threads" \
+	@echo "detailed route took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/route.start) )) s" \
+	  "on $(ROUTE_THREADS) threads, $(HOST_CPU)" \
 	  | tee $(FLOW_DIR)/route_runtime.txt
 
 ECO_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO REPAIR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS \
@@ -154,7 +168,8 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	    flow/extract.tcl && \
 	  $(call corner_slack,eco); \
 	fi
-	@echo "extraction and ECO took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/eco.start) )) s on $(ROUTE_THREADS) threads" \
+	@echo "extraction and ECO took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/eco.start) )) s" \
+	  "on $(ROUTE_THREADS) threads, $(HOST_CPU)" \
 	  | tee $(FLOW_DIR)/eco_runtime.txt
 
 FINISH_SETTINGS = DESIGN PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO FILL_CELLS ROUTE_THREADS
@@ -167,7 +182,8 @@ $(FLOW_DIR)/final.hash: FORCE $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	@date +%s > $(FLOW_DIR)/finish.start
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/finish.log flow/finish.tcl
-	@echo "finishing took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/finish.start) )) s" | tee $(FLOW_DIR)/finish_runtime.txt
+	@echo "finishing took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/finish.start) )) s on 4 threads, $(HOST_CPU)" \
+	  | tee $(FLOW_DIR)/finish_runtime.txt
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	klayout -zz -r flow/stream.py > $(FLOW_DIR)/stream.log 2>&1 || { tail $(FLOW_DIR)/stream.log; exit 1; }
@@ -203,7 +219,8 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.hash
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	$(OPENROAD) -log $(FLOW_DIR)/abstract.log flow/abstract.tcl
-	@echo "views took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/views.start) )) s" | tee $(FLOW_DIR)/views_runtime.txt
+	@echo "views took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/views.start) )) s on 4 threads, $(HOST_CPU)" \
+	  | tee $(FLOW_DIR)/views_runtime.txt
 
 # the global-route estimate against the extraction of the routed database, net by net, and per-layer R and C
 # fitted to the extraction (runs/correlation.rst); LAYER_RC=platform times the estimate on the platform's values
@@ -278,7 +295,7 @@ SIGNOFF_OUT = build/signoff/$(DESIGN)
 
 # $(call timed,NAME,COMMAND): the command's time goes to build/flow/signoff_runtime.txt
 timed = start=$$(date +%s); $(2) || status=1; \
-  echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/signoff_runtime.txt
+  echo "$(1) took $$(( $$(date +%s) - start )) s, $(HOST_CPU)" | tee -a $(FLOW_DIR)/signoff_runtime.txt
 
 signoff: $(VIEWS_DIR)/$(DESIGN).lef
 	@rm -f $(FLOW_DIR)/signoff_runtime.txt
