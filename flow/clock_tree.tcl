@@ -21,6 +21,10 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 source flow/clock_branches.tcl
 buffer_lone_sinks $block [lindex $::env(CTS_BUFFERS) 0]
 
+# a register that global placement left far from the rest of its leaf stretched that leaf's wire to 58.6 ps of
+# clock-pin slew on release 1.1 (runs/clock.rst), so it moves to a nearer leaf of the same tree and depth
+rehome_far_sinks $block $::env(CTS_FAR_SINK_UM)
+
 # the register tree's level-2 nets reach leaves up to 95 um away with no buffer between, which put the link
 # output registers 80 ps after the mean arrival, against 55 allowed at a port (runs/cts.rst)
 repeat_far_branches $block $::env(CTS_ROOT_BUFFER) $::env(CTS_REPEAT_DISTANCE_UM)

@@ -67,6 +67,8 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -distance_between_buffers 25
 # a branch load farther than this from its driver gets a repeater: over 1.5 times the tree's own buffer spacing
 export CTS_REPEAT_DISTANCE_UM = 40
+# a register farther than this from the middle of its leaf's registers moves to a nearer leaf
+export CTS_FAR_SINK_UM = 40
 export SRAM_CLOCK_ADVANCE_PS = 30
 # um beyond which a far net costs an SRAM clock pin as much as a ps of arrival
 export SRAM_CLOCK_RADIUS = 30

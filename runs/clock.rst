@@ -108,9 +108,10 @@ midway repeater loads the branch driver with half the wire and made the far
 leaves later; only four registers found a nearer leaf, and ``wdata_q[55]`` was
 not among them. The second trial moved 13 registers (4 to a nearer leaf, 9 to
 a sibling leaf) and took the worst clock-pin slew at the tree stage from 72.6
-to 48.7 ps at SS with the skew unchanged. The patch is
-``runs/patches/clock_far_sinks.diff``; repair, routing and sign-off on it
-were not run, and it is not in the 1.1 flow, whose figures stand as above.
+to 48.7 ps at SS with the skew unchanged. The second trial
+is in the flow from release 1.2 (``rehome_far_sinks`` in
+``flow/clock_branches.tcl``, ``CTS_FAR_SINK_UM``), and 1.1's figures stand as
+above; its figures through routing and sign-off are in ``runs/signoff.rst``.
 
 On release 1.1
 --------------
