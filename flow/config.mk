@@ -47,6 +47,8 @@ export GRID_TOP_LAYER = M9
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 export PLACE_DENSITY = 0.62
+# a guide member that global placement left farther than this from its guide goes back to its anchor
+export GUIDE_RETURN_UM = 30
 export SCAN_CLOCK_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGE = vc_sync.stage1 vc_reset_sync.stage1_n
 # extracted slew came out up to 1.6% over the Liberty limit where the estimates had met it exactly

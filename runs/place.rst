@@ -36,6 +36,61 @@ guide, and these nets are removed before the chains are stitched. The
 exchange flops end within 3.1 um of their guide and the IR within 2.4 um. The
 stream-engine band holds half its members, the rest within 87 um.
 
+Registers that feed an SRAM
+---------------------------
+
+On release 1.1 the worst register clock-pin slew was on ``wdata_q[55]`` of
+bank 3, whose write gate's leaf reached it 100 um north of the gate
+(``runs/clock.rst``). In the rebuild of ``bb71b49`` (``runs/rebuild.rst``)
+the first placement put that register at (73.9, 36.8) um, beside its SRAM's
+``wd_in[55]`` pin, and its anchor at the band's nearest point, (74.5,
+46.2) um; global placement then moved it, with the inverter that carries its
+QN to the pin, to (96.2, 149.6) um, inside the IR band. Its nets have two
+pins each, and on a two-pin net the placer's wire-length pull does not grow
+with length, so the density force of the full stream band won. The same held
+for most registers that feed a macro: of the 633 of them, global placement
+left 164 more than 50 um from their pin and 25 more than 100 um, where the
+first placement had left 62 and none; the farthest was ``row_q[4]`` of bank
+6, 137 um away. The stream band's guide does not help them, since it spans
+the core's width.
+
+From release 1.2, ``flow/guides.py`` anchors a guide member that drives a
+macro input, through at most two buffers or inverters, at the point of its
+guide nearest to that pin, and after global placement returns any member
+farther than ``GUIDE_RETURN_UM`` (30 um) from its anchor, or that far outside
+its guide, to its anchor, where legalisation finds it a site. On the
+rebuild's first placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Macro registers over 50 um / 100 um from their pin
+     - Stream members over 30 um outside the band
+     - HPWL after mirroring (um)
+     - Setup at placement
+   * - as 1.1
+     - 164 / 25
+     - 122
+     - 378,763
+     - met
+   * - band members returned only
+     - 162 / 23
+     - 0
+     - 386,873
+     - met
+   * - macro anchors and return (release 1.2)
+     - 4 / 0
+     - 0
+     - 364,910
+     - met
+
+Returning the band's strays alone cost 2% of HPWL and left the macro
+registers where they were. With the macro anchors, 592 of the 3,273 members
+were anchored at their pins, 26 were returned, and HPWL fell by 3.7%; the
+farthest macro register is then the scratchpad's ``write_reg``, 68 um from
+its pin.
+
 Results
 -------
 
