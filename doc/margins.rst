@@ -39,7 +39,7 @@ covers and the measurement that sets it. The settings are in
      - global-route estimate against extraction, hold
    * - Global-route repair
      - ``ROUTE_SLEW_MARGIN_PCT``
-     - 28%
+     - 32%
      - global-route estimate against extraction, slew
    * - ECO on the extraction
      - ``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``
@@ -158,19 +158,17 @@ constraints, as sign-off reads them (``runs/correlation.rst``):
   cover the SS residual as well, would have put 1,793 more FF endpoints under
   the margin, 1,538 of them scan inputs. The ECO on the extraction repairs any endpoint
   that misses after all.
-- **Slew, 28%.** Over the 11,519 pins whose estimated slew at SS is above
-  150 ps, extracted slew was at most 1.386 times the estimate (1.122 at the
-  90th percentile). A margin of 1 - 1/1.386 = 28% keeps the worst such pin
-  within the 320 ps limit. On the pass every pin that missed had an estimate
-  of 260 ps or more on the fitted values; 111 pins of the global-route database
-  read over 230 ps on them. On the 1.1 flow's scratch run the ratio reached
-  1.469 (1.322 at the 99th percentile) over 10,974 pins, and on the 1.1 pass
-  1.455 (1.241) over 10,959, which by the same rule asks for 32%. No pin
-  missed slew after extraction on the scratch run; on the pass one pin did,
-  ``_51848_/A`` at 321.3 ps, and the ECO's flavour swap mended it
-  (``runs/eco.rst``). The margin stays at 28% in release 1.1, since a change
-  reruns the flow from global route; 32% is the derived value for the next
-  pass.
+- **Slew, 32%.** The ratio of extracted to estimated slew is taken over the
+  pins whose estimated slew at SS is above 150 ps, and the margin is
+  1 - 1/ratio, which keeps the worst such pin within the 320 ps limit. On the
+  pass of ``1a913bf`` the ratio was at most 1.386 over 11,519 pins (1.122 at
+  the 90th percentile), which gave 28%. On the 1.1 flow's scratch run it
+  reached 1.469 (1.322 at the 99th percentile) over 10,974 pins, and on the
+  1.1 pass 1.455 (1.241) over 10,959, which asks for 32%. At 28% one pin of
+  the 1.1 pass missed after extraction, ``_51848_/A`` at 321.3 ps, and only
+  the ECO's flavour swap mended it (``runs/eco.rst``). From release 1.2 the
+  margin is 32%, and the ECO's swap stays as a guard whose every swap the
+  record counts.
 
 The placement and tree-stage margins are not derived here; they are carried
 from the runs that set them (``runs/place.rst``, ``runs/global-route.rst``).

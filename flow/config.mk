@@ -82,10 +82,10 @@ export HOLD_MARGIN_PS = 12
 # the global-route repair's targets, from the largest residual of the fitted estimate against the extraction on
 # the pass of 1a913bf (doc/margins.rst): setup read up to 39.5 ps better on endpoints within 60 ps of failing,
 # to which the ECO's own setup margin is added; hold up to 11.6 ps better on endpoints within 30 ps at FF; and
-# slew up to 1.386 times lower on pins over 150 ps
+# slew up to 1.469 times lower on pins over 150 ps (the 1.1 scratch run)
 export ROUTE_SETUP_MARGIN_PS = 45
 export ROUTE_HOLD_MARGIN_PS = 12
-export ROUTE_SLEW_MARGIN_PCT = 28
+export ROUTE_SLEW_MARGIN_PCT = 32
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT = 0.25
