@@ -14,7 +14,7 @@ settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place cts route eco finish views correlation margins clock-probe check-floorplan \
-  check-floorplan-rotated clean-flow FORCE
+  check-floorplan-rotated spare-list clean-flow FORCE
 
 # each stage reruns when the content of its inputs or its settings change, never on dates alone
 synth: $(FLOW_DIR)/synth.v
@@ -66,14 +66,16 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
 	  | tee $(FLOW_DIR)/pdn_runtime.txt
 
 PLACE_SETTINGS = PLATFORM_DIR SYNTH_VT SRF_MACRO SCRATCHPAD_MACRO TIE_HIGH TIE_LOW PORT_BUFFER SLEW_MARGIN_PCT \
-  CAP_MARGIN_PCT PLACE_DENSITY GUIDE_RETURN_UM SCAN_CLOCK_CHAINS SCAN_SYNC_FIRST_STAGE PIN_PITCH
+  CAP_MARGIN_PCT PLACE_DENSITY GUIDE_RETURN_UM SCAN_CLOCK_CHAINS SCAN_SYNC_FIRST_STAGE PIN_PITCH MACRO_HALO \
+  REPAIR_DONT_USE SPARE_PITCH_UM SPARE_CELLS SPARE_VT SPARE_MAX_DISTANCE_UM
 
 $(FLOW_DIR)/place.hash: FORCE $(FLOW_DIR)/pdn.odb
 	@$(STAMP) $@ $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/synth_hierarchy.txt $(SDC_FILE) flow/scan.py flow/guides.py \
-	  flow/timing.tcl flow/constraints.tcl flow/initial_place.tcl flow/global_place.tcl flow/mirror.tcl flow/place.tcl \
-	  -- $(call settings,$(PLACE_SETTINGS))
+	  flow/timing.tcl flow/constraints.tcl flow/initial_place.tcl flow/global_place.tcl flow/spares.tcl flow/mirror.tcl \
+	  flow/place.tcl flow/spare_check.py -- $(call settings,$(PLACE_SETTINGS))
 
-# scan swap, guided global placement, stitching by location, then repair and legal placement
+# scan swap, guided global placement, stitching by location, then repair, spare cells and legal placement; the
+# stage fails when a cell lies beyond SPARE_MAX_DISTANCE_UM of every spare cluster
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	@date +%s > $(FLOW_DIR)/place.start
 	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/scan_swap.log flow/scan.py swap $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/scan.odb
@@ -86,6 +88,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/scan_stitch.log flow/scan.py stitch $(FLOW_DIR)/released.odb \
 	  $(FLOW_DIR)/stitched.odb $(FLOW_DIR)/scan_chains.txt
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
+	$(OPENROAD_PYTHON) -log $(FLOW_DIR)/spare_check.log flow/spare_check.py $(FLOW_DIR)/place.odb \
+	  --max-distance-um $(SPARE_MAX_DISTANCE_UM)
 	@echo "placement took $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s on 4 threads, $(HOST_CPU)" \
 	  | tee $(FLOW_DIR)/place_runtime.txt
 
@@ -252,6 +256,11 @@ clock-probe: $(VIEWS_DIR)/$(DESIGN).lef
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD) scripts/clock_probe.tcl > $(FLOW_DIR)/clock_probe_$$corner.txt || exit 1; \
 	done
+
+# the spare list of the integration notes, from the final database once it is built and else the placed one
+SPARE_LIST_ODB = $(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/final.odb),final,place).odb
+spare-list:
+	$(OPENROAD_PYTHON) scripts/spare_list.py $(SPARE_LIST_ODB) doc/integration_spares.rst
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.odb

@@ -323,6 +323,46 @@ the scratchpad SRAM at 0.8 mW (``signoff/vc_cluster.limits.toml``). On the
 workload at TT the block drew 51.3 mW, of which the SRAMs 35.9 mW and the
 clock 4.5 mW (whole sign-off run).
 
+Spare cells
+-----------
+
+From release 1.2 the placement stage puts spare cells for metal-only changes
+over the block. Release 1.1 holds none.
+They stand in clusters on a 28 um grid, and each cluster holds 20 gates
+(``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+``XOR2x2``, ``XNOR2x2``, ``BUFx2`` and ``BUFx4f``), a spare ``TIEHIx1`` and the
+``TIELOx1`` that holds every input low. All are LVT, and the fabric holds no
+flops. Every name begins with ``spare_``, followed by the cluster (``c3r2`` is
+grid column 3 from the west, row 2 from the south) and the cell. On a placement of
+``bb71b49``'s flow with the spares added, 858 spares stand in 39 clusters,
+every cell lies within 32.0 um of a cluster, and 99% of the cells lie within
+30.8 um of two. The specification's floorplan section derives the grid and
+the content.
+
+A metal-only change takes its gates from the clusters nearest the logic that
+it changes, in the list below, as follows.
+
+#. Clear ``dont_touch`` on the spares taken and on their cluster's tie net
+   (``unset_dont_touch``). OpenDB refuses to connect or disconnect a pin of a
+   ``dont_touch`` instance (``ODB-0370``) or on a ``dont_touch`` net
+   (``ODB-0372``).
+#. Move each input that the change uses from the tie net to its new net, and
+   connect the outputs. Inputs left unused stay on the tie net.
+#. Set ``dont_touch`` again on the rest of the cluster and its tie net.
+#. Route only the touched nets, the tie net among them:
+   ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each touched
+   net, ``global_route -end_incremental`` and ``detailed_route``.
+
+No cell moves or changes its master, so the base layers stay as they are. A
+change cannot add a register. It can only take a register whose function it
+removes. A spare that a change has taken keeps its name, and its inputs are
+off its cluster's tie net.
+
+``make spare-list`` writes the list below from the final database once it is
+built, and from the placed one before that. This one comes from that placement.
+
+.. include:: integration_spares.rst
+
 Estimates
 ---------
 

@@ -750,3 +750,107 @@ the mesh itself. Signals route on M2 to M7. The mesh is the chip's top power
 layer over the block and carries the bumps, so the 3% static IR-drop limit
 covers the whole on-die drop. It is analysed with feed points on the M9 straps,
 one per bump 40 um apart for each rail, at two grid offsets half a pitch apart.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change takes its gates from spare cells, which the placement
+stage adds after global placement and repair, ahead of its legal placement
+(``flow/spares.tcl``). The spares stand in clusters, one near each point of a
+square grid of 28 um pitch centred on the core. Distances here run along x and
+y, as wires do, from a cell's centre to the middle of a cluster. On a square
+grid every point has two grid points within one pitch, so with 20 gates in
+each cluster a change of about 40 gates finds them within about 30 um of its
+logic. A cluster contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 3 each
+     - gating, inversion
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - enables and qualifiers
+   * - ``AO22x1``
+     - 2
+     - with an inverter on the select, a two-input multiplexer, which the kit
+       lacks
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - polarity, compare
+   * - ``BUFx2``, ``BUFx4f``
+     - 2, 1
+     - repeaters and hold delay on the new wires
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the cluster low
+
+Every spare is LVT, the flavour of the flops and clock buffers. A metal-only
+change cannot swap a flavour, and its new wires can run 30 um, so the spares
+take the faster of the two common flavours. SLVT spares would leak most and
+count against the SLVT share. None is a weak ``xp`` or ``x1p`` cell, which
+repair never uses either. With every input low, every output is static.
+
+For each grid point the stage queries the globally placed database for the
+nearest window of four rows, twice the cluster's length in all, that is at
+least half free and lies clear of the SRAMs and their 2 um halos. The cluster
+goes into that window, and the stage's detailed placement legalises it with
+the rest. A point over an SRAM moves to the nearest such window. In the two
+lowest grid rows this puts eight clusters into the SRF channels, two in each,
+where the link ports' buffers also sit. A point whose window falls within half
+a pitch of a cluster already placed is left out, as three of the 42 points
+are. Points are taken in order of their distance from their windows, so a
+point on free space keeps its own.
+
+A spare is named ``spare_c<column>r<row>_<cell>_<n>``, with the columns counted
+from the west and the rows from the south (``spare_c3r2_NAND2x1_0``). The
+cluster's tie cell is ``spare_c3r2_tie`` and its net ``spare_c3r2_low``. Every
+spare and every tie net is ``dont_touch``, so that no repair removes, resizes
+or buffers them. Reports that count cells give the spares apart, by their
+``spare_`` prefix. The stage stops when any cell lies farther than
+``SPARE_MAX_DISTANCE_UM`` (35 um) from every cluster, or when a spare is not
+``dont_touch`` or has an input off its cluster's tie net
+(``flow/spare_check.py``). On the placed database of ``make place`` on
+``bb71b49``'s flow with the spares added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Grid
+     - 28 um pitch, 7 columns by 6 rows, 39 clusters
+   * - Spares
+     - 858, of which 780 gates and 78 tie cells, 80.2 um2
+   * - Share of the placed cells
+     - 858 of 52,997 (1.6%)
+   * - Share of the cell area
+     - 80.2 of 8,174.7 um2 (1.0%), 0.30% of the core
+   * - Nearest cluster, worst and 99th percentile
+     - 32.0 um, 25.8 um
+   * - Second nearest cluster, worst and 99th percentile
+     - 50.8 um, 30.8 um
+
+The worst cells lie at both ends of the SRF row, in the 2.5 um beside the
+outer banks where no window fits, and are served from the outer channels. They
+are an inverter at the west end (32.0 um) and the link ports' buffers at the
+east end (31.2 um). Above the SRF row every cell lies within 28.0 um of a
+cluster and within 36.3 um of two.
+
+The fabric holds no spare flops, so a metal-only change adds no register. It
+can only take a register whose function the change itself removes. A spare
+flop could not be ``dont_touch``, since the tree builder stops on such a flop
+(``ODB-0370``), and with its clock tied it would have to come after the scan
+stitch and be listed off the chains in ``scripts/scan_exceptions.txt``. To be
+used, it would join a leaf of the balanced tree, whose worst clock-pin slew in release 1.1 was
+within 2 ps of its limit (``runs/clock.rst``), and a chain, which
+changes the chain lengths that the top's test patterns follow. The likely metal-only fixes in this block
+are combinational (a decode term, a qualifier, a polarity), so a change that
+needs new state waits for a change of the base layers.

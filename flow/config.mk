@@ -60,6 +60,14 @@ export SCAN_OUT_MAX_DISTANCE = 40
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export UTILIZATION_MIN = 50
 export UTILIZATION_MAX = 60
+# spare clusters for metal-only changes, one near each point of a square grid over the core
+export SPARE_PITCH_UM = 28
+# one cluster's kit cells and counts, besides its TIE_LOW cell, which ties every input
+export SPARE_CELLS = NAND2x1:3 NOR2x1:3 INVx1:3 AOI21x1:2 OAI21x1:2 AO22x1:2 XOR2x2:1 XNOR2x2:1 BUFx2:2 BUFx4f:1 TIEHIx1:1
+# the spares' flavour, which a metal-only change cannot swap
+export SPARE_VT = L
+# the stage stops when a cell lies farther than this from every cluster, centre to centre along x and y
+export SPARE_MAX_DISTANCE_UM = 35
 
 # clock tree and timing repair
 export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*

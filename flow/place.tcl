@@ -10,6 +10,9 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+
+# spares after repair, so that they take the space repair left and the legalisation below places them
+source flow/spares.tcl
 detailed_placement
 source flow/mirror.tcl
 mirror_cells [ord::get_db_block]

@@ -1,10 +1,13 @@
-# one line of figures for the run records: slack at each corner, cell area and utilization
+# one line of figures for the run records: slack at each corner, cell area and utilization; the cells and their
+# area include the spares, which are also given apart
 proc write_summary {path stage} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set cells 0.0
   set macros 0.0
   set count 0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -13,13 +16,17 @@ proc write_summary {path stage} {
     } elseif {![string match FILLER* [$master getName]]} {
       set cells [expr {$cells + $area}]
       incr count
+      if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+      }
     }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 
-  set line [format "%-8s cells %6d  cell_area_um2 %8.1f  utilization_pct %5.1f" $stage $count $cells \
-    [expr {100.0 * ($cells + $macros) / $core_area}]]
+  set line [format "%-8s cells %6d  spares %4d  cell_area_um2 %8.1f  spare_area_um2 %5.1f  utilization_pct %5.1f" \
+    $stage $count $spares $cells $spare_area [expr {100.0 * ($cells + $macros) / $core_area}]]
   foreach scene [sta::scenes] {
     set handle [sta::find_scene $scene]
     append line [format "  %s_wns_ps %7.1f  %s_tns_ps %9.1f  %s_hold_ps %7.1f" \

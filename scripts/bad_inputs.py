@@ -190,6 +190,29 @@ def database_fault(kind, source, chains_file, nets_file, target):
         print(f"bad_inputs: core cut to {core.dx() / block.getDbUnitsPerMicron():.2f} x "
               f"{(core.dy() - cut) / block.getDbUnitsPerMicron():.2f} um")
 
+    elif kind == "cluster-removed":
+        # the south-west cluster alone serves the port buffers at the west end of the SRF row
+        core = block.getCoreArea()
+        clusters = {}
+        for inst in block.getInsts():
+            match = re.fullmatch(r"spare_(c\d+r\d+)_\w+", inst.getName())
+            if match:
+                clusters.setdefault(match[1], []).append(inst)
+        if not clusters:
+            raise ValueError(f"{source} holds no spare cells")
+
+        def corner_distance(name):
+            box = clusters[name][0].getBBox()
+            return box.xMin() - core.xMin() + box.yMin() - core.yMin()
+        removed = min(clusters, key=corner_distance)
+        net = block.findNet(f"spare_{removed}_low")
+        net.setDoNotTouch(False)
+        for inst in clusters[removed]:
+            inst.setDoNotTouch(False)
+            odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+        print(f"bad_inputs: removed cluster {removed}, {len(clusters[removed])} spares")
+
     elif kind == "short":
         # the aggressor alone is listed for the ECO stage's check, which runs round its cells
         layer = db.getTech().findLayer("M2")
@@ -213,7 +236,7 @@ def database_fault(kind, source, chains_file, nets_file, target):
 def main():
     parser = argparse.ArgumentParser(description="faulty copies of the design for the checks to reject")
     parser.add_argument("kind", choices=["cut-link", "swap-links", "reset-removed", "unstitched", "reordered",
-                                         "regrouped", "slvt", "outline", "short"])
+                                         "regrouped", "slvt", "outline", "cluster-removed", "short"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")

@@ -74,6 +74,9 @@ def main(argv):
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
                if inst.getMaster().getType() not in ("CORE_SPACER",))
     utilization = 100.0 * used / core.area()
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares)
+    spare_share = 100.0 * spare_area / core.area()
     low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
     if not low <= utilization <= high:
         fail(f"utilization {utilization:.1f}% is outside {low:g}..{high:g}%")
@@ -185,7 +188,8 @@ def main(argv):
             (block.getMinRoutingLayer(), block.getMaxRoutingLayer()) != signal:
         fail(f"database routes signals {bottom.getName()}-{top.getName()}, settings {settings['SIGNAL_LAYERS']}")
 
-    print(f"check_floorplan: {argv[1]}: utilization {utilization:.1f}%, {len(srf) + len(scratchpads)} macros")
+    print(f"check_floorplan: {argv[1]}: utilization {utilization:.1f}%, of which {len(spares)} spares "
+          f"{spare_share:.2f}%, {len(srf) + len(scratchpads)} macros")
     if failures:
         for reason in failures:
             print(f"FAIL {reason}")

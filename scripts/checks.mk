@@ -18,7 +18,7 @@ OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_A
 
 .PHONY: own-checks own-checks-placed check-faults check-fault-scan-cut check-fault-scan-swap check-fault-xcheck \
   check-fault-slvt check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline \
-  check-fault-eco
+  check-fault-spares check-fault-eco
 
 # $(call own_check,FOLDER,KEY,COMMAND): the log goes to FOLDER/KEY.log, the result line to the screen, and a
 # check that prints no result line counts as failed
@@ -61,8 +61,8 @@ FAULT_LEVEL = $(if $(wildcard $(FLOW_DIR)/final.odb),final,place)
 FAULT_ODB = $(FLOW_DIR)/$(FAULT_LEVEL).odb
 
 check-faults: check-fault-scan-cut check-fault-scan-swap check-fault-xcheck check-fault-slvt \
-  check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline check-fault-views \
-  check-fault-integration-tables
+  check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline check-fault-spares \
+  check-fault-views check-fault-integration-tables
 	@echo "check-faults: every check rejected its bad input"
 
 $(FAULTS_DIR)/netlist.v: FORCE
@@ -129,6 +129,17 @@ check-fault-outline:
 	  > $(FAULTS_DIR)/outline.log 2>&1
 	grep "core aspect 1.500" $(FAULTS_DIR)/outline.log
 	grep "^CHECK outline FAIL" $(FAULTS_DIR)/outline.log
+
+# the placement stage's spare check must stop on a copy without the south-west cluster, the only one within reach
+# of the port buffers at the west end of the SRF row
+check-fault-spares:
+	@mkdir -p $(FAULTS_DIR)
+	$(CHECK_PYTHON) scripts/bad_inputs.py cluster-removed $(FAULT_ODB) $(FAULTS_DIR)/cluster_removed.odb
+	! $(CHECK_PYTHON) flow/spare_check.py $(FAULTS_DIR)/cluster_removed.odb \
+	  --max-distance-um $(SPARE_MAX_DISTANCE_UM) > $(FAULTS_DIR)/cluster_removed.log 2>&1
+	grep "from its nearest cluster c[0-9]*r[0-9]*, over the limit of $(SPARE_MAX_DISTANCE_UM) um" \
+	  $(FAULTS_DIR)/cluster_removed.log
+	grep "^CHECK spares FAIL" $(FAULTS_DIR)/cluster_removed.log
 
 # the ECO stage's check must stop on a copy of the routed database in which one net's wiring is replaced by an
 # M2 segment laid exactly on another net's M2 wire, with that net listed as changed. It needs a routed database,

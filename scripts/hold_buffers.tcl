@@ -97,8 +97,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spares keep their names when a metal-only change takes one, so they never count as hold buffers
+set spares 0
+set spare_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr spare_buffers
+    }
+  }
+}
+
 puts [format "hold buffers %d, area %.1f um2, shift-only %d, functional %d" $count $area [llength $shift] \
   [llength $functional]]
+puts "spares $spares apart from the above, $spare_buffers of them buffers"
 puts "shift-only buffers within a gate's flops $within, at boundaries between gates $boundary, after scan_in $port;\
   latches $latches"
 puts "shift-only ends by group: [lrange [groups $shift] 0 19]"

@@ -203,8 +203,9 @@ def main():
             else:
                 in_order += 1
 
-    # every storage cell a scan flop on a chain, unless listed
+    # every storage cell a scan flop on a chain, unless listed; spare registers are counted apart
     storage = 0
+    spare_storage = 0
     excepted = 0
     off_chain = []
     for inst in block.getInsts():
@@ -215,7 +216,10 @@ def main():
                 entry["matches"] += 1
         if cell is None or not cell.is_storage():
             continue
-        storage += 1
+        if name.startswith("spare_"):
+            spare_storage += 1
+        else:
+            storage += 1
         if inst.getId() in on_chain:
             continue
         if any(entry["rule"] == "off-chain" and entry["pattern"].fullmatch(name) for entry in exceptions):
@@ -247,7 +251,7 @@ def main():
         problems.append(f"{len(open_gates)} clock gates have their test pin off scan_en, first {open_gates[0]}")
 
     figure = (f"{len(on_chain)} of {storage} registers on {chain_count} chains, {excepted} excepted, "
-              f"{len(gates)} clock gates")
+              f"{spare_storage} spare registers, {len(gates)} clock gates")
     if args.chains is not None:
         figure += f", {in_order} of {chain_count} chains in the listed order"
     if problems:

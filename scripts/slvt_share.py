@@ -32,19 +32,21 @@ def main():
     odb.read_db(db, args.database)
     block = db.getChip().getBlock()
 
+    # the share is that of the function's cells, so the spares cannot dilute it
     counts = {"L": 0, "R": 0, "SL": 0}
+    spares = {"L": 0, "R": 0, "SL": 0}
     for inst in standard_cells(block):
         match = re.fullmatch(r"\w+_ASAP7_75t_(L|R|SL)", inst.getMaster().getName())
         if match is None:
             raise ValueError(f"{inst.getName()} is a {inst.getMaster().getName()}, of no known threshold voltage")
-        counts[match.group(1)] += 1
+        (spares if inst.getName().startswith("spare_") else counts)[match.group(1)] += 1
     total = sum(counts.values())
     if total == 0:
         raise ValueError(f"{args.database} holds no standard cells")
 
     share = 100.0 * counts["SL"] / total
-    figure = (f"{share:.1f}% SLVT ({counts['SL']} of {total} cells, LVT {counts['L']}, RVT {counts['R']}), "
-              f"limit {args.max_pct:g}%")
+    figure = (f"{share:.1f}% SLVT ({counts['SL']} of {total} cells, LVT {counts['L']}, RVT {counts['R']}; "
+              f"spares {sum(spares.values())} apart, SLVT {spares['SL']}), limit {args.max_pct:g}%")
     if share > args.max_pct:
         print(f"CHECK slvt_share FAIL {figure}")
         return 1
