@@ -2,7 +2,9 @@ Design review
 =============
 
 The table lists the faults that were found in the architecture plan before
-design work began (R1 to R10) and the cases found after that (S1 to S5). Each
+design work began (R1 to R10), the cases found after that (S1 to S5) and the
+findings of a review of the spare-cell fabric against the requirements and the
+specification alone (T1 to T9). Each
 row gives the case that fails, its severity, the fix adopted, and the testbench
 run or layout run that covers it. Testbench runs are named by their
 plusargs and layout runs by their flow step.
@@ -157,6 +159,71 @@ plusargs and layout runs by their flow step.
      - The index and the enumerated flag are kept in the ring domain and are
        cleared only by the ring reset. Register 0 is answered there.
      - ``test=resets``
+   * - T1
+     - The cluster mix is sized by count. A 32-bit polarity or multiplexer
+       fix needs 32 XOR-type or ``AO22`` cells, one or two per cluster, so it
+       spans 16 clusters, and every logic gate is x1.
+     - high
+     - Not changed. A change of about 40 gates of the cluster's mix fits two
+       clusters; a fix as wide as a 32-bit word takes the clusters along that
+       word's datapath, and the specification's floorplan section states the
+       reach for the mix, not for any 40 gates.
+     - ``flow/spare_check.py`` in the placement stage (counts, distances)
+   * - T2
+     - Two clusters within about 30 um is not met everywhere: the second
+       nearest cluster is up to 50.8 um away at the ends of the SRF row and
+       36.3 um above it, and only the nearest is checked.
+     - medium
+     - Not changed; the second distance is reported, not checked.
+     - ``flow/spare_check.py`` (second-nearest figures)
+   * - T3
+     - A gate added on the stall, switch-enable or IR-decode paths, 30 um away
+       and x1, costs tens of picoseconds, and no slack is reserved for it.
+     - medium
+     - Open. No routed-slack reserve is set for metal-only changes, and the
+       paths that cannot take one are not listed.
+     - none
+   * - T4
+     - No spare flops, so a fix that needs new state cannot be made in metal.
+     - medium
+     - Not changed, for the reasons in the specification's floorplan section;
+       a spare flop with its clock tied would also stop ``flow/scan.py``.
+     - none
+   * - T5
+     - One ``TIELOx1`` drives the 42 inputs of its cluster on a
+       ``dont_touch`` net, which repair cannot split.
+     - medium
+     - Liberty gives the tie cells no capacitance or fanout limit, so the
+       electrical check has nothing to break.
+     - sign-off ``electrical`` on the final database
+   * - T6
+     - Clusters in the SRF channels crowd the SRAM pin escapes and the link
+       crossings there.
+     - medium
+     - Not changed; judged by the global route's overflow and the detailed
+       route's violations with the spares in place.
+     - global route and detailed route of the release build
+       (``runs/signoff.rst``)
+   * - T7
+     - The outer grid rows and columns fall in the port bands, so a cluster
+       there can push the IR or exchange flops from their pins.
+     - low
+     - Not changed; the guides' distances are measured after placement.
+     - ``make check-floorplan`` (CI), ``runs/place.rst``
+   * - T8
+     - Spares can move in later legalisation and are checked only at
+       placement.
+     - low
+     - The spare check also runs on the final database, among the own checks.
+     - key ``spares`` of ``make own-checks``
+   * - T9
+     - The metal-only change itself is not defined: frozen layers, the mapping
+       of new gates to spares, the record of used spares, and repair, fill and
+       antenna handling.
+     - medium
+     - The integration notes give the steps of a change; no metal-only change
+       has been run, and the check stops on a used spare.
+     - none
 
 Every testbench run named in the table passes in ``signoff run --only bench``,
 and the floorplan check passes in CI. For R9, the global route had no

@@ -13,6 +13,8 @@ OUTLINE_UTILIZATION_PCT = 52
 OUTLINE_ASPECT = 1.2
 OUTLINE_ASPECT_TOLERANCE_PCT = 10
 OUTLINE_MIN_WIDTH_UM = 174
+# every cell within about 30 um of a spare cluster, judged at 35 um as the placement stage judges it
+SPARE_REACH_UM = 35
 OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_ASPECT) \
   --aspect-tolerance-pct $(OUTLINE_ASPECT_TOLERANCE_PCT) --min-width-um $(OUTLINE_MIN_WIDTH_UM)
 
@@ -37,6 +39,7 @@ define own_checks
 	$(call own_check,$(1),slvt_share,$(CHECK_PYTHON) scripts/slvt_share.py $(2) --max-pct $(SLVT_LIMIT_PCT)); \
 	$(call own_check,$(1),scan_coverage,$(CHECK_PYTHON) scripts/scan_coverage.py $(2) --chains $(CHECK_CHAINS)); \
 	$(call own_check,$(1),outline,$(CHECK_PYTHON) scripts/outline.py $(2) $(FLOW_DIR)/floorplan.txt $(OUTLINE_ARGS)); \
+	$(call own_check,$(1),spares,$(CHECK_PYTHON) flow/spare_check.py $(2) --max-distance-um $(SPARE_REACH_UM)); \
 	cat $(CHECKS_DIR)/$(notdir $(1)).times; \
 	exit $$status
 endef
