@@ -152,8 +152,8 @@ corner_slack = for corner in ss ff; do \
 
 $(FLOW_DIR)/eco.hash: FORCE $(FLOW_DIR)/route.odb
 	@$(STAMP) $@ $(FLOW_DIR)/route.odb $(SDC_FILE) flow/corners.tcl flow/libraries.tcl flow/constraints.tcl flow/summary.tcl \
-	  flow/extract.tcl flow/corner_slack.tcl flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/eco_check.tcl \
-	  flow/drc_tiling.tcl \
+	  flow/extract.tcl flow/corner_slack.tcl flow/eco.tcl flow/slew_report.tcl flow/eco_route.tcl flow/wires.tcl \
+	  flow/eco_check.tcl flow/drc_tiling.tcl \
 	  -- $(call settings,$(ECO_SETTINGS))
 
 # extraction of the routed database and hold buffers wherever it still misses; only the changed nets are routed

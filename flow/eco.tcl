@@ -143,29 +143,14 @@ if {$slews > 0 && $::env(ECO_SLEW_REPAIR)} {
   repair_design
 }
 
-# the pins over their slew limit, from the checker's own report; a line that does not parse, or a count that
-# differs from the checker's, stops the stage
+# the pins over their slew limit, from the checker's own report
+source flow/slew_report.tcl
 proc slew_violators {} {
   set path $::env(FLOW_DIR)/eco_slew.rpt
   sta::redirect_file_begin $path
   report_check_types -max_slew -violators -digits 1
   sta::redirect_file_end
-  set file [open $path]
-  set lines [split [read $file] \n]
-  close $file
-  set pins {}
-  foreach line $lines {
-    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      error "ECO: unread line in eco_slew.rpt: $line"
-    }
-    lappend pins $pin
-  }
-  set count [sta::max_slew_violation_count]
-  if {[llength $pins] != $count} {
-    error "ECO: eco_slew.rpt names [llength $pins] pins, the checker counts $count"
-  }
-  return $pins
+  return [slew_report_pins $path [sta::max_slew_violation_count]]
 }
 
 # the next faster flavour of a master with the same footprint, or an empty string

@@ -38,10 +38,10 @@ pdngen
 # signals stay below the mesh
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# M8 and M9 have no resistance in the platform's RC table
+# M8 and M9 have no resistance in the platform's RC table, and the values are kept in the database for the grid
+# checks after placement and at finishing. The grid is not checked here, because that check took over half a minute
+# and saw the same straps with only the macros and tap cells placed.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 write_db $::env(FLOW_DIR)/pdn.odb

@@ -691,6 +691,12 @@ Sign-off runs of the session, each with its own output folder:
      - whether the replacement repeats and keeps the gain
      - byte-equal at 1 and 4 threads and with more environment; HPWL within
        0.004% of the tool's; ``place.odb`` byte-equal to the tool's
+   * - CI at ``bb71b49``, twice, and on the changes of ``runs/ci.rst``,
+       twice
+     - ``.ci/run`` in a fresh clone with an empty HOME, one run at a time
+       beside other runs
+     - pass in 741 and 953 s before, 835 and 871 s after; every database of
+       the place stage byte-equal (``runs/ci.rst``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

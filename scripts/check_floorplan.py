@@ -53,6 +53,17 @@ def is_flop(inst):
     return {"CLK", "D"} <= names
 
 
+# a clock or enable net feeds many flops, so each net is walked once
+walks = {}
+
+
+def net_source(net, through_gates=True):
+    key = (net.getId() if net else None, through_gates)
+    if key not in walks:
+        walks[key] = driving_port(net, through_gates)
+    return walks[key]
+
+
 def layer_range(text):
     low, high = text.split("-")
     return int(low[1:]), int(high[1:])
@@ -226,7 +237,7 @@ def check_scan(block, settings, dbu):
         fail(f"{len(plain)} flops are not scan flops, first {plain[0]}")
     scan_flops = [inst for inst in flops if inst.findITerm("SI") is not None]
     off_enable = [inst.getName() for inst in scan_flops
-                  if driving_port(inst.findITerm("SE").getNet()) != "scan_en"]
+                  if net_source(inst.findITerm("SE").getNet()) != "scan_en"]
     if off_enable:
         fail(f"{len(off_enable)} scan flops have SE off scan_en, first {off_enable[0]}")
     if not any(inst.findITerm("SI").getNet() for inst in scan_flops):
@@ -265,10 +276,10 @@ def check_scan(block, settings, dbu):
                 break
             visited.add(last.getName())
             length += 1
-            source = driving_port(last.findITerm("CLK").getNet())
+            source = net_source(last.findITerm("CLK").getNet())
             if source != clock:
                 fail(f"chain {index} holds {last.getName()} clocked from {source}, planned {clock}")
-            gates.append(driving_port(last.findITerm("CLK").getNet(), through_gates=False))
+            gates.append(net_source(last.findITerm("CLK").getNet(), through_gates=False))
             net = last.findITerm("QN").getNet()
         lengths.append(length)
 

@@ -20,7 +20,7 @@ OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_A
 
 .PHONY: own-checks own-checks-placed check-faults check-fault-scan-cut check-fault-scan-swap check-fault-xcheck \
   check-fault-slvt check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline \
-  check-fault-spares check-fault-eco
+  check-fault-spares check-fault-eco check-fault-eco-slew
 
 # $(call own_check,FOLDER,KEY,COMMAND): the log goes to FOLDER/KEY.log, the result line to the screen, and a
 # check that prints no result line counts as failed
@@ -65,7 +65,7 @@ FAULT_ODB = $(FLOW_DIR)/$(FAULT_LEVEL).odb
 
 check-faults: check-fault-scan-cut check-fault-scan-swap check-fault-xcheck check-fault-slvt \
   check-fault-scan-coverage check-fault-scan-order check-fault-chain-groups check-fault-outline check-fault-spares \
-  check-fault-views check-fault-integration-tables
+  check-fault-views check-fault-integration-tables check-fault-eco-slew
 	@echo "check-faults: every check rejected its bad input"
 
 $(FAULTS_DIR)/netlist.v: FORCE
@@ -159,6 +159,30 @@ check-fault-eco:
 	grep "ECO check left [1-9][0-9]* DRC markers round the changed nets" $(ECO_FAULT_DIR)/eco_check.log
 	grep -A1 "^violation type: Short" $(ECO_FAULT_DIR)/eco_check_drc.rpt \
 	  | grep -w "net:$$(cat $(ECO_FAULT_DIR)/eco_nets.txt)"
+
+# the ECO stage's reader of the slew report must stop on a pin name wrapped onto a line of its own and on a pin
+# count that differs from the checker's, and must take the same report unwrapped with the right count
+SLEW_FAULT_DIR = $(FAULTS_DIR)/eco_slew
+SLEW_READ = $(CHECK_OPENROAD) $(SLEW_FAULT_DIR)/read.tcl
+
+check-fault-eco-slew:
+	@rm -rf $(SLEW_FAULT_DIR) && mkdir -p $(SLEW_FAULT_DIR)
+	printf '%s\n' 'source flow/slew_report.tcl' \
+	  'puts "slew report pins: [join [slew_report_pins $$::env(SLEW_REPORT) $$::env(SLEW_COUNT)]]"' \
+	  > $(SLEW_FAULT_DIR)/read.tcl
+	printf '%s\n' 'max slew' '' 'Pin                                   Limit   Slew  Slack' \
+	  '---------------------------------------------------------' \
+	  '_51848_/A                             320.0  321.3   -1.3 (VIOLATED)' \
+	  'u_stream.g_bank[6].u_bank.row_q[4]_reg/SI  320.0  320.4   -0.4 (VIOLATED)' '' > $(SLEW_FAULT_DIR)/clean.rpt
+	sed -E 's|^(u_stream\S+/SI) +|\1\n                                      |' $(SLEW_FAULT_DIR)/clean.rpt \
+	  > $(SLEW_FAULT_DIR)/wrapped.rpt
+	! cmp -s $(SLEW_FAULT_DIR)/clean.rpt $(SLEW_FAULT_DIR)/wrapped.rpt
+	SLEW_REPORT=$(SLEW_FAULT_DIR)/clean.rpt SLEW_COUNT=2 $(SLEW_READ) > $(SLEW_FAULT_DIR)/clean.log 2>&1
+	grep "^slew report pins: _51848_/A u_stream.g_bank\[6\].u_bank.row_q\[4\]_reg/SI$$" $(SLEW_FAULT_DIR)/clean.log
+	! SLEW_REPORT=$(SLEW_FAULT_DIR)/wrapped.rpt SLEW_COUNT=2 $(SLEW_READ) > $(SLEW_FAULT_DIR)/wrapped.log 2>&1
+	grep "ECO: unread line in wrapped.rpt: u_stream.g_bank\[6\].u_bank.row_q\[4\]_reg/SI$$" $(SLEW_FAULT_DIR)/wrapped.log
+	! SLEW_REPORT=$(SLEW_FAULT_DIR)/clean.rpt SLEW_COUNT=3 $(SLEW_READ) > $(SLEW_FAULT_DIR)/count.log 2>&1
+	grep "ECO: clean.rpt names 2 pins, the checker counts 3" $(SLEW_FAULT_DIR)/count.log
 
 FORCE:
 

@@ -19,6 +19,7 @@ proc chain_ends {inst} {
 }
 
 source scripts/clock_gate.tcl
+read_clock_gates $::env(CHECK_ODB)
 
 # the register that launches into a buffer chain
 proc chain_start {inst} {

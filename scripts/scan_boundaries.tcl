@@ -9,6 +9,7 @@ unset_case_analysis [get_ports scan_en]
 set margin $::env(HOLD_MARGIN_PS)
 
 source scripts/clock_gate.tcl
+read_clock_gates $::env(CHECK_ODB)
 
 proc fast_arrival {name} {
   set vertex [lindex [[get_pins $name/CLK] vertices] 0]

@@ -66,6 +66,17 @@ def source_port(net, cells, through_gates):
     return None, inverted
 
 
+# a clock or enable net feeds many cells, so each net is walked once
+walks = {}
+
+
+def net_source(net, cells, through_gates):
+    key = (net.getId() if net is not None else None, through_gates)
+    if key not in walks:
+        walks[key] = source_port(net, cells, through_gates)
+    return walks[key]
+
+
 def chain_loads(net, cells):
     """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
     scan_inputs = []
@@ -176,7 +187,7 @@ def main():
             if inst.getId() in on_chain:
                 problems.append(f"{plain_name(inst)} is on chains {on_chain[inst.getId()]} and {index}")
             on_chain[inst.getId()] = index
-        sources = {source_port(inst.findITerm("CLK").getNet(), cells, True)[0] for inst in members}
+        sources = {net_source(inst.findITerm("CLK").getNet(), cells, True)[0] for inst in members}
         if len(sources) != 1:
             problems.append(f"chain {index} mixes clocks {', '.join(sorted(str(source) for source in sources))}")
         clocks[index] = sources.pop() if len(sources) == 1 else None
@@ -236,7 +247,7 @@ def main():
     wrong_enable = [plain_name(inst) for inst in block.getInsts()
                     if cells.get(inst.getMaster().getName()) is not None
                     and cells[inst.getMaster().getName()].is_scan_flop()
-                    and source_port(inst.findITerm("SE").getNet(), cells, False) != ("scan_en", False)]
+                    and net_source(inst.findITerm("SE").getNet(), cells, False) != ("scan_en", False)]
     if wrong_enable:
         problems.append(f"{len(wrong_enable)} scan flops have SE off scan_en, first {wrong_enable[0]}")
     gates = [inst for inst in block.getInsts()
@@ -245,8 +256,8 @@ def main():
     if not gates:
         problems.append("the design has no clock gates")
     open_gates = [plain_name(inst) for inst in gates
-                  if source_port(inst.findITerm(cells[inst.getMaster().getName()].pin_with("clock_gate_test_pin"))
-                                 .getNet(), cells, False) != ("scan_en", False)]
+                  if net_source(inst.findITerm(cells[inst.getMaster().getName()].pin_with("clock_gate_test_pin"))
+                                .getNet(), cells, False) != ("scan_en", False)]
     if open_gates:
         problems.append(f"{len(open_gates)} clock gates have their test pin off scan_en, first {open_gates[0]}")
 

@@ -207,7 +207,10 @@ minutes aimed at on this slower host), and, for release 1.0, at `478bd23` in
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
 project's own checks on it (`runs/excerpts/ci_bf4209a.txt`). The cases
-are regenerated with `make cases`.
+are regenerated with `make cases`. `runs/ci.rst` gives the time of each step
+of CI at `bb71b49` and after the power grid stage's own grid check and the
+repeated net walks of two own checks were cut: 953 and 871 s, run back to back
+beside other runs.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, both modes' SDC), reads
@@ -223,7 +226,8 @@ global-route estimate against the extraction of the routed database
 (`doc/margins.rst`). The committed views in `views/` must equal the rebuilt ones (sign-off's
 `rebuilt` check), so after a change that moves them `make views commit-views`
 comes first and the new views are committed with it. `make check-faults`
-shows each own check rejecting its bad input. `make integration-tables`
+shows each own check rejecting its bad input, the ECO stage's reader of the
+slew report (`flow/slew_report.tcl`) among them. `make integration-tables`
 writes the tables of `doc/integration.rst` from the read-back logs and the
 `report.json` of both sign-off runs.
 
