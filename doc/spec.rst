@@ -815,7 +815,7 @@ cluster's tie cell is ``spare_c3r2_tie`` and its net ``spare_c3r2_low``. Every
 spare and every tie net is ``dont_touch``, so that no repair removes, resizes
 or buffers them. Reports that count cells give the spares apart, by their
 ``spare_`` prefix. The stage stops when any cell lies farther than
-``SPARE_MAX_DISTANCE_UM`` (35 um) from every cluster, or when a spare is not
+``SPARE_MAX_DISTANCE_UM`` (36 um) from every cluster, or when a spare is not
 ``dont_touch`` or has an input off its cluster's tie net
 (``flow/spare_check.py``). On the placed database of ``make place`` on
 ``bb71b49``'s flow with the spares added:

@@ -66,8 +66,9 @@ export SPARE_PITCH_UM = 28
 export SPARE_CELLS = NAND2x1:3 NOR2x1:3 INVx1:3 AOI21x1:2 OAI21x1:2 AO22x1:2 XOR2x2:1 XNOR2x2:1 BUFx2:2 BUFx4f:1 TIEHIx1:1
 # the spares' flavour, which a metal-only change cannot swap
 export SPARE_VT = L
-# the stage stops when a cell lies farther than this from every cluster, centre to centre along x and y
-export SPARE_MAX_DISTANCE_UM = 35
+# the stage stops when a cell lies farther than this from every cluster, centre to centre along x and y; cells in
+# the gaps beside the outer SRAMs lie 32 to 35 um from the nearest window clear of the macros
+export SPARE_MAX_DISTANCE_UM = 36
 
 # clock tree and timing repair
 export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*

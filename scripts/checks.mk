@@ -13,8 +13,9 @@ OUTLINE_UTILIZATION_PCT = 52
 OUTLINE_ASPECT = 1.2
 OUTLINE_ASPECT_TOLERANCE_PCT = 10
 OUTLINE_MIN_WIDTH_UM = 174
-# every cell within about 30 um of a spare cluster, judged at 35 um as the placement stage judges it
-SPARE_REACH_UM = 35
+# every cell within about 30 um of a spare cluster, judged at 36 um as the placement stage judges it, since the
+# gaps beside the outer SRAMs lie up to 35 um from any window clear of the macros
+SPARE_REACH_UM = 36
 OUTLINE_ARGS = --utilization-pct $(OUTLINE_UTILIZATION_PCT) --aspect $(OUTLINE_ASPECT) \
   --aspect-tolerance-pct $(OUTLINE_ASPECT_TOLERANCE_PCT) --min-width-um $(OUTLINE_MIN_WIDTH_UM)
 
