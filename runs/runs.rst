@@ -697,6 +697,17 @@ Sign-off runs of the session, each with its own output folder:
        beside other runs
      - pass in 741 and 953 s before, 835 and 871 s after; every database of
        the place stage byte-equal (``runs/ci.rst``)
+   * - placement, tree and global route twice from the rebuild's global
+       placement, the order within groups against the 2-opt order
+     - global route
+     - shift-only hold buffers 369 against 371, scan wire 49.6 against
+       40.5 mm, no overflow in either; 2-opt not adopted
+       (``runs/scan-groups.rst``)
+   * - the rebuild's first placement with band members returned, and with
+       macro registers anchored at their pins
+     - placement
+     - macro registers over 50 um from their pin 164, 162 and 4; HPWL +2.1%
+       and -3.7% (``runs/place.rst``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

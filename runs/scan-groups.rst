@@ -71,9 +71,43 @@ ends stayed as they were::
    scan: chain 7 on clk, 1336 flops behind 37 gates, 36 boundaries, 4490 um flop to flop, last flop 28.0 um from its port
    scan: chain 8 on ring_clk, 89 flops behind 1 gates, 0 boundaries, 134 um flop to flop, last flop 13.1 um from its port
 
-Flop to flop the nine chains measured 40.5 mm against 49.6 mm. The rest of
-the placement, the floorplan check, the tree, the hold repair and routing
-were not run on that order.
+Flop to flop the nine chains measured 40.5 mm against 49.6 mm.
+
+For release 1.2 both orders went through placement, the tree and global
+route from one global placement (the rebuild of ``bb71b49``,
+``runs/rebuild.rst``), with the 1.2 flow's mirroring, far clock sinks and
+slew margin and 1.1's guides, the two runs differing only in ``flow/scan.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route database
+     - Order within groups
+     - 2-opt
+   * - Scan wire, flop to flop
+     - 49.6 mm
+     - 40.5 mm
+   * - Global-route wire, overflow
+     - 592,386 um, 0
+     - 583,139 um, 0
+   * - Hold buffers shift-only (within groups, boundaries, after ``scan_in``)
+     - 369 (114, 246, 9)
+     - 371 (108, 252, 11)
+   * - Hold buffers functional, all
+     - 1,310, 1,679
+     - 1,310, 1,681
+   * - Setup at SS, hold at FF after repair
+     - +42.5, +9.0 ps
+     - +44.7, +9.5 ps
+   * - Worst clock-pin slew at the tree stage, SS
+     - 48.4 ps
+     - 51.4 ps
+
+The shorter order saved 9 mm of routed wire but did not lower the shift-only
+hold buffers: two more, as boundaries gained six and groups lost six. By the
+rule set for it, that the shift-only buffers must not rise, the 2-opt order
+stays out of the flow, and ``runs/patches/scan_two_opt.diff`` stays a
+patch.
 
 Boundary figures before repair, on ``clock_tree.odb``
 (``scripts/scan_boundaries.tcl``): 78 of the 10,470 links within groups and
