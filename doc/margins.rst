@@ -25,7 +25,7 @@ covers and the measurement that sets it. The settings are in
        repair at global route has little left to do (``runs/global-route.rst``)
    * - Repair after the clock tree
      - ``HOLD_MARGIN_PS``
-     - 18 ps
+     - 12 ps
      - as ``ROUTE_HOLD_MARGIN_PS``; hold buffers placed here are timed again at
        global route
    * - Global-route repair
@@ -35,9 +35,8 @@ covers and the measurement that sets it. The settings are in
        setup margin
    * - Global-route repair
      - ``ROUTE_HOLD_MARGIN_PS``
-     - 18 ps
-     - global-route estimate against extraction, hold, and internal hold in
-       the flat top against the block alone
+     - 12 ps
+     - global-route estimate against extraction, hold
    * - Global-route repair
      - ``ROUTE_SLEW_MARGIN_PCT``
      - 32%
@@ -136,7 +135,7 @@ constraints, as sign-off reads them (``runs/correlation.rst``):
   On the 1.1 flow's scratch run the residual was at most 37.4 ps on the 95
   endpoints within 60 ps at SS (33.4 ps at the 90th percentile), and on the
   1.1 pass 34.0 ps on 99 (30.5 ps), which 45 ps covers with the ECO's 5 ps.
-- **Hold, 12 ps of it.** This part covers the residual at FF, where hold binds,
+- **Hold, 12 ps.** The margin covers the residual at FF, where hold binds,
   on every endpoint that the repair can reach. On the routed database of the
   1.1 pass (``make signoff`` at ``d1a41f2``, ``runs/correlation.rst``), the
   estimate read at most 14.2 ps better than the extraction on the 11,402

@@ -86,15 +86,15 @@ export SRAM_CLOCK_RADIUS = 30
 # global-route parasitics read setup about 37 ps worse than placement's after the tree, and repair there runs
 # single-threaded for most of an hour (runs/global-route.rst): the repair after the tree aims that much higher
 export CTS_SETUP_MARGIN_PS = 40
-# extracted hold read 5 ps worse at FF and 9 ps worse at SS than the global-route estimates, and a block's internal
-# hold reads up to 6 ps worse in a flat top than alone, so 6 ps more is kept (doc/margins.rst)
-export HOLD_MARGIN_PS = 18
+# extracted hold read 5 ps worse at FF and 9 ps worse at SS than the global-route estimates; at 18 ps the repair
+# put 6,188 buffers on shift paths within clock-gate groups, against 323 at 12 ps (runs/hold.rst)
+export HOLD_MARGIN_PS = 12
 # the global-route repair's targets, from the largest residual of the fitted estimate against the extraction on
 # the pass of 1a913bf (doc/margins.rst): setup read up to 39.5 ps better on endpoints within 60 ps of failing,
 # to which the ECO's own setup margin is added; hold up to 11.6 ps better on endpoints within 30 ps at FF; and
 # slew up to 1.469 times lower on pins over 150 ps (the 1.1 scratch run)
 export ROUTE_SETUP_MARGIN_PS = 45
-export ROUTE_HOLD_MARGIN_PS = 18
+export ROUTE_HOLD_MARGIN_PS = 12
 export ROUTE_SLEW_MARGIN_PCT = 32
 
 # routing

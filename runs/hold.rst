@@ -159,3 +159,40 @@ different entry clock gates whose arrivals differ by tens of ps, and the
 margin of 12 ps applies to every such pair. Stitching each chain within a gate's
 registers before moving to the next would remove most of that skew at its
 cause; it changes the scan stage before placement and has not been tried.
+
+A margin of 18 ps at the tree stage
+-----------------------------------
+
+The flat top of eight copies was expected to read internal hold 4 to 6 ps
+worse than the block alone, so the scratch run of release 1.2 first ran the
+tree and global-route repairs at 18 ps (``32057d1``). Its tree stage
+(``make`` at ``b41f752``, AMD EPYC) reported::
+
+   [INFO RSZ-0046] Found 7945 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6459 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cts.odb``
+     - Hold margin (ps)
+     - Hold buffers
+     - Shift-only (within groups, boundaries, after ``scan_in``)
+     - Cells, utilization
+   * - rebuild of ``bb71b49``
+     - 12
+     - 1,519
+     - 323 (71, 243, 9)
+     - 56,493, 55.3%
+   * - scratch run at ``b41f752``
+     - 18
+     - 8,414
+     - 6,188 (5,860, 319, 9)
+     - 64,228, 57.5%
+
+A shift path within a gate's group runs from one flop's ``QN`` to the next
+one's ``SI`` on the same leaf, with almost no skew, and at FF most of them
+have 12 to 18 ps of hold slack, so 6 ps more margin reaches thousands of them
+at once. The run was stopped at global route and the margins went back to
+12 ps. Hold in the flat top is taken from its own measurement
+(``doc/integration.rst``), not from a margin on every endpoint.
