@@ -672,10 +672,13 @@ Sign-off runs of the session, each with its own output folder:
      - the same leaf at 58.6 ps at TT; the same late tail
        (``runs/excerpts/clock_probe_1.1.txt``)
    * - rebuild of ``bb71b49``: ``make signoff`` in a fresh clone with an
-       empty build folder (AMD EPYC)
-     - tree stage so far
-     - ``Mirrored 17961 instances``, HPWL after 409,154.4 um, as the 1.1
-       scratch run (``runs/rebuild.rst``)
+       empty build folder (AMD EPYC), beside the probes, the scratch run and
+       CI
+     - synthesis to GDS, views, whole sign-off run, IR at offset b, own checks
+     - ``Mirrored 17961 instances`` after the tree, as the 1.1 scratch run;
+       SIGNOFF FAIL, 29 passed, failing on rebuilt only; every figure of the
+       1.1 scratch run reproduced (setup +23.6 ps, hold +4.6 ps at FF, 52,678
+       cells); detailed route 5,114 s on 14 threads (``runs/rebuild.rst``)
    * - the tree stage's repair twice more from that rebuild's
        ``clock_tree.odb``, side by side under load, with the database written
        before and after ``optimize_mirroring``
@@ -708,6 +711,27 @@ Sign-off runs of the session, each with its own output folder:
      - placement
      - macro registers over 50 um from their pin 164, 162 and 4; HPWL +2.1%
        and -3.7% (``runs/place.rst``)
+   * - scratch run of release 1.2: ``make`` to global route in a fresh clone
+       at ``32057d1`` (hold margins 18 ps)
+     - placement
+     - stopped by the spare check: one link gate 35.0 um from its nearest
+       cluster, over 35 um; the limit became 36 um (``b41f752``)
+   * - the same at ``b41f752``
+     - tree stage
+     - 8,414 hold buffers, 6,188 shift-only, utilization 57.5%; stopped in
+       global route (``runs/hold.rst``)
+   * - the same from its placement at ``2998786`` (hold margins 12 ps)
+     - global route
+     - no overflow, setup +45.5 ps at SS, hold +8.2 ps at FF, 1,953 hold
+       buffers (347 shift-only), clock-pin slew 43.4 ps at the tree stage
+       (``runs/signoff.rst``)
+   * - ``scripts/scan_shift.py`` on that global-route netlist
+     - scan shift through the nine chains
+     - pass, 1,531 cycles in 62 s
+   * - CI at ``5770295``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
+       run and the rebuild
+     - pass in 1,288 s
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

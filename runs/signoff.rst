@@ -700,3 +700,73 @@ The five worst setup paths at SS of release 1.1 (sign-off's
    * - ``u_stream.g_region[0].u_region.level[10]_reg``
      - ``u_stream.g_bank[7].u_bank.wdata_q[30]_reg``
      - +26.8
+
+Release 1.1 rebuilt from a clean checkout
+-----------------------------------------
+
+``make signoff`` at ``bb71b49`` (the flow inputs of ``a6d692c``) in a fresh
+clone with an empty build folder on this session's host (AMD EPYC, 15 cores),
+beside the probes of ``runs/rebuild.rst``, the scratch run below and CI, gave
+``SIGNOFF FAIL vc_cluster (not signed off): 29 passed; failed: rebuilt``, as
+the same rebuild had on another host of this kind. Every figure equals that
+rebuild's and the 1.1 scratch run's: 52,678 placed cells, 8,669.8 um2,
+utilization 55.39%, setup +23.6 / +196.1 / +239.4 ps and hold +15.3 / +10.1 /
++4.6 ps at SS / TT / FF, clock-pin slew 56.1 ps, skew 84.8 ps, wire
+487.4 mm, 617,137 vias, power 51.28 mW (clock 4.52 mW), IR 2.18% at offset a;
+IR at offset b and every own check passed. Stage times: placement 404 s,
+tree 1,113 s, global route 1,009 s (4 threads), detailed route 5,114 s (14
+threads), ECO 241 s, finishing 177 s, views 239 s, the whole sign-off run
+713 s, IR at offset b 342 s, own checks 82 s.
+
+Release 1.2: the scratch run
+----------------------------
+
+The scratch run of release 1.2 ran placement, the tree and global route in a
+fresh clone with a build folder of its own, with the deterministic mirroring,
+the guides that hold the macro registers by their pins, the spare cells, the
+far clock sinks and the 32% slew margin. Its first start stopped in placement
+on the spare check (``b41f752`` set the reach to 36 um), and its first tree
+stage ran the hold repairs at 18 ps and was stopped (``runs/hold.rst``). The
+run below is its placement from ``b41f752`` and its tree and global route at
+``2998786``, against the same stages of the rebuild of 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 rebuilt (``bb71b49``)
+     - 1.2 scratch run
+   * - Cells after global-route repair (spares), cell area (spares)
+     - 56,702, 8,787.1 um2
+     - 57,805 (858), 8,879.9 um2 (80.2)
+   * - Function's cells, cell area, utilization
+     - 56,702, 8,787.1 um2, 55.4%
+     - 56,947, 8,799.7 um2, 55.7%
+   * - Hold buffers at global route: all, shift-only (within groups,
+       boundaries, after ``scan_in``), functional
+     - 1,695, 366 (109, 248, 9), 1,329
+     - 1,953, 347 (89, 250, 8), 1,606
+   * - Setup at SS, hold at SS and FF after the repair
+     - +45.2, +20.8, +6.0 ps
+     - +45.5, +26.7, +8.2 ps
+   * - Worst register clock-pin slew at the tree stage, SS and FF
+     - 73.4, 66.0 ps (``wdata_q[55]`` of bank 3)
+     - 43.4, 38.6 ps
+   * - Skew at the tree stage, SS
+     - 87.7 ps
+     - 88.8 ps
+   * - Scan wire, flop to flop
+     - 49.6 mm
+     - 44.5 mm
+   * - Global-route wire, vias, overflow
+     - 592,277 um, 547,366, 0
+     - 574,784 um, 548,563, 0
+   * - Stage times, 4 threads, AMD EPYC
+     - placement 404 s, tree 1,113 s, global route 1,009 s
+     - placement 599 s, tree 843 s, global route 373 s
+
+Functional hold buffers rose by 277, most of them on the IR's inputs and the
+second link input's FIFO, whose registers moved with the guides; the cause
+was not traced further. ``scripts/scan_shift.py`` on the netlist of the
+scratch run's global-route database shifted the pattern through all nine
+chains (1,531 cycles in 62 s). With these figures pass A was started.
