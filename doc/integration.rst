@@ -363,6 +363,134 @@ built, and from the placed one before that. This one comes from that placement.
 
 .. include:: integration_spares.rst
 
+Flat timing
+-----------
+
+``make flat-top`` times the array of this document flat in ``sta``, in one
+session for each corner (SS, TT, FF) and mode. Every copy is linked to the
+block's final netlist and reads the extracted SPEF of that corner with
+``read_spef -path``. The top takes the block's clocks, case analysis, derates
+and clock-crossing exceptions for the mode from its constraints, and the port
+budgets, uncertainties, output loads and ``network_clk`` of the read-back. The
+top's own wires are ideal, as in the read-back, and its registers are balanced
+to the middle of the clock arrival at cluster 0's registers. A session of the
+block alone, on its own constraints without ``set_driving_cell``, gives each
+endpoint's slack, and the flat session writes both for every endpoint of every
+copy (``build/checks/flat_top/CORNER_MODE/cluster_N.csv``). The check fails on
+any negative setup or hold slack, on a port group beyond its budget, and on a
+file, link, constraint or net's parasitics that can't be read.
+
+OpenSTA looks a net's parasitics up under the top-level net that it joins, so
+the nets that end on a cluster's pins would keep no parasitics from a read
+with ``-path``. ``scripts/boundary_spef.py`` writes them again as top-level
+nets, each copy's part joined at the cluster's pin, and puts the exchange
+nets' 10 fF at the junction, since ``set_load`` on a net makes OpenSTA drop
+its parasitics. An ICG whose test enable is held at 1 passes no rising edge in
+OpenSTA, so in ``shift`` the scan enable is left free, alone and flat, and
+shift and functional paths are both timed at the 10 ns clock.
+
+On the build of ``bb71b49`` (``make flat-top`` and ``make read-views`` on
+its final netlist, SPEF and views) the flat top passed at every corner in both
+modes, with a worst setup slack of 24.0, 210.6 and 279.1 ps in ``func`` and a
+worst hold slack of 21.0, 12.0 and 6.6 ps at SS, TT and FF. Every endpoint
+inside the copies kept its block-alone slack to within 0.05 ps, because the top
+drives each copy's pins as the block alone sees its ports. Only endpoints that
+a port feeds moved, about 940 a copy in ``func``, and all of them gained. The
+port groups, in contrast, come out tighter flat than in the read-back:
+
+.. list-table:: Port-group margins in ``func``, read-back and flat (ps)
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - SS read-back
+     - SS flat
+     - FF read-back
+     - FF flat
+   * - north
+     - input setup
+     - 98.1
+     - 69.7
+     - 297.3
+     - 279.1
+   * - east
+     - input setup
+     - 166.4
+     - 133.9
+     - 263.1
+     - 245.6
+   * - south
+     - input setup
+     - 116.8
+     - 90.0
+     - 369.1
+     - 354.6
+   * - north
+     - input hold
+     - 73.5
+     - 59.9
+     - 34.5
+     - 26.6
+   * - south
+     - input hold
+     - 56.2
+     - 40.2
+     - 31.2
+     - 21.3
+   * - west
+     - input hold
+     - 64.4
+     - 57.8
+     - 21.2
+     - 17.7
+   * - scan
+     - input hold
+     - 52.5
+     - 46.2
+     - 17.9
+     - 14.5
+   * - east
+     - hold at the network register's D
+     - 119.3
+     - 53.2
+     - 49.8
+     - 16.6
+   * - north
+     - output hold
+     - 266.6
+     - 191.3
+     - 123.1
+     - 84.5
+   * - south
+     - output hold
+     - 223.7
+     - 145.3
+     - 109.1
+     - 68.6
+   * - scan
+     - output hold
+     - 124.7
+     - 57.4
+     - 53.0
+     - 18.2
+   * - ring
+     - hold of the hop
+     - 237.2
+     - 187.5
+     - 117.3
+     - 92.0
+
+The Liberty views carry one clock-to-output arc per output, the late one, so
+the read-back takes an output's hold from its late delay and overstates it by
+the spread between early and late clock and data (25 to 78 ps). An input's
+constraints in the view were written against a register inside the block, so
+the common part of the clock tree carried no on-chip variation. At the top the
+launch is outside the cluster, and the whole of the cluster's tree carries the
+5% derate, which costs an input 25 to 33 ps of setup at SS (14 to 18 at FF)
+and 3 to 16 ps of hold. The top must therefore take hold at the outputs and
+the exchange register from flat timing, not from the views. In ``shift`` the
+scan enable gets its 4 ns against ``clk`` and kept 28.1 ps of hold at FF.
+
 Estimates
 ---------
 
@@ -372,7 +500,9 @@ above rests on the limits' figures and the kit's models. Both are estimates.
 
 The block's own hold slack at FF is +7.1 ps (whole sign-off run, each corner
 timed alone with the block's extraction). The Liberty views carry no internal
-paths, so a top that reads them sees none of that slack. Eight copies timed
-flat at the top, with the top's wires and each copy's parasitics, have not
-been analysed here, and +7.1 ps leaves little for any difference between such
-an analysis and the block's own; the top should time the copies flat at FF.
+paths, so a top that reads them sees none of that slack. Flat timing (Flat
+timing above) left every internal endpoint at its block-alone slack, but it
+takes the top's wires and clock as ideal. A real top's clock tree gives each
+cluster's clock pin a slew and an arrival of its own, and +7.1 ps leaves
+little room for either, so the top should time the copies flat at FF with its
+own tree and parasitics.

@@ -170,5 +170,17 @@ constraints, as sign-off reads them (``runs/correlation.rst``):
   margin is 32%, and the ECO's swap stays as a guard whose every swap the
   record counts.
 
+- **Flat top, no margin.** The hold margins were to grow by the loss of
+  internal hold in the flat top of eight copies against the block alone,
+  which the kit puts at 4 to 6 ps. On the rebuild of ``bb71b49`` ``make
+  flat-top`` found no loss: over every endpoint of the eight copies at SS, TT
+  and FF in both modes, flat minus alone was 0.0 ps at the worst, the 1st
+  percentile and the median, and only endpoints fed by a port moved, all of
+  them to more slack (``doc/integration.rst``, Flat timing). The top drives
+  each copy's clock as the block alone sees it, with ideal wires, so the loss
+  that the kit reports from a top with its own tree does not arise. A margin
+  6 ps larger at the tree stage would have cost 6,459 hold buffers
+  (``runs/hold.rst``), so both hold margins stay at 12 ps.
+
 The placement and tree-stage margins are not derived here; they are carried
 from the runs that set them (``runs/place.rst``, ``runs/global-route.rst``).

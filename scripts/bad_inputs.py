@@ -233,10 +233,43 @@ def database_fault(kind, source, chains_file, nets_file, target):
     odb.write_db(db, target)
 
 
+def dropped_net(source, target, nets_file):
+    """Leave out the first net of a SPEF that joins no port and has a load, and name it in nets_file."""
+    names = {}
+    dropped = None
+    with open(source) as spef, open(target, "w") as copy:
+        net = []
+        for line in spef:
+            if net:
+                net.append(line)
+                if not line.startswith("*END"):
+                    continue
+                text = "".join(net)
+                net = []
+                if dropped is None and "\n*P " not in text and re.search(r"^\*I \S+ I\b", text, re.M):
+                    dropped = text.split()[1]
+                    continue
+                copy.write(text)
+            elif line.startswith("*D_NET"):
+                net = [line]
+            else:
+                match = re.match(r"^(\*\d+) (\S+)$", line.strip())
+                if match:
+                    names[match.group(1)] = match.group(2)
+                copy.write(line)
+    if dropped is None:
+        raise ValueError(f"{source} has no net without a port that has a load")
+    name = names.get(dropped, dropped).replace("\\", "")
+    with open(nets_file, "w") as nets:
+        nets.write(name + "\n")
+    print(f"bad_inputs: left out the parasitics of net {name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="faulty copies of the design for the checks to reject")
     parser.add_argument("kind", choices=["cut-link", "swap-links", "reset-removed", "unstitched", "reordered",
-                                         "regrouped", "slvt", "outline", "cluster-removed", "short"])
+                                         "regrouped", "slvt", "outline", "cluster-removed", "short",
+                                         "dropped-net"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
@@ -244,10 +277,14 @@ def main():
     args = parser.parse_args()
     if args.kind == "short" and args.nets is None:
         parser.error("short needs --nets, the list of changed nets for the ECO stage's check")
+    if args.kind == "dropped-net" and args.nets is None:
+        parser.error("dropped-net needs --nets, where the left-out net is named")
     if args.kind in ("cut-link", "swap-links"):
         netlist_fault(args.kind, args.source, args.chains, args.target)
     elif args.kind == "reset-removed":
         reset_removed(args.source, args.target)
+    elif args.kind == "dropped-net":
+        dropped_net(args.source, args.target, args.nets)
     else:
         database_fault(args.kind, args.source, args.chains, args.nets, args.target)
 

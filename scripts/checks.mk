@@ -238,3 +238,59 @@ check-fault-integration-tables:
 	  > $(FAULTS_DIR)/no_west_hold.log 2>&1
 	grep "no_west_hold/FF.log: no line for port group west hold in" $(FAULTS_DIR)/no_west_hold.log
 	test -z "$$(ls $(NO_HOLD_DIR)/doc)"
+
+# the array timed flat in sta at each corner and mode, after the block alone on its own constraints (outside CI);
+# FLAT_FLOW_DIR and FLAT_VIEWS_DIR may name another build's final netlist and SPEF
+FLAT_FLOW_DIR = $(FLOW_DIR)
+FLAT_VIEWS_DIR = $(VIEWS_DIR)
+FLAT_TOP_DIR = $(CHECKS_DIR)/flat_top
+CHECK_STA = sta -threads 4 -no_splash -exit
+
+.PHONY: flat-top check-fault-flat-top
+
+# $(call flat_session,SCOPE,FOLDER,SPEF): scripts/flat_top.tcl for $$corner and $$mode, with the constraints in $$sdc
+flat_session = FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SCOPE=$(1) FLAT_RUN_DIR=$(2) \
+  FLAT_NETLIST=$(FLAT_FLOW_DIR)/final.v FLAT_SPEF=$(3) FLAT_SDC=$$sdc \
+  $(CHECK_STA) scripts/flat_top.tcl > $(2)/$(1).log 2>&1
+
+# the block alone reads the constraints as the views stage does, without set_driving_cell
+flat_sdc = sdc=$(FLAT_FLOW_DIR)/views.sdc; if [ $$mode != func ]; then sdc=$(FLAT_TOP_DIR)/$$mode.sdc; \
+  grep -v set_driving_cell constraints/$(DESIGN).$$mode.sdc > $$sdc; fi
+
+flat-top:
+	@mkdir -p $(FLAT_TOP_DIR)
+	@rm -f $(FLAT_TOP_DIR)/times.txt
+	@status=0; for mode in $(VIEW_MODES); do \
+	  $(flat_sdc); \
+	  for corner in $(VIEW_CORNERS); do \
+	    folder=$(FLAT_TOP_DIR)/$${corner}_$$mode; rm -rf $$folder; mkdir -p $$folder; \
+	    spef=$(FLAT_VIEWS_DIR)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; start=$$(date +%s); \
+	    $(call flat_session,block,$$folder,$$spef); \
+	    middle=$$(date +%s); \
+	    $(call flat_session,array,$$folder,$$spef) || status=1; \
+	    grep '^CHECK flat_top ' $$folder/array.log || \
+	      { echo "CHECK flat_top FAIL $$corner $$mode: no result line, see $$folder/array.log"; status=1; }; \
+	    echo "$$corner $$mode: block alone $$(( middle - start )) s, flat top $$(( $$(date +%s) - middle )) s" \
+	      >> $(FLAT_TOP_DIR)/times.txt; \
+	  done; \
+	done; \
+	cat $(FLAT_TOP_DIR)/times.txt; \
+	exit $$status
+
+# the flat top must stop on an SS copy of the SPEF without one net's parasitics, which each of the eight copies
+# then lacks; the block alone reads the whole SPEF. It needs the final build, so it stays out of check-faults.
+FLAT_FAULT_DIR = $(FAULTS_DIR)/flat_top
+
+check-fault-flat-top:
+	@test -f $(FLAT_FLOW_DIR)/final.v -a -f $(FLAT_VIEWS_DIR)/$(DESIGN)_ss.spef || \
+	  { echo "check-fault-flat-top: $(FLAT_FLOW_DIR)/final.v and $(FLAT_VIEWS_DIR)/$(DESIGN)_ss.spef are not built yet"; \
+	    exit 1; }
+	@rm -rf $(FLAT_FAULT_DIR) && mkdir -p $(FLAT_FAULT_DIR)
+	python3 scripts/bad_inputs.py dropped-net $(FLAT_VIEWS_DIR)/$(DESIGN)_ss.spef $(FLAT_FAULT_DIR)/dropped_ss.spef \
+	  --nets $(FLAT_FAULT_DIR)/dropped_net.txt
+	corner=SS; mode=func; $(flat_sdc); \
+	  $(call flat_session,block,$(FLAT_FAULT_DIR),$(FLAT_VIEWS_DIR)/$(DESIGN)_ss.spef) && \
+	  ! $(call flat_session,array,$(FLAT_FAULT_DIR),$(FLAT_FAULT_DIR)/dropped_ss.spef)
+	grep "^fail: 8 driven nets without parasitics and 0 partly annotated" \
+	  $(FLAT_FAULT_DIR)/array.log
+	grep "^CHECK flat_top FAIL SS func" $(FLAT_FAULT_DIR)/array.log

@@ -188,7 +188,7 @@ Open at release 1.1, none of them judged by sign-off:
 ## Building and testing
 
 The tools that the project needs are the installed `signoff` command (the
-project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus
+project's sign-off), Yosys with read_slang, OpenROAD and its OpenSTA (`sta`), Verilator, Icarus
 Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform at
 `$FLOW_HOME/platforms/asap7`.
 
@@ -227,7 +227,12 @@ global-route estimate against the extraction of the routed database
 `rebuilt` check), so after a change that moves them `make views commit-views`
 comes first and the new views are committed with it. `make check-faults`
 shows each own check rejecting its bad input, the ECO stage's reader of the
-slew report (`flow/slew_report.tcl`) among them. `make integration-tables`
+slew report (`flow/slew_report.tcl`) among them. `make flat-top`, after the views
+stage, times the eight copies flat in `sta`, each linked to the final netlist
+with the extracted SPEF of one corner, at SS, TT and FF in both modes, and
+compares every endpoint with the block alone (`doc/integration.rst`, Flat
+timing); `make check-fault-flat-top` shows it rejecting a SPEF with one net
+left out. `make integration-tables`
 writes the tables of `doc/integration.rst` from the read-back logs and the
 `report.json` of both sign-off runs.
 
