@@ -6,10 +6,10 @@ Each copy is identical, so the cluster index comes from the ring's enumerate
 packet, not from a strap.
 
 The views in ``views/``, the tables of clock insertion, port margins and
-static drop, and the figures in the text come from release 1.1: ``make
-signoff`` at ``a6d692c`` on the build of the 1.1 pass (``make signoff`` at
-``d1a41f2`` in a fresh clone from an empty build folder), whose ECO stage and
-the stages after it were redone (``runs/signoff.rst``). Its views stage wrote
+static drop, and the figures in the text come from release 1.2: the build of
+pass A (``make signoff`` at ``2998786`` in a fresh clone from an empty build
+folder), whose views the release commits and which pass B rebuilt from the
+release commit (``runs/signoff.rst``). Its views stage wrote
 the views, ``make read-views``
 read them back at SS, TT and FF (``build/checks/views/*.log``), and its whole
 sign-off run and IR run at the second offset gave the drop figures. ``make
@@ -55,7 +55,7 @@ view does not load.
 Outline and array
 -----------------
 
-The block is 183.06 x 153.36 um (LEF of release 1.1). The arrangement
+The block is 183.06 x 153.36 um (LEF of release 1.2). The arrangement
 below is the one that ``make read-views`` links and that these notes assume;
 the top may choose another, since every budget holds at a cluster's own pins.
 Eight copies form two rows of four, and cluster numbers are the ring order.
@@ -138,7 +138,7 @@ Clocks
 ``clk`` (1.111 ns in ``func``) enters at the centre of the north edge on M5,
 and ``ring_clk`` (10 ns, asynchronous to ``clk``) on the west edge on M6. In
 ``shift`` both run at 10 ns. The Liberty views give the insertion from the pin
-to the registers, rising edge, as below (``make read-views``, release 1.1).
+to the registers, rising edge, as below (``make read-views``, release 1.2).
 The port budgets count from the mean arrival at the block's registers, so the
 top must clock the registers that meet the clusters (sequencer, exchange
 registers, link partners, ring host) at the arrival at the cluster's pin plus
@@ -147,19 +147,17 @@ the middle of that range, at every corner.
 .. include:: integration_clocks.rst
 
 The block's own clock figures (``vc_cluster_*.clock.txt`` of the views stage,
-each register's arrival midway between early and late) give a mean of 261.6 ps
-and a skew of 78.1 ps at SS, 198.6 and 59.8 ps at TT, and 163.0 and 49.6 ps at
-FF, within 3 ps of the middles above. The whole sign-off run, with a driving
-cell on the clock port, measured 284.6 ps and 79.8 ps at SS. At SS, 99.8% of
-the registers lie within 70.8 ps of each other; the earliest are operand
-registers of an ALU and the latest ten hang on one leaf of the ungated tree
-in the south-east (``runs/clock.rst``).
+each register's arrival midway between early and late) give a mean of 256.6 ps
+and a skew of 90.3 ps at SS, 194.7 and 70.1 ps at TT, and 159.8 and 59.0 ps at
+FF, within 6 ps of the middles above. The whole sign-off run, with a driving
+cell on the clock port, measured 280.2 ps and 92.1 ps at SS, and a worst
+register clock-pin slew of 34.9 ps.
 
 Across the eight instances the top must hold the skew between the ``clk``
 pins, and between each pin and its own registers, within the hold margins of
 the next section. The exchange runs through a register and tolerates the
 most. The ring hops join two clusters directly, so the ``ring_clk`` skew
-between neighbours must stay under the hop's hold margin, 116.0 ps at FF.
+between neighbours must stay under the hop's hold margin, 111.0 ps at FF.
 
 Port budgets
 ------------
@@ -184,10 +182,10 @@ ports of chains 0 to 7 count against ``clk`` and those of chain 8 against
 
 The hold margins are those of an ideal top, with data launched right at the
 balanced edge and no wire; they include the 8 ps of hold uncertainty. The
-thinnest are the scan inputs (+18.2 ps at FF, ``scan_in[8]``, the ring-clocked
-chain), the ring reset (+22.2 ps at FF, ``ring_rst_n``), the sequencer inputs
-(+30.3 ps at FF, ``seq_imm[16]``) and the stream-link inputs (+31.7 ps at FF,
-``link_in_data[6]``); every input's thinnest corner is FF. The top keeps
+thinnest are the scan inputs (+18.5 ps at FF, ``scan_in[8]``, the ring-clocked
+chain), the ring reset (+21.2 ps at FF, ``ring_rst_n``), the stream-link inputs
+(+32.6 ps at FF, ``link_in_data[36]``) and the sequencer inputs (+35.1 ps at
+FF, ``seq_instr[178]``); every input's thinnest corner is FF. The top keeps
 them if, at every corner, the register that launches an input is clocked no
 more than that input's margin before the cluster's balanced edge (the arrival
 at the cluster's clock pin plus the middle of the insertion range above); the
@@ -245,7 +243,7 @@ flop has only an inverted output, so a chain inverts where it holds an odd
 number of flops. In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the
 clock gates pass the clock through their test enable. The lengths and the
 inversion are those that the own check ``scan_shift`` found by shifting
-through each chain of release 1.1 (final netlist, ``runs/signoff.rst``).
+through each chain of release 1.2 (final netlist, ``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +313,13 @@ elsewhere, must keep that drop within the remainder.
 
 .. include:: integration_drop.rst
 
-The top must therefore keep its own drop to the block within 0.82% of the
-supply (5.7 mV) where its bumps sit at offset a, and within 1.18% (8.3 mV)
+The top must therefore keep its own drop to the block within 0.81% of the
+supply (5.7 mV) where its bumps sit at offset a, and within 1.17% (8.2 mV)
 at offset b; the smaller figure holds for any other offset that the top has
 not analysed with the block. The analysis takes each SRF bank at 1.5 mW and
 the scratchpad SRAM at 0.8 mW (``signoff/vc_cluster.limits.toml``). On the
 workload at TT the block drew 51.3 mW, of which the SRAMs 35.9 mW and the
-clock 4.5 mW (whole sign-off run).
+clock 4.6 mW (whole sign-off run).
 
 Spare cells
 -----------
@@ -333,10 +331,10 @@ They stand in clusters on a 28 um grid, and each cluster holds 20 gates
 ``XOR2x2``, ``XNOR2x2``, ``BUFx2`` and ``BUFx4f``), a spare ``TIEHIx1`` and the
 ``TIELOx1`` that holds every input low. All are LVT, and the fabric holds no
 flops. Every name begins with ``spare_``, followed by the cluster (``c3r2`` is
-grid column 3 from the west, row 2 from the south) and the cell. On a placement of
-``bb71b49``'s flow with the spares added, 858 spares stand in 39 clusters,
-every cell lies within 32.0 um of a cluster, and 99% of the cells lie within
-30.8 um of two. The specification's floorplan section derives the grid and
+grid column 3 from the west, row 2 from the south) and the cell. On the final
+database of release 1.2, 858 spares stand in 39 clusters, every cell lies
+within 35.0 um of a cluster (25.9 um at the 99th percentile), and 99% of the
+cells lie within 31.0 um of two. The specification's floorplan section derives the grid and
 the content.
 
 A metal-only change takes its gates from the clusters nearest the logic that
@@ -359,7 +357,8 @@ removes. A spare that a change has taken keeps its name, and its inputs are
 off its cluster's tie net.
 
 ``make spare-list`` writes the list below from the final database once it is
-built, and from the placed one before that. This one comes from that placement.
+built, and from the placed one before that. This one comes from the final
+database of release 1.2.
 
 .. include:: integration_spares.rst
 
@@ -388,6 +387,13 @@ nets' 10 fF at the junction, since ``set_load`` on a net makes OpenSTA drop
 its parasitics. An ICG whose test enable is held at 1 passes no rising edge in
 OpenSTA, so in ``shift`` the scan enable is left free, alone and flat, and
 shift and functional paths are both timed at the 10 ns clock.
+
+On the build of pass A of release 1.2 (``make flat-top`` at ``cf538d9`` on
+the final netlist and SPEF of ``2998786``) the flat top passed at every corner
+in both modes, with a worst setup slack of 26.5, 213.0 and 288.2 ps in
+``func`` and a worst hold slack of 30.3, 17.6 and 8.4 ps at SS, TT and FF, and
+flat minus alone was 0.0 ps at the worst over every endpoint of the eight
+copies in all six runs (25.8 minutes in all).
 
 On the build of ``bb71b49`` (``make flat-top`` and ``make read-views`` on
 its final netlist, SPEF and views) the flat top passed at every corner in both
@@ -498,11 +504,11 @@ The kit's SRAM views are typical only. Every Liberty view therefore carries
 SRAM timing taken from the typical view with a 10% derate, and the SRAM power
 above rests on the limits' figures and the kit's models. Both are estimates.
 
-The block's own hold slack at FF is +7.1 ps (whole sign-off run, each corner
+The block's own hold slack at FF is +6.3 ps (whole sign-off run, each corner
 timed alone with the block's extraction). The Liberty views carry no internal
 paths, so a top that reads them sees none of that slack. Flat timing (Flat
 timing above) left every internal endpoint at its block-alone slack, but it
 takes the top's wires and clock as ideal. A real top's clock tree gives each
-cluster's clock pin a slew and an arrival of its own, and +7.1 ps leaves
+cluster's clock pin a slew and an arrival of its own, and +6.3 ps leaves
 little room for either, so the top should time the copies flat at FF with its
 own tree and parasitics.
