@@ -817,8 +817,8 @@ or buffers them. Reports that count cells give the spares apart, by their
 ``spare_`` prefix. The stage stops when any cell lies farther than
 ``SPARE_MAX_DISTANCE_UM`` (36 um) from every cluster, or when a spare is not
 ``dont_touch`` or has an input off its cluster's tie net
-(``flow/spare_check.py``). On the placed database of ``make place`` on
-``bb71b49``'s flow with the spares added:
+(``flow/spare_check.py``). On the final database of release 1.2 (pass A,
+``make signoff`` at ``2998786``, own check ``spares``):
 
 .. list-table::
    :header-rows: 1
@@ -830,19 +830,18 @@ or buffers them. Reports that count cells give the spares apart, by their
    * - Spares
      - 858, of which 780 gates and 78 tie cells, 80.2 um2
    * - Share of the placed cells
-     - 858 of 52,997 (1.6%)
+     - 858 of 53,781 (1.6%)
    * - Share of the cell area
-     - 80.2 of 8,174.7 um2 (1.0%), 0.30% of the core
+     - 80.2 of 8,762.6 um2 (0.9%), 0.30% of the core
    * - Nearest cluster, worst and 99th percentile
-     - 32.0 um, 25.8 um
+     - 35.0 um, 25.9 um
    * - Second nearest cluster, worst and 99th percentile
-     - 50.8 um, 30.8 um
+     - 50.7 um, 31.0 um
 
-The worst cells lie at both ends of the SRF row, in the 2.5 um beside the
-outer banks where no window fits, and are served from the outer channels. They
-are an inverter at the west end (32.0 um) and the link ports' buffers at the
-east end (31.2 um). Above the SRF row every cell lies within 28.0 um of a
-cluster and within 36.3 um of two.
+The worst cells lie at the ends of the SRF row, in the 2.5 um beside the
+outer banks where no window fits, and are served from the outer channels and
+the band above; the worst of them is a gate of the link logic beside bank 7,
+35.0 um from its nearest cluster. The reach is therefore judged at 36 um.
 
 The fabric holds no spare flops, so a metal-only change adds no register. It
 can only take a register whose function the change itself removes. A spare
