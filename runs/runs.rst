@@ -732,6 +732,25 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, beside the scratch
        run and the rebuild
      - pass in 1,288 s
+   * - pass A: ``make signoff`` at ``2998786`` in a fresh clone with an
+       empty build folder (AMD EPYC)
+     - synthesis to GDS, views, read-back, whole sign-off run, IR at offset
+       b, own checks
+     - 7,355 s; routed clean in seven rounds (3,767 s on 14 threads); the ECO
+       found nothing; SIGNOFF FAIL, 29 passed, failing on rebuilt only (1.1's
+       views committed); IR 1.83% at offset b and every own check pass;
+       placement, tree and global route byte-equal to the scratch run's
+   * - ``signoff run --record`` on pass A's build with its views
+     - whole sign-off run
+     - SIGNOFF PASS, 29 passed (975 s, beside pass A's whole run);
+       ``runs/signoff.csv`` committed in ``cf538d9``
+   * - ``make flat-top`` at ``cf538d9`` on pass A's build
+     - flat top of eight copies, SS, TT and FF, both modes
+     - pass; worst hold 8.4 ps at FF; no endpoint slower flat than alone
+       (1,550 s)
+   * - CI at ``cf538d9``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside pass B
+     - pass in 774 s
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

@@ -770,3 +770,57 @@ second link input's FIFO, whose registers moved with the guides; the cause
 was not traced further. ``scripts/scan_shift.py`` on the netlist of the
 scratch run's global-route database shifted the pattern through all nine
 chains (1,531 cycles in 62 s). With these figures pass A was started.
+
+Release 1.2: pass A
+-------------------
+
+``make signoff`` at ``2998786`` in a fresh clone with an empty build folder
+and the shared folder beside it (AMD EPYC, 15 cores), uninterrupted, with CI,
+the flat top and the record run beside parts of it, took 7,355 s: synthesis
+79 s, floorplan 3 s, grid 1 s, placement 376 s, tree and repair 690 s, global
+route and repair 447 s (4 threads each), detailed route 3,767 s on 14 threads
+(seven rounds: 18,024, 2,319, 1,587, 24, 1, 1 and 0 violations), extraction
+and ECO 192 s, finishing 149 s, views 189 s, read-back 6 s, the whole
+sign-off run 994 s, IR at offset b 360 s and the own checks 90 s. Its
+synthesis, placement, tree and global-route databases are byte-equal to the
+scratch run's, made under another load (``scripts/compare_builds.py``).
+
+The ECO found nothing to mend (``ECO: setup 20.8 ps, hold 6.3 ps at the worse
+corner, 0 hold misses, 0 slew misses``), so the 32% slew margin met every
+slew limit after extraction and the flavour swap made no swap. The whole run
+gave ``SIGNOFF FAIL vc_cluster (not signed off): 29 passed; failed:
+rebuilt``, since the views committed at ``2998786`` were still 1.1's; IR at
+offset b passed (1.83%) and every own check passed, scan shift through the
+nine chains and the spare check among them. ``make commit-views`` on its
+build and ``signoff run --record --out build/signoff/record`` there (SIGNOFF
+PASS, 29 passed, 975 s, beside the whole run) gave the views and
+``runs/signoff.csv`` of ``cf538d9``, the release commit.
+
+The five worst setup paths at SS (``timing/func/SS/setup.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+   * - ``u_stream.g_out[1].u_out.write_ptr[2]_reg``
+     - ``u_stream.g_bank[6].u_bank.u_write_gate.u_icg`` (enable)
+     - +20.8
+   * - ``u_stream.g_in[1].u_in.land_ptr[0]_reg``
+     - ``u_stream.g_in[1].u_in.head[7]_reg``
+     - +25.6
+   * - ``u_stream.g_in[1].u_in.land_ptr[0]_reg``
+     - ``u_stream.g_in[1].u_in.head[4]_reg``
+     - +32.5
+   * - ``u_datapath.g_mul[1].u_mul.amount[1]_reg``
+     - ``u_datapath.g_mul[1].u_mul.result[4]_reg``
+     - +34.3
+   * - ``u_datapath.g_mul[1].u_mul.amount[1]_reg``
+     - ``u_datapath.g_mul[1].u_mul.result[5]_reg``
+     - +34.5
+
+Setup at SS is 1.9 ps under the 1.1 pass's +22.7 ps and 2.8 ps under the
+rebuild's +23.6 ps, within the 5 ps allowed. The worst path now ends on bank
+6's write gate, whose enable comes from the second output stream's pointer
+across the block.
