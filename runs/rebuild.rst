@@ -112,4 +112,16 @@ where they differ. The rebuild of ``bb71b49`` against a build of the same
 placement with ``flow/mirror.tcl`` (run beside it under a different load)
 had equal synthesis, floorplan, grid, global placement, stitch and
 ``place.odb``; the first difference is the mirroring line in ``place.log``.
-The comparison of the two release builds is in ``runs/signoff.rst``.
+Pass A and pass B of release 1.2 (``runs/signoff.rst``), the first at
+``2998786`` and the second at ``cf538d9``, which adds only the views and the
+record, ran in two fresh clones on the same host under different loads.
+``scripts/compare_builds.py`` on their flow folders found every stamp and
+every database equal, from ``synth.v`` through ``global_place.odb``,
+``cts.odb``, ``global_route.odb`` and ``route.odb`` to ``final.odb``,
+``final.v`` and ``final.def``, and every stage log equal once times and
+paths are filtered. The only file that differs is ``route.spef``, in its
+``*DATE`` line. The router reported the same counts in each of its seven
+rounds (18,024, 2,319, 1,587, 24, 1, 1, 0), and the Liberty views and the LEF
+of pass B are byte-equal to those that pass A committed. Pass A's placement,
+tree and global route were also byte-equal to the scratch run's, made at
+another time under another load.

@@ -598,7 +598,7 @@ Sign-off runs of the session, each with its own output folder:
        ten registers on one ungated leaf behind a 95 um repeater
        (``runs/clock.rst``)
    * - ``flow/clock_tree.tcl`` alone, twice, on the scratch run's
-       ``place.odb`` with ``runs/patches/clock_far_sinks.diff`` and a first
+       ``place.odb`` with ``runs/patches/clock_far_sinks.diff`` (in the flow from ``9f82097``) and a first
        version of it
      - tree-stage clock figures
      - midway repeater: skew 91.7 ps at SS against 87.1; far registers moved
@@ -751,6 +751,16 @@ Sign-off runs of the session, each with its own output folder:
    * - CI at ``cf538d9``
      - ``.ci/run`` in a fresh clone with an empty HOME, beside pass B
      - pass in 774 s
+   * - pass B: ``make signoff`` at ``cf538d9`` in a new fresh clone with an
+       empty build folder (AMD EPYC)
+     - synthesis to GDS, views, read-back, whole sign-off run, IR at offset
+       b, own checks
+     - 7,834 s; SIGNOFF PASS, 30 passed, ``rebuilt`` among them; IR 1.83% at
+       offset b and every own check pass; every database byte-equal to pass
+       A's (``runs/rebuild.rst``)
+   * - ``signoff run --release`` on pass B's build
+     - whole sign-off run, release
+     - SIGNOFF PASS, 30 passed (1,123 s, beside pass B's whole run)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
@@ -768,5 +778,8 @@ routing, sign-off, record, IR and own-check lines
 sign-off, IR, own-check and hold-buffer lines (``signoff_pass_1.1.txt``), the
 release build's (``signoff_release_1.1.txt``), the release run
 (``release_a6d692c.txt``), the clock probe (``clock_probe_1.1.txt``) and CI
-at ``71df62c``. They are copied from
+at ``71df62c``; for release 1.2 the lines of pass A (``signoff_passA_1.2.txt``),
+of pass B, the release run and the comparison of the two builds
+(``signoff_passB_1.2.txt``), and of the rebuild of 1.1, the scratch run and CI
+(``rebuild_scratch_1.2.txt``). They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

@@ -824,3 +824,22 @@ Setup at SS is 1.9 ps under the 1.1 pass's +22.7 ps and 2.8 ps under the
 rebuild's +23.6 ps, within the 5 ps allowed. The worst path now ends on bank
 6's write gate, whose enable comes from the second output stream's pointer
 across the block.
+
+Release 1.2: pass B and the release run
+---------------------------------------
+
+``make signoff`` at ``cf538d9``, the commit of pass A's views and record, in a
+new fresh clone with a build folder of its own, empty, and the shared folder
+beside it (AMD EPYC, 15 cores), uninterrupted, beside CI at ``cf538d9`` and
+the flat top on pass A's build, took 7,834 s: synthesis 96 s, floorplan
+3 s, grid 2 s, placement 478 s, tree and repair 689 s, global route and
+repair 457 s (4 threads each), detailed route 3,859 s on 14 threads (the same
+seven rounds as pass A), extraction and ECO 229 s, finishing 184 s, views
+217 s, read-back 8 s, the whole sign-off run 1,042 s, IR at offset b 464 s
+and the own checks 93 s. Its whole run gave ``SIGNOFF PASS vc_cluster: 30 passed; not applicable: frozen, antenna, levels, faults``, with
+``rebuilt`` passed (4 of 4 items): the views it built are byte-equal to the
+committed ones. IR at offset b 464B, and the own checks 93V. Every
+database of the build is byte-equal to pass A's (``runs/rebuild.rst``), so
+the figures of pass A above are pass B's too. ``signoff run
+signoff/vc_cluster.toml --release --out build/signoff/release`` on pass B's
+build, beside its whole run, gave ``SIGNOFF PASS vc_cluster: 30 passed`` (1,123 s).

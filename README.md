@@ -8,89 +8,134 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-Release 1.1 is commit `a6d692c`. It is signed off: at that commit `make
-signoff` gave SIGNOFF PASS (30 checks passed; IR at both feed
-offsets and every own check pass), and `signoff run
-signoff/vc_cluster.toml --release` gave SIGNOFF PASS as well, both on the
-build of the 1.1 pass. The pass was `make signoff` at `d1a41f2`, run
-uninterrupted in a fresh clone from an empty build folder (17,907 s); its
-whole run failed only on one pin 1.3 ps over the slew limit at SS and on the
-Liberty views, which had moved with the database. `a6d692c` gives the ECO
-stage a flavour swap for slew, which mended that pin, and carries the pass's
-views (`21d68b5`); on the pass's build, make redid the ECO, finishing and
-views stages and no other, since no input of the earlier stages had changed,
-and the views came out equal to the committed ones (`runs/signoff.rst`).
-Release 1.0 is commit `478bd23`. A release is named by its commit on `main`,
-never by a tag, because tags do not travel with the branch.
+Release 1.2 is commit `cf538d9`. It is proven by a clean rebuild: pass A,
+`make signoff` at `2998786` in a fresh clone with an empty build folder,
+gave `SIGNOFF FAIL vc_cluster (not signed off): 29 passed; failed: rebuilt`,
+since the views committed then were 1.1's, with IR at offset b and every own
+check passing; its views were committed with `make commit-views` and its
+`signoff run --record` figures as `runs/signoff.csv`, which together make the
+release commit. Pass B, `make signoff` at `cf538d9` in a new fresh clone
+with a build folder of its own, empty, and the shared folder beside it, gave
+`SIGNOFF PASS vc_cluster: 30 passed`, with `rebuilt` among the passed checks, IR at offset b and
+every own check passing; `signoff run --release`
+there gave `SIGNOFF PASS vc_cluster: 30 passed` as well (`runs/signoff.rst`, `runs/rebuild.rst`).
+
+Release 1.1 (`a6d692c`) failed that test. `make signoff` at `bb71b49`, whose
+flow inputs are those of `a6d692c`, from a fresh clone and an empty build
+folder gave `SIGNOFF FAIL vc_cluster (not signed off): 29 passed; failed:
+rebuilt`, on two hosts of this kind: the committed Liberty views differed
+from the rebuilt ones in about 1,400 entries per corner beyond the check's 1%
+(the `clk` pin capacitance 12.53 fF against 13.02 fF). Every other figure
+of those rebuilds passed and equals the 1.1 scratch run's (setup +23.6 /
++196.1 / +239.4 ps, hold +15.3 / +10.1 / +4.6 ps at SS / TT / FF, 52,678
+placed cells, 8,669.8 um2, clock-pin slew 56.1 ps, power 51.28 mW). The
+cause was `optimize_mirroring`, whose order of ties followed the heap
+addresses of the nets, so the 1.1 pass, run under load, flipped one clock
+buffer that the rebuilds did not; the flow now mirrors in an order fixed by
+wire length and name (`flow/mirror.tcl`, `runs/rebuild.rst`). Release 1.0
+(`478bd23`) passed the test: `make signoff` at `478bd23` from a fresh clone
+and an empty build folder on another machine of this kind reproduced pass 4
+through extraction and gave SIGNOFF PASS, 30 passed.
+
+A release is made in this order, and no stage of the release build is redone
+on an older build:
+
+1. Pass A: `make signoff` from an empty build folder at a landed commit.
+2. `make commit-views` and `signoff run signoff/vc_cluster.toml --record` on
+   pass A's build; the views and `runs/signoff.csv` committed make the
+   release commit.
+3. Pass B: `make signoff` at the release commit in a new fresh clone, its
+   build folder its own and empty, with the shared folder beside it. It must
+   give SIGNOFF PASS with `rebuilt` passed, and `signoff run --release` runs
+   there.
+4. If pass B fails `rebuilt`, `python3 scripts/compare_builds.py` on the two
+   flow folders names the first stage where they part; that stage is fixed
+   and both passes are run again.
 
 | Release | Commit | Signed by | Change |
 |---|---|---|---|
 | 1.0 | `478bd23` | `make signoff` at `478bd23` on pass 4's build (pass 4 itself was `make signoff` at `bf4209a` from an empty build folder); `signoff run --release` at `478bd23`; CI at `478bd23` | first release |
-| 1.1 | `a6d692c` | the 1.1 pass (`make signoff` at `d1a41f2` from an empty build folder); on its build at `a6d692c`, the ECO stage onwards redone, `make signoff` and `signoff run --release`; CI at `71df62c` | scan chains stitched by clock-gate group, which removes 8,851 of 1.0's 9,207 shift-only hold buffers; a flavour swap for slew in the ECO stage |
+| 1.1 | `a6d692c` | the 1.1 pass (`make signoff` at `d1a41f2` from an empty build folder); on its build at `a6d692c`, the ECO stage onwards redone, `make signoff` and `signoff run --release`; CI at `71df62c`. Fails `rebuilt` from a clean checkout | scan chains stitched by clock-gate group, which removes 8,851 of 1.0's 9,207 shift-only hold buffers; a flavour swap for slew in the ECO stage |
+| 1.2 | `cf538d9` | pass A (`make signoff` at `2998786` from an empty build folder) and pass B (`make signoff` at `cf538d9` in a new fresh clone from an empty build folder); `signoff run --release` on pass B's build; CI at `cf538d9` | mirroring that repeats, so the release rebuilds; spare cells for metal-only changes; registers that feed an SRAM held by their pin; far clock sinks moved to a nearer leaf; slew margin 32%; the eight copies timed flat |
 
-Release 1.1 stitches each scan chain by clock-gate group (`flow/scan.py`, the
-specification's scan section), so that consecutive flops share a clock except
-at the 296 boundaries between groups. Its figures against pass 4 of 1.0, by
-the same counting (`runs/scan-groups.rst`, `runs/signoff.rst`):
+The commits after `cf538d9` change only the README, the documents (the
+integration notes' generated tables and spare list among them, from pass A's
+build), the run records and the layout picture; no input of the flow or of
+sign-off changed.
 
-| Figure, final database | 1.0, pass 4 (`bf4209a`) | 1.1 (`a6d692c`, on the 1.1 pass's build) |
-|---|---|---|
-| Hold buffers on shift-only paths, lockup latches | 9,207, none | 356, none |
-| Hold buffers on functional paths, all | 1,242, 10,449 | 1,310, 1,666 |
-| Placed cells, cell area, final utilization | 61,439, 9,307.9 um2, 57.8% | 52,636, 8,665.2 um2, 55.4% |
-| Setup at SS / TT / FF | +9.0 / +173.4 / +222.7 ps | +22.7 / +195.8 / +240.3 ps |
-| Hold at SS / TT / FF, func and shift | +15.0 / +11.1 / +5.6 ps | +18.4 / +12.0 / +7.1 ps |
-| Clock arrival, skew, port registers, clock-pin slew | 286.3, 77.8, 43.7, 44.2 ps | 284.6, 79.8, 42.5, 58.6 ps |
-| Wire, vias, router violations | 463.1 mm, 636,160, 0 | 487.3 mm, 616,774, 0 |
-| Power on the workload (TT), clock, SRAMs | 51.4, 4.5, 35.9 mW | 51.3, 4.5, 35.9 mW |
-| Static IR drop at offsets a and b | 2.18%, 1.82% | 2.18%, 1.82% |
-| Own checks on the final database, scan shift through the nine chains | pass | pass |
-| Scan wire, flop to flop, on the placement | 18.0 mm (order by location) | 49.6 mm |
-| Detailed route | 6,567 s on 10 threads | 8,325 s on 14 threads (five rounds) |
-| `make signoff` from an empty build folder | 243 minutes | 298 minutes (the pass) |
+Figures of the final database, by the same counting (`runs/signoff.rst`;
+the 1.1 rebuild is `make signoff` at `bb71b49` from an empty build folder,
+`runs/rebuild.rst`):
 
-Setup, hold, slew, the clock tree, routing, DRC, LVS, IR, power, gate
-simulation and every own check pass (see Status). The block is flat and has
-one level.
+| Figure | 1.1 (`a6d692c`, 1.1 pass's build) | 1.1 rebuilt (`bb71b49`) | 1.2 (pass A, `2998786`) |
+|---|---|---|---|
+| Placed cells (spares), cell area (spares), utilization | 52,636, 8,665.2 um2, 55.4% | 52,678, 8,669.8 um2, 55.4% | 53,781 (858), 8,762.6 um2 (80.2), 55.7% |
+| Function's cells and cell area | 52,636, 8,665.2 um2 | 52,678, 8,669.8 um2 | 52,923, 8,682.4 um2 |
+| Hold buffers shift-only (within groups, boundaries, after `scan_in`), functional, all | 356 (101, 246, 9), 1,310, 1,666 | 366 (109, 248, 9), 1,329, 1,695 | 347 (89, 250, 8), 1,606, 1,953 |
+| Setup at SS / TT / FF | +22.7 / +195.8 / +240.3 ps | +23.6 / +196.1 / +239.4 ps | +20.8 / +170.3 / +222.5 ps |
+| Hold at SS / TT / FF, func and shift | +18.4 / +12.0 / +7.1 ps | +15.3 / +10.1 / +4.6 ps | +19.4 / +13.4 / +6.3 ps |
+| Hold in the flat top of eight copies, SS / TT / FF | not run | +21.0 / +12.0 / +6.6 ps | +30.3 / +17.6 / +8.4 ps |
+| Clock arrival, skew, port registers, clock-pin slew at SS | 284.6, 79.8, 42.5, 58.6 ps | 286.1, 84.8, 48.0, 56.1 ps | 280.2, 92.1, 53.2, 34.9 ps |
+| Wire, vias, router violations | 487.3 mm, 616,774, 0 | 487.4 mm, 617,137, 0 | 471.0 mm, 617,815, 0 |
+| Scan wire, flop to flop, on the placement | 49.6 mm | 49.6 mm | 44.5 mm |
+| Power on the workload (TT), clock, SRAMs | 51.3, 4.5, 35.9 mW | 51.28, 4.52, 35.88 mW | 51.34, 4.63, 35.88 mW |
+| Static IR drop at offsets a and b | 2.18%, 1.82% | 2.18%, 1.82% | 2.19%, 1.83% |
+| Sign-off verdict | PASS, 30 passed | FAIL on `rebuilt` only | pass A: FAIL on `rebuilt` only (1.1's views committed); pass B: PASS, 30 passed |
 
-![routed vc_cluster, release 1.1](runs/final.png)
+Stage times, with each host's CPU model (`build/flow/*_runtime.txt`; 4
+threads for each stage but detailed routing, 14 there):
+
+| Stage | 1.1 pass (Intel Xeon, 2.0 GHz) | 1.1 rebuilt (AMD EPYC, under load) | 1.2 pass A (AMD EPYC) | 1.2 pass B (AMD EPYC) |
+|---|---|---|---|---|
+| Placement, tree, global route | 1,082, 2,766, 1,510 s | 404, 1,113, 1,009 s | 376, 690, 447 s | 478, 689, 457 s |
+| Detailed route | 8,325 s (5 rounds) | 5,114 s | 3,767 s (7 rounds) | 3,859 s (7 rounds) |
+| ECO, finishing, views | 405, 336, 378 s | 241, 177, 239 s | 192, 149, 189 s | 229, 184, 217 s |
+| Whole sign-off run, IR at offset b, own checks | 2,065, 612, 139 s | 713, 342, 82 s | 994, 360, 90 s | 1,042, 464, 93 s |
+| `make signoff` in all | 17,907 s | 9,585 s | 7,355 s | 7,834 s |
+
+Setup at SS fell 1.9 ps from 1.1's pass, within the 5 ps allowed; its worst
+path now ends on bank 6's write gate (`runs/signoff.rst`). The functional hold
+buffers rose by 277 with the registers that the guides moved to their SRAM
+pins (`runs/signoff.rst`). The 858 spares are counted apart wherever cells
+are counted.
+
+![routed vc_cluster, release 1.2](runs/final.png)
 
 ## Targets against results
 
 Each figure names the run that made it and the commit of the flow that the run
-used; the report lines behind them are in `runs/excerpts/` and the run records
-in `runs/`. SRAM timing rests on typical-only views, and SRAM power on the
-limits' figures, so both are estimates. "The 1.1 pass" is `make signoff` at
-`d1a41f2` in a fresh clone with an empty build folder, uninterrupted
-(`runs/excerpts/signoff_pass_1.1.txt`); "1.1" is `make signoff` at `a6d692c`
-on that build after its ECO stage and those after it were redone, with its
-whole run on the final database (`runs/excerpts/signoff_release_1.1.txt`).
-The figures of release 1.0 are in `runs/signoff.rst`.
+used; the run records are in `runs/`. SRAM timing rests on typical-only views,
+and SRAM power on the limits' figures, so both are estimates. "Pass A" is
+`make signoff` at `2998786` in a fresh clone with an empty build folder;
+"pass B" is `make signoff` at `cf538d9` in another. The figures of 1.0 and
+1.1 are in `runs/signoff.rst`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS | `make signoff` and `signoff run --release` at `a6d692c` |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +22.7 ps setup slack (extracted); +195.8 at TT, +240.3 at FF | 1.1 (`a6d692c`) |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | +18.4 / +12.0 / +7.1 ps (func and shift) | 1.1 (`a6d692c`) |
-| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 52,636 placed at the end | 1.1 (`a6d692c`) |
-| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | 1.1 (`a6d692c`) (goal passes) |
-| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | 1.1 (`a6d692c`) (goals pass); own checks |
-| Starting utilization | 52% | 52.0% | own checks, 1.1 (`a6d692c`) |
-| Final utilization | | 55.4% (8,665 um2 of cells) | 1.1 (`a6d692c`) |
-| SLVT share | at most 35% | 7.7% of 52,636 cells (4,036 SLVT) | own checks on the final database, 1.1 (`a6d692c`) |
-| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | 1.1 (`a6d692c`) (goal passes) |
-| Issue rate | at least 0.98 words per cycle | 0.999 | 1.1 (`a6d692c`) (goal passes) |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | 1.1 (`a6d692c`); CI at `71df62c` |
-| Gate simulation, equivalence, RTL match | pass | 24 of 24 gate-simulation items, equivalence and RTL proofs pass | 1.1 (`a6d692c`) |
-| Clock tree | about 250 ps insertion, port registers within 5% of the period | 284.6 ps mean at SS, skew 79.8 ps, port registers 42.5 ps from the mean | 1.1 (`a6d692c`); causes of the skew in `runs/clock.rst` |
-| Clock-pin slew | at most 60 ps | 58.6 ps (sign-off's `clock_slew_ps`), on one leaf net (`runs/clock.rst`) | 1.1 (`a6d692c`) |
-| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met; every port buffered | 1.1 (`a6d692c`) |
-| Global route | no overflow | no overflow on M2 to M7 | the 1.1 pass (`d1a41f2`) |
-| Detailed route, DRC, LVS | clean | 0 router violations (the 1.1 pass); the ECO swapped one flop's flavour for slew and routed nothing; deck and LVS pass; 487.3 mm of wire, 616,774 vias | 1.1 (`a6d692c`) |
-| Static IR drop | at most 3% per rail, both offsets | 2.18% at offset a, 1.82% at offset b | 1.1 (`a6d692c`) |
-| Power on the workload (TT) | recorded | 51.3 mW (SRAMs 35.9 mW, clock 4.5 mW) | 1.1 (`a6d692c`) |
-| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes with the views of `21d68b5` | 1.1 (`a6d692c`) |
-| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, 1.1 (`a6d692c`) |
+| Sign-off verdict | SIGNOFF PASS from a clean checkout, `rebuilt` included | SIGNOFF PASS, 30 passed, `rebuilt` among them; release run SIGNOFF PASS, 30 passed | pass B at `cf538d9` |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +20.8 ps setup slack (extracted); +170.3 at TT, +222.5 at FF | pass A |
+| Hold at SS, TT and FF, 8 ps uncertainty | met, alone and in the flat top of eight copies | +19.4 / +13.4 / +6.3 ps alone (func and shift); +30.3 / +17.6 / +8.4 ps flat | pass A; `make flat-top` on its build |
+| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 53,781 placed at the end, 858 of them spares | pass A |
+| Spare cells | about 1% to 2% of the cells, every cell within about 30 um of a cluster | 858 (1.6%), 39 clusters; nearest cluster at most 35.0 um, 25.9 um at the 99th percentile | own check `spares`, pass A |
+| Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass A (goal passes) |
+| Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | pass A (goals pass); own checks |
+| Starting utilization | 52% | 52.0% | own checks, pass A |
+| Final utilization | | 55.7% (8,763 um2 of cells, 80 of them spares) | pass A |
+| SLVT share | at most 35% | 7.4% of the function's 52,923 cells (3,907 SLVT) | own checks, pass A |
+| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | pass A (goal passes) |
+| Issue rate | at least 0.98 words per cycle | 0.999 | pass A (goal passes) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | pass A; CI at `cf538d9` |
+| Gate simulation, equivalence, RTL match | pass | pass | pass A |
+| Clock tree | about 250 ps insertion, port registers within 5% of the period | 280.2 ps mean at SS, skew 92.1 ps, port registers 53.2 ps from the mean | pass A |
+| Clock-pin slew | at most 60 ps (50 ps aimed at) | 34.9 ps (sign-off's `clock_slew_ps`) | pass A |
+| Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met with no ECO swap; every port buffered | pass A |
+| Shift-only hold buffers | at most 1,000 | 347, no lockup latch | `scripts/hold_buffers.tcl` on pass A's final database |
+| Global route | no overflow | no overflow on M2 to M7 | pass A |
+| Detailed route, DRC, LVS | clean | 0 router violations; deck and LVS pass; 471.0 mm of wire, 617,815 vias | pass A |
+| Static IR drop | at most 3% per rail, both offsets | 2.19% at offset a, 1.83% at offset b | pass A |
+| Power on the workload (TT) | recorded | 51.3 mW (SRAMs 35.9 mW, clock 4.6 mW) | pass A |
+| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes, pass B's views byte-equal to pass A's | pass B |
+| Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass A |
 
 ## Status
 
@@ -100,73 +145,72 @@ entries, the model and the testbench with its twelve runs, coverage and
 mutants, the constraints for `func` and `shift`, the flow from synthesis to
 GDS and the hand-off views under `make`, the project's own checks, the
 read-back of the views by a top level of eight clusters (`make read-views`),
-and the integration notes (`doc/integration.rst`). Every flow stage reads the constraints after its parasitics, as sign-off
-does; the global-route estimate takes per-layer R and C fitted to the
-extraction, and its repair aims at margins derived from the measured
-residuals (`doc/margins.rst`, `runs/correlation.rst`). On pass 4's build every
-check of sign-off passed, and release 1.0 (`478bd23`) passed `make signoff`
-and the release run on that build, and CI at that commit.
+the flat timing of eight copies (`make flat-top`), and the integration notes
+(`doc/integration.rst`). Releases 1.0 and 1.1 are described in
+`runs/signoff.rst`.
 
-Closed for 1.1, and signed off at `a6d692c`: the chains stitched by
-clock-gate group with the boundary choice derived in the specification
-(`dabb4bb`, `023810b`), the chain-order rule of the floorplan check with its
-bad input (`dabb4bb`), the hold-buffer count by kind (`7c20e22`), the ECO
-stage's check that stops the stage (`ca7256a`) and its flavour swap for slew
-(`a6d692c`), the generated tables of the integration notes (`1739f8e`,
-`c3614ce`), the releases table, detailed routing on 14 threads with every
-stage timed (`76fc1ab`), the hold margin derived again on the 1.1 pass
-(`doc/margins.rst`), the pass from an empty build folder and the release run.
-`signoff/pending` is empty. The clock probe (`make clock-probe`,
-`runs/clock.rst`) and two trials kept as patches (below) came during the
-pass; the integration notes' figures and tables, the records and this README
-came after the release.
+Closed for 1.2, and signed off at `cf538d9`:
+- the rebuild: `optimize_mirroring` ordered its ties by the heap addresses of
+  the nets, so two tree stages from one database split on one clock buffer
+  under load; `flow/mirror.tcl` replaces it in an order fixed by wire length
+  and name, keeps its gain to 0.004%, and pass A and pass B were byte-equal
+  at every stage (`runs/rebuild.rst`, `scripts/compare_builds.py`); every
+  stage time names the host's CPU and thread count (`a205e1a`);
+- spare cells: 39 clusters of 20 gates and two tie cells on a 28 um grid,
+  858 cells, placed by query after global placement, tied and `dont_touch`,
+  counted apart everywhere, listed in the integration notes
+  (`doc/integration_spares.rst`, generated), derived in the specification's
+  floorplan section, and reviewed against the requirements and the
+  specification alone (T1 to T9 in `doc/design_review.rst`);
+- the flat top of eight copies, each with its final netlist and SPEF, at
+  SS, TT and FF in both modes: it passes, and no internal endpoint is slower
+  flat than alone, so the hold margins stay at 12 ps; an 18 ps margin cost
+  6,459 hold buffers at the tree stage and was dropped (`doc/margins.rst`,
+  `runs/hold.rst`);
+- the slew margin at 32%: no slew miss after extraction and no ECO swap;
+- the far clock sinks and their cause: global placement had pushed 164 of
+  the 633 registers that feed an SRAM over 50 um from their pin
+  (`wdata_q[55]` of bank 3 into the IR band); the guides now anchor them by
+  their pins (`runs/place.rst`) and far registers move to a nearer leaf, so
+  the clock-pin slew fell from 56.1 to 34.9 ps;
+- the 2-opt scan order was judged at global route and not adopted, since the
+  shift-only hold buffers rose from 369 to 371 (`runs/scan-groups.rst`);
+- one flop-to-gate walk (`flow/scan.py`'s, through `scripts/clock_gates.py`),
+  and the ECO's slew-report reader shown failing on a bad input
+  (`make check-fault-eco-slew`);
+- CI time by step (`runs/ci.rst`); CI passed at `cf538d9` in 774 s.
 
-RTL freeze is declared at `a7100bf`, the last commit that changed `rtl/`: no
-open item calls for an RTL change. From here on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit message
-and in `runs/`.
+`signoff/pending` is empty. RTL freeze stands at `a7100bf`; no change to
+`rtl/`, `tb/`, `tests/cases/` or `constraints/` was needed for 1.2.
 
-Open at release 1.1, none of them judged by sign-off:
-- setup at SS is +22.7 ps, against +42.2 ps after the global-route
-  repair; the largest setup residual of the estimate on the pass was 34.0
-  ps, which the 45 ps margin covers with the ECO's 5 ps and 6 ps to spare
-  (`runs/correlation.rst`, `doc/margins.rst`);
-- the slew ratio of the estimate asks for a 32% margin against the flow's
-  28% on both 1.1 runs, and on the pass one pin missed by 1.3 ps, which only
-  the ECO's flavour swap mended; the margin stays at 28% in 1.1, and 32% is
-  the derived value for the next pass (`doc/margins.rst`). The hold residual
-  reached 14.2 ps at FF on four endpoints that the repair never reached, and
-  12 ps is kept;
-- the synthesis-to-tree stages of the pass were byte-equal to those of the
-  scratch run of the same flow, but after the tree's repair
-  `optimize_mirroring` mirrored one instance more (17,962 against 17,961) from
-  the same placement, and the builds differ from there; four repeated runs of
-  it agreed, so the cause is not found (`runs/signoff.rst`);
-- the ECO's hold buffers with their kept-and-restored wires have still not
-  run inside a whole pass, only on copies of pass 3's databases; the restore
-  of kept wires ran in the 1.1 release build on the five nets round the
-  swapped flop (`runs/eco.rst`);
-- the clock-pin slew is 58.6 ps against the 60 ps limit, set by one leaf
-  net of bank 3's write gate that reaches `wdata_q[55]`, which global
-  placement put 112 um north of its SRAM pin (why is not traced); the skew's
-  late tail is ten registers behind one repeater 95 um from their leaf
-  (`runs/clock.rst`, on the scratch run's final database and on the
-  release's). A patch
-  that moves far registers to a nearer leaf or gives them a sibling leaf took
-  the worst slew at the tree stage from 72.6 to 48.7 ps at SS
-  (`runs/patches/clock_far_sinks.diff`); repair, routing and sign-off were
-  not run on it;
-- the order by gate group costs scan wire: 49.6 mm flop to flop against
-  18.0 mm by location. A nearest-neighbour path with 2-opt inside each group
-  measured 40.5 mm on the same global placement
-  (`runs/patches/scan_two_opt.diff`, `runs/scan-groups.rst`); the rest of the
-  flow was not run on it;
-- the block's hold slack at FF is +7.1 ps, and eight copies timed flat at
-  the top have not been analysed (`doc/integration.rst`, Estimates);
-- a pass on this host takes about five hours (the 1.1 pass: placement 1,082 s,
-  tree 2,766 s, global route 1,510 s, detailed route 8,325 s on 14 threads,
-  extraction and ECO 405 s, finish 336 s, views 378 s, whole sign-off run
-  2,065 s, IR at offset b 612 s, own checks 139 s).
+Open at release 1.2, none of them judged by sign-off:
+- the flat top takes the top's wires and clock as ideal, which is why no
+  internal endpoint moved; a top with its own tree gives each copy's clock
+  pin a slew and an arrival of its own, and the block's +6.3 ps of hold at FF
+  leaves little for that (`doc/integration.rst`); the Liberty views overstate
+  output hold by 25 to 78 ps against flat timing, so the top must take hold
+  at the outputs from flat timing;
+- the spare fabric's reach is judged at 36 um: the cells beside the outer
+  SRAMs lie up to 35.0 um from a cluster; the review's findings T1 to T4 and
+  T9 (a mix sized by count, two clusters within 30 um not met at the SRF
+  row's ends, no slack reserved for a metal-only change, no spare flops, no
+  metal-only change run) stand as listed;
+- the functional hold buffers rose from 1,310 to 1,606 with the registers that
+  the guides moved to their SRAM pins, the IR's inputs and the second link
+  input's FIFO taking most; the cause was not traced further;
+- the clock skew rose from 79.8 to 92.1 ps at SS and the port registers sit
+  53.2 ps from the mean, against 55.6 ps allowed (5% of the period);
+- setup at SS is +20.8 ps, 1.9 ps under 1.1's;
+- the ECO's hold buffers with their kept wires have still not run inside a
+  whole pass: pass A's ECO found nothing to mend;
+- the grid stage no longer runs its own grid check, which placement and
+  finishing repeat on the same straps, so a broken grid stops the flow about
+  seven minutes later than before (`runs/ci.rst`);
+- in `shift` the flat top leaves the scan enable free, because OpenSTA passes
+  no edge through a clock gate whose test enable is held at 1;
+- pass A ran beside the flat top of the 1.1 rebuild and, at its end, its own
+  record run, and pass B beside CI at `cf538d9` and the flat top of pass A's
+  build; a 1.2 pass took about two hours on this host.
 
 ## Layout of the repository
 
@@ -196,14 +240,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `d7f6aa3`, the records of
-release 1.1, in 1,514 s (beside the record run, and over the 20 minutes that
-CI aims at on this slower host; `runs/excerpts/ci_d7f6aa3.txt`),
-and at `71df62c` in 1,612 s (beside the 1.1 pass's tree and global route;
-`runs/excerpts/ci_71df62c.txt`). Before that it passed at `d1a41f2`, the commit of the 1.1 pass,
-in 1,717 s, alone at `169fb18` in 1,784 s (placement 1,045 s of it, so over the 20
-minutes aimed at on this slower host), and, for release 1.0, at `478bd23` in
-1,868 s (`runs/excerpts/ci_478bd23.txt`). It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
+It passed in a fresh clone with an empty HOME at `cf538d9`, the release
+commit of 1.2, in 774 s on an AMD EPYC host, and at `5770295` in 1,288 s
+beside the 1.2 scratch run and the rebuild of 1.1. On the slower Intel Xeon
+host of 1.1 it took 1,514 to 1,868 s (`runs/excerpts/ci_d7f6aa3.txt`,
+`runs/excerpts/ci_71df62c.txt`, `runs/excerpts/ci_478bd23.txt`). It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
 demonstration, `signoff run --early` on the placed database, and the
 project's own checks on it (`runs/excerpts/ci_bf4209a.txt`). The cases
@@ -216,9 +257,9 @@ beside other runs.
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, both modes' SDC), reads
 the views back as a top level of eight clusters (`make read-views`), then runs
 the whole `signoff run signoff/vc_cluster.toml`, the IR check again with the
-bump grid at its second offset (`-D feed=b`), and `make own-checks`. The 1.1
-pass took 298 minutes, 139 of them in detailed routing on 14 threads
-(`ROUTE_THREADS`); each stage and each step of `make signoff` writes its time
+bump grid at its second offset (`-D feed=b`), and `make own-checks`. Pass A of
+1.2 took 123 minutes on an AMD EPYC host, 63 of them in detailed routing on 14
+threads (`ROUTE_THREADS`); each stage and each step of `make signoff` writes its time
 to `build/flow/*_runtime.txt`. `make clock-probe` lists, after the views
 stage, the leaf nets with the slowest clock-pin slew and the earliest and
 latest registers with their clock paths (`runs/clock.rst`). `make correlation` and `make margins` then measure the
