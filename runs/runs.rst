@@ -761,6 +761,9 @@ Sign-off runs of the session, each with its own output folder:
    * - ``signoff run --release`` on pass B's build
      - whole sign-off run, release
      - SIGNOFF PASS, 30 passed (1,123 s, beside pass B's whole run)
+   * - CI at ``4bf5509``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass in 764 s
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

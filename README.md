@@ -95,7 +95,7 @@ threads for each stage but detailed routing, 14 there):
 
 Setup at SS fell 1.9 ps from 1.1's pass, within the 5 ps allowed; its worst
 path now ends on bank 6's write gate (`runs/signoff.rst`). The functional hold
-buffers rose by 277 with the registers that the guides moved to their SRAM
+buffers rose by 277 against the 1.1 rebuild, with the registers that the guides moved to their SRAM
 pins (`runs/signoff.rst`). The 858 spares are counted apart wherever cells
 are counted.
 
@@ -240,8 +240,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `cf538d9`, the release
-commit of 1.2, in 774 s on an AMD EPYC host, and at `5770295` in 1,288 s
+It passed in a fresh clone with an empty HOME at `4bf5509`, the records of
+release 1.2, in 764 s, at `cf538d9`, the release commit of 1.2, in 774 s on
+an AMD EPYC host, and at `5770295` in 1,288 s
 beside the 1.2 scratch run and the rebuild of 1.1. On the slower Intel Xeon
 host of 1.1 it took 1,514 to 1,868 s (`runs/excerpts/ci_d7f6aa3.txt`,
 `runs/excerpts/ci_71df62c.txt`, `runs/excerpts/ci_478bd23.txt`). It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
