@@ -196,3 +196,15 @@ have 12 to 18 ps of hold slack, so 6 ps more margin reaches thousands of them
 at once. The run was stopped at global route and the margins went back to
 12 ps. Hold in the flat top is taken from its own measurement
 (``doc/integration.rst``), not from a margin on every endpoint.
+
+The flat top's measurement
+--------------------------
+
+``make flat-top`` on the final netlist and SPEF of the rebuild of
+``bb71b49`` (``doc/integration.rst``, Flat timing) gave, at FF in ``func``::
+
+   flat minus alone, hold  over 179816 endpoints: worst     0.0, 1st percentile     0.0, median    0.0, best    52.0 ps, 7528 endpoints moved
+   CHECK flat_top PASS FF func: eight copies linked and annotated, worst setup 279.1 ps, worst hold 6.6 ps, every port group within its budget
+
+and the same 0.0 ps at the worst at SS and TT and in ``shift``. With no loss to
+cover, the 12 ps margins stand (``doc/margins.rst``).

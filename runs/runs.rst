@@ -764,6 +764,22 @@ Sign-off runs of the session, each with its own output folder:
    * - CI at ``4bf5509``
      - ``.ci/run`` in a fresh clone with an empty HOME
      - pass in 764 s
+   * - ``make place`` on ``bb71b49``'s flow with the spare fabric added
+     - placement, floorplan check, own checks, ``signoff run --early``
+     - pass; 858 spares, 1.6% of cells, nearest cluster at most 32.0 um;
+       ``check-fault-spares`` fails as it must (``doc/spec.rst``)
+   * - ``make flat-top`` on the final build of the rebuild of ``bb71b49``
+     - flat top of eight copies, SS, TT and FF, both modes
+     - pass; no endpoint slower flat than alone; hold margins kept at 12 ps
+       (``runs/hold.rst``)
+   * - ``make read-views`` on the views of that rebuild and on the committed
+       views, with the read-back's array moved into
+       ``scripts/cluster_array.tcl``
+     - read-back at SS, TT and FF
+     - logs identical to those before the move
+   * - ``make check-fault-flat-top`` on that build
+     - flat top on a SPEF with one net left out
+     - fails as it must (about 2.7 minutes)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
