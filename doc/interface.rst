@@ -579,8 +579,9 @@ Registers
      - read, write
      - 0x7FF
    * - 9
-     - stall-cycle counter
-     -
+     - stall-cycle counter, saturating at 0xFFFF_FFFF from release 1.3
+       (wrapping to zero in 1.2)
+     - 31 .. 0
      - read, a write loads it
      - 0
    * - 10
@@ -609,7 +610,12 @@ values. A base write therefore reads back only after the limit write has taken
 effect.
 
 The stall-cycle counter counts the cycles with ``seq_stall`` high outside the
-core reset.
+core reset. From release 1.3 it saturates: a stalled cycle counted while the
+counter holds 0xFFFF_FFFF leaves it at 0xFFFF_FFFF. A ring write still loads
+any value, all ones included, and takes priority over a stall counted in the
+same cycle; a core reset still clears it. Release 1.2 and earlier wrapped from
+0xFFFF_FFFF to zero, after 4.77 s of stall at 900 MHz. The change is the
+metal-only ECO of release 1.3, made on spare cells (``eco/``).
 
 .. list-table::
    :header-rows: 1

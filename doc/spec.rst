@@ -468,7 +468,9 @@ ring domain and are cleared only by the ring reset.
      - 0x600, 0x7FF
    * - 9
      - stall-cycle counter: cycles with ``seq_stall`` high outside reset,
-       counted one cycle late, wrapping at 2^32
+       counted one cycle late, saturating at 0xFFFF_FFFF: a stall counted at
+       all ones leaves all ones (release 1.3, the metal-only ECO; release 1.2
+       wrapped to zero at 2^32)
      - read; a write loads it, and a stall cycle counted in the same cycle is
        lost
      - 0
