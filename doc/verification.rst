@@ -33,13 +33,18 @@ Testbench runs
        register files holding every entry across words that write nothing
    * - ``test=random,seed=1``, ``test=random,seed=2``
      - random programs under random stalls: single, back to back, long, in
-       every pipeline stage and in the first cycle after reset
+       every pipeline stage and in the first cycle after reset, and a last
+       program that starts with the stall counter 150 below 0xFFFF_FFFF and
+       takes it to saturation
    * - ``test=exchange,xnet=hold``, ``test=exchange,xnet=free``
      - exchange traffic with stalls, against a network register that holds on
        stall and one that does not
    * - ``test=ring``
      - enumerate, read and write of every register, stall counter, error flags
-       and their clear
+       and their clear. The stall counter is also held at 0xFFFF_FFFF by
+       stalls, loaded by writes while saturated, cleared by a core reset, and
+       written in the cycle of the last counted stall and one cycle to either
+       side
    * - ``test=resets``
      - core reset alone and ring reset alone in mid-traffic, after odd and even
        numbers of ring writes, an access in the first cycle after each reset,

@@ -1,0 +1,536 @@
+"""usage: openroad -python -exit -no_init eco/derive.py DATABASE PLAN REPORT SPARES [--x1-max-load-ff FF]
+
+Derives the saturating stall counter from the netlist of DATABASE and maps it onto free spare cells. PLAN lists the
+edits for eco/apply.tcl, REPORT the gates, spares, distances and load estimates, SPARES the used spare cells.
+"""
+
+import argparse
+import collections
+import glob
+import gzip
+import os
+import re
+import sys
+
+import odb
+
+COUNTER = re.compile(r"u_config\.stall_count\[(\d+)\]_reg")
+SEEN = "u_config.stall_seen_reg"
+SPARE = re.compile(r"spare_(c\d+r\d+)_(\w+)")
+WIDTH = 32
+
+# estimate of a signal wire's capacitance, the platform's set_wire_rc -signal value (fF/um), and a detour factor
+WIRE_FF_PER_UM = 0.173
+DETOUR = 1.25
+
+# each function onto the spare masters that can take it; LOW leaves the pin on its cluster's tie net. A pin pair
+# given one net (AOI21 as a NOR) costs nothing in the logic, and a substitute is taken only when it lies closer
+# by more than the penalty.
+MAPPINGS = {
+    "nor": [("NOR2x1", {"A": "x", "B": "y"}, 0.0), ("AOI21x1", {"A1": "x", "A2": "x", "B": "y"}, 4.0)],
+    "nand": [("NAND2x1", {"A": "x", "B": "y"}, 0.0), ("OAI21x1", {"A1": "x", "A2": "LOW", "B": "y"}, 4.0),
+             ("AOI21x1", {"A1": "x", "A2": "y", "B": "LOW"}, 4.0)],
+    "inv": [("INVx1", {"A": "x"}, 0.0), ("NAND2x1", {"A": "x", "B": "x"}, 4.0),
+            ("NOR2x1", {"A": "x", "B": "x"}, 4.0)],
+    "oai": [("OAI21x1", {"A1": "x", "A2": "y", "B": "z"}, 0.0)],
+    "buf": [("BUFx4f", {"A": "x"}, 0.0), ("BUFx2", {"A": "x"}, 0.0)],
+}
+EXPECTED = {
+    "nor": lambda v: ~(v["x"] | v["y"]),
+    "nand": lambda v: ~(v["x"] & v["y"]),
+    "inv": lambda v: ~v["x"],
+    "oai": lambda v: ~((v["x"] | v["y"]) & v["z"]),
+    "buf": lambda v: v["x"],
+}
+X1 = re.compile(r"x1_ASAP7")
+
+
+class Liberty:
+    """functions and input capacitances of the kit's cells at SS"""
+
+    def __init__(self, platform, vts):
+        self.functions = {}
+        self.caps = {}
+        self.outputs = {}
+        names = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+        files = []
+        for vt in vts:
+            files += glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_{names[vt]}_SS_nldm_*.lib*")
+        if not files:
+            raise FileNotFoundError(f"no SS Liberty under {platform}/lib/NLDM")
+        for path in sorted(files):
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as file:
+                self.read(file.read())
+
+    def read(self, text):
+        for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = re.match(r"\s*\"?(\w+)\"?\s*\)", block)[1]
+            functions = {}
+            caps = {}
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", block):
+                body = block[pin.end():pin.end() + 4000]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", body)
+                if direction is None:
+                    continue
+                if direction[1] == "input":
+                    cap = re.search(r"\bcapacitance\s*:\s*([\d.eE+-]+)", body)
+                    if cap:
+                        caps[pin[1]] = float(cap[1])
+                elif direction[1] == "output":
+                    function = re.search(r"function\s*:\s*\"([^\"]*)\"", body)
+                    if function:
+                        functions[pin[1]] = function[1]
+            self.functions[name] = functions
+            self.caps[name] = caps
+
+    def evaluate(self, cell, output, values, mask):
+        expression = self.functions[cell][output]
+        python = re.sub(r"[A-Za-z_]\w*", lambda m: f"values[{m[0]!r}]", expression)
+        python = python.replace("!", "~").replace("*", "&").replace("+", "|")
+        return eval(python, {"values": values}) & mask
+
+
+def centre(iterm):
+    box = iterm.getInst().getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def mean(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def output_iterm(inst):
+    terms = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if len(terms) != 1:
+        raise ValueError(f"{inst.getName()} has {len(terms)} signal outputs")
+    return terms[0]
+
+
+def is_sequential(inst):
+    master = inst.getMaster()
+    return master.isBlock() or master.isSequential() or "DFF" in master.getName() or "ICG" in master.getName()
+
+
+class Netlist:
+    def __init__(self, block, liberty):
+        self.block = block
+        self.liberty = liberty
+
+    def driver(self, net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm
+        return None
+
+    def cone(self, nets):
+        """combinational cells behind nets, back to register outputs and ports"""
+        seen = set()
+        cells = {}
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            driver = self.driver(net)
+            if driver is None or is_sequential(driver.getInst()):
+                continue
+            inst = driver.getInst()
+            cells[inst.getName()] = inst
+            for iterm in inst.getITerms():
+                if iterm.isInputSignal():
+                    stack.append(iterm.getNet())
+        return cells
+
+    def support(self, net, leaves, limit=24):
+        """leaf nets behind net, or None where the cone reaches anything else"""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            name = current.getName()
+            if name in seen:
+                continue
+            seen.add(name)
+            if name in leaves:
+                found.add(name)
+                continue
+            driver = self.driver(current)
+            if driver is None or is_sequential(driver.getInst()) or len(seen) > 400:
+                return None
+            for iterm in driver.getInst().getITerms():
+                if iterm.isInputSignal():
+                    if iterm.getNet() is None:
+                        return None
+                    stack.append(iterm.getNet())
+        return found if len(found) <= limit else None
+
+    def truth_table(self, net, order, memo=None):
+        """the net's function over the leaves in order, as a bit vector of all their values"""
+        size = 1 << len(order)
+        mask = (1 << size) - 1
+        if memo is None:
+            memo = {}
+            for index, name in enumerate(order):
+                pattern = 0
+                block = 1 << index
+                for start in range(0, size, 2 * block):
+                    pattern |= ((1 << block) - 1) << (start + block)
+                memo[name] = pattern
+        name = net.getName()
+        if name in memo:
+            return memo[name]
+        driver = self.driver(net)
+        inst = driver.getInst()
+        values = {}
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal():
+                values[iterm.getMTerm().getName()] = self.truth_table(iterm.getNet(), order, memo)
+        memo[name] = self.liberty.evaluate(inst.getMaster().getName(), driver.getMTerm().getName(), values, mask)
+        return memo[name]
+
+
+def and_table(order, members, invert):
+    size = 1 << len(order)
+    mask = (1 << size) - 1
+    table = 0
+    for row in range(size):
+        if all((row >> order.index(name)) & 1 == 0 for name in members):
+            table |= 1 << row
+    # leaves are the registers' QN, so a counter bit is one where its leaf reads zero
+    return (~table & mask) if invert else table
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("plan")
+    parser.add_argument("report")
+    parser.add_argument("spares")
+    parser.add_argument("--x1-max-load-ff", type=float, required=True)
+    args = parser.parse_args()
+    for name in ("PLATFORM_DIR", "SYNTH_VT"):
+        if name not in os.environ:
+            raise KeyError(f"{name} is not set")
+    if not os.path.isfile(args.database):
+        raise FileNotFoundError(f"no database {args.database}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.database)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    liberty = Liberty(os.environ["PLATFORM_DIR"], os.environ["SYNTH_VT"].split())
+    netlist = Netlist(block, liberty)
+    report = []
+
+    def note(line):
+        report.append(line)
+        print(line)
+
+    # counter registers, their inverted outputs and the registered stall
+    bits = {}
+    for inst in block.getInsts():
+        match = COUNTER.fullmatch(inst.getName().replace("\\", ""))
+        if match:
+            bits[int(match[1])] = inst
+    if sorted(bits) != list(range(WIDTH)):
+        raise ValueError(f"found counter bits {sorted(bits)}, expected 0 .. {WIDTH - 1}")
+    seen = next((inst for inst in block.getInsts() if inst.getName().replace("\\", "") == SEEN), None)
+    if seen is None:
+        raise ValueError(f"no register {SEEN}")
+    leaf = {}
+    for index, inst in sorted(bits.items()):
+        term = output_iterm(inst)
+        if term.getMTerm().getName() != "QN":
+            raise ValueError(f"{inst.getName()} drives from {term.getMTerm().getName()}, expected QN")
+        leaf[index] = term.getNet()
+    seen_term = output_iterm(seen)
+    if seen_term.getMTerm().getName() != "QN":
+        raise ValueError(f"{SEEN} drives from {seen_term.getMTerm().getName()}, expected QN")
+    seen_net = seen_term.getNet()
+    note(f"counter: {WIDTH} registers u_config.stall_count[*]_reg, outputs QN; stall enable "
+         f"{SEEN}/QN on net {seen_net.getName()}")
+
+    # the increment logic: every cell behind the counter's D pins
+    d_nets = []
+    for inst in bits.values():
+        d_nets.append(inst.findITerm("D").getNet())
+    cone = netlist.cone(d_nets)
+    note(f"next-state logic: {len(cone)} cells behind the counter's D pins")
+
+    # the qualified stall enable: loads inside that logic of nets that carry the stall alone
+    leaf_names = {net.getName() for net in leaf.values()} | {seen_net.getName()}
+    enable_loads = []
+    candidates = [seen_net]
+    checked = set()
+    while candidates:
+        net = candidates.pop()
+        if net.getName() in checked:
+            continue
+        checked.add(net.getName())
+        support = netlist.support(net, leaf_names)
+        if support != {seen_net.getName()}:
+            continue
+        polarity = netlist.truth_table(net, [seen_net.getName()])
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal() or iterm.getInst().getName() not in cone:
+                continue
+            inst = iterm.getInst()
+            output = [term for term in inst.getITerms() if term.isOutputSignal()]
+            if output and netlist.support(output[0].getNet(), leaf_names) == {seen_net.getName()}:
+                candidates.append(output[0].getNet())
+                continue
+            enable_loads.append((iterm, net, polarity))
+    if not enable_loads:
+        raise ValueError("no load of the stall enable inside the counter's next-state logic")
+    if any(polarity != 0b10 for _, _, polarity in enable_loads):
+        raise ValueError("a load takes the stall enable in true polarity; only the inverted one is mapped")
+    for iterm, net, _ in enable_loads:
+        note(f"enable load: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
+             f"({iterm.getInst().getMaster().getName()}) on {net.getName()}")
+
+    # existing nets that already give an AND of counter bits, or the stall itself in true polarity, proved by
+    # their truth tables over all their leaves
+    reused = []
+    stall_true = None
+    visited = set()
+    frontier = list(leaf.values()) + [seen_net]
+    for depth in range(4):
+        following = []
+        for net in frontier:
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal() or is_sequential(iterm.getInst()):
+                    continue
+                for term in iterm.getInst().getITerms():
+                    if term.isOutputSignal() and term.getNet() is not None and term.getNet().getName() not in visited:
+                        visited.add(term.getNet().getName())
+                        following.append(term.getNet())
+        for net in following:
+            support = netlist.support(net, leaf_names, limit=20)
+            if not support:
+                continue
+            order = sorted(support)
+            table = netlist.truth_table(net, order)
+            if support == {seen_net.getName()} and table == 0b01:
+                stall_true = stall_true or net
+                continue
+            if seen_net.getName() in support or len(support) < 2:
+                continue
+            for invert in (False, True):
+                if table == and_table(order, support, invert):
+                    reused.append((net, frozenset(support), invert))
+        frontier = following
+    note(f"reuse: {len(visited)} nets within four cells of the counter outputs searched, "
+         f"{len(reused)} give an AND of two or more counter bits without the stall, "
+                  f"stall in true polarity: {stall_true.getName() if stall_true else 'none'}")
+
+    # free spares: every input on the cluster's tie net, no output net
+    free = []
+    for inst in block.getInsts():
+        match = SPARE.fullmatch(inst.getName())
+        if match is None or inst.getMaster().getName().startswith("TIE"):
+            continue
+        tie = f"spare_{match[1]}_low"
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        if all(iterm.getNet() is not None and iterm.getNet().getName() == tie for iterm in inputs) \
+                and output_iterm(inst).getNet() is None:
+            box = inst.getBBox()
+            free.append((inst, match[1], ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)))
+    note(f"spares: {len(free)} free")
+
+    def kind(inst):
+        return re.sub(r"_ASAP7_75t_\w+$", "", inst.getMaster().getName())
+
+    def take(function, target):
+        best = None
+        for index, (inst, cluster, place) in enumerate(free):
+            for master, pins, penalty in MAPPINGS[function]:
+                if kind(inst) != master:
+                    continue
+                cost = distance(place, target) / dbu + penalty
+                if best is None or cost < best[0]:
+                    best = (cost, index, pins)
+        if best is None:
+            raise ValueError(f"no free spare can take a {function}")
+        inst, cluster, place = free.pop(best[1])
+        return inst, cluster, place, best[2]
+
+    # the gates: pairs of the nearest terms, a NOR of inverted terms and a NAND of true ones, level by level
+    gates = []
+    terms = []
+    covered = set()
+    for net, support, invert in sorted(reused, key=lambda item: -len(item[1])):
+        if support & covered:
+            continue
+        covered |= support
+        driver = netlist.driver(net)
+        terms.append({"net": net.getName(), "place": centre(driver), "inverted": invert, "bits": len(support)})
+    for index, net in leaf.items():
+        if net.getName() not in covered:
+            terms.append({"net": net.getName(), "place": centre(output_iterm(bits[index])), "inverted": True,
+                          "bits": 1})
+
+    def combine(first, second):
+        function = "nor" if first["inverted"] else "nand"
+        place = mean([first["place"], second["place"]])
+        inst, cluster, spot, pins = take(function, place)
+        name = f"eco1_{inst.getName()}"
+        gates.append({"function": function, "inst": inst, "cluster": cluster, "pins": pins,
+                      "inputs": {"x": first["net"], "y": second["net"]}, "output": name,
+                      "target": place, "place": spot})
+        return {"net": name, "place": spot, "inverted": not first["inverted"], "bits": first["bits"] + second["bits"]}
+
+    def invert(term):
+        inst, cluster, spot, pins = take("inv", term["place"])
+        name = f"eco1_{inst.getName()}"
+        gates.append({"function": "inv", "inst": inst, "cluster": cluster, "pins": pins,
+                      "inputs": {"x": term["net"]}, "output": name, "target": term["place"], "place": spot})
+        return {"net": name, "place": spot, "inverted": not term["inverted"], "bits": term["bits"]}
+
+    # terms out of step with the rest go through an inverter, and an odd one waits for the next level
+    while len(terms) > 2:
+        inverted = [t for t in terms if t["inverted"]]
+        upright = [t for t in terms if not t["inverted"]]
+        if inverted and upright:
+            few, many = (inverted, upright) if len(inverted) < len(upright) else (upright, inverted)
+            terms = many + [invert(t) for t in few]
+        left = list(terms)
+        following = []
+        while len(left) > 1:
+            first, second = min(((a, b) for i, a in enumerate(left) for b in left[i + 1:]),
+                                key=lambda pair: distance(pair[0]["place"], pair[1]["place"]))
+            left.remove(first)
+            left.remove(second)
+            following.append(combine(first, second))
+        terms = following + left
+    if len(terms) == 2 and all(not t["inverted"] for t in terms):
+        terms = [invert(t) for t in terms]
+    if len(terms) != 2 or any(not t["inverted"] for t in terms) or sum(t["bits"] for t in terms) != WIDTH:
+        raise ValueError(f"the AND tree ends in {[(t['net'], t['inverted'], t['bits']) for t in terms]}, "
+                         "expected two inverted halves")
+
+    # en_n = !(stall & !(all ones)) = OAI21(!half, !half, stall): the gate that takes over the enable's loads
+    load_places = [centre(iterm) for iterm, _, _ in enable_loads]
+    target = mean([t["place"] for t in terms] + load_places)
+    inst, cluster, spot, pins = take("oai", target)
+    enable = f"eco1_{inst.getName()}"
+    top = {"function": "oai", "inst": inst, "cluster": cluster, "pins": pins,
+           "inputs": {"x": terms[0]["net"], "y": terms[1]["net"], "z": None}, "output": enable,
+           "target": target, "place": spot}
+    if stall_true is not None:
+        top["inputs"]["z"] = stall_true.getName()
+    else:
+        seen_place = centre(seen_term)
+        inst, cluster, spot, pins = take("inv", mean([seen_place, top["place"]]))
+        name = f"eco1_{inst.getName()}"
+        gates.append({"function": "inv", "inst": inst, "cluster": cluster, "pins": pins,
+                      "inputs": {"x": seen_net.getName()}, "output": name,
+                      "target": mean([seen_place, top["place"]]), "place": spot})
+        top["inputs"]["z"] = name
+    gates.append(top)
+
+    # the load of each new net at SS: input pins plus the half-perimeter of its pins with a detour
+    def load_of(net_name):
+        pins = []
+        cap = 0.0
+        for gate in gates:
+            for pin, role in gate["pins"].items():
+                if role in gate["inputs"] and gate["inputs"][role] == net_name:
+                    master = gate["inst"].getMaster().getName()
+                    cap += liberty.caps[master][pin]
+                    pins.append(gate["place"])
+        if net_name == enable:
+            for iterm, _, _ in enable_loads:
+                cap += liberty.caps[iterm.getInst().getMaster().getName()][iterm.getMTerm().getName()]
+                pins.append(centre(iterm))
+        driver = next(g["place"] for g in gates if g["output"] == net_name)
+        pins.append(driver)
+        xs = [p[0] for p in pins]
+        ys = [p[1] for p in pins]
+        wire = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu * DETOUR
+        return cap + wire * WIRE_FF_PER_UM, wire
+
+    buffered = False
+    enable_load, enable_wire = load_of(enable)
+    if X1.search(top["inst"].getMaster().getName()) and enable_load > args.x1_max_load_ff:
+        inst, cluster, spot, pins = take("buf", mean(load_places))
+        name = f"eco1_{inst.getName()}"
+        gates.append({"function": "buf", "inst": inst, "cluster": cluster, "pins": pins,
+                      "inputs": {"x": enable}, "output": name, "target": mean(load_places), "place": spot})
+        note(f"enable: {enable_load:.1f} fF on the x1 {kind(top['inst'])}, over {args.x1_max_load_ff:g} fF, "
+             f"so {inst.getName()} drives the loads")
+        enable = name
+        buffered = True
+    else:
+        note(f"enable: {enable_load:.1f} fF estimated on {top['inst'].getName()} "
+             f"({kind(top['inst'])}), within {args.x1_max_load_ff:g} fF for an x1 driver")
+
+    # each mapped gate computes its function, proved over all input values
+    for gate in gates:
+        roles = sorted(set(gate["pins"].values()) - {"LOW"})
+        size = 1 << len(roles)
+        mask = (1 << size) - 1
+        values = {}
+        for index, role in enumerate(roles):
+            pattern = 0
+            for row in range(size):
+                if (row >> index) & 1:
+                    pattern |= 1 << row
+            values[role] = pattern
+        values["LOW"] = 0
+        pins = {pin: values[role] for pin, role in gate["pins"].items()}
+        master = gate["inst"].getMaster()
+        got = liberty.evaluate(master.getName(), output_iterm(gate["inst"]).getMTerm().getName(), pins, mask)
+        if got != EXPECTED[gate["function"]](values) & mask:
+            raise ValueError(f"{gate['inst'].getName()} does not compute its {gate['function']}")
+        for pin in master.getMTerms():
+            if pin.getSigType() == "SIGNAL" and pin.getIoType() == "INPUT" and pin.getName() not in gate["pins"]:
+                raise ValueError(f"{gate['inst'].getName()}/{pin.getName()} has no role")
+
+    # the plan, in the order that eco/apply.tcl takes it
+    plan = []
+    for gate in gates:
+        plan.append(f"net {gate['output']}")
+    for gate in gates:
+        inst = gate["inst"]
+        for pin, role in sorted(gate["pins"].items()):
+            if role != "LOW":
+                plan.append(f"connect {inst.getName()} {pin} {gate['inputs'][role]}")
+        plan.append(f"connect {inst.getName()} {output_iterm(inst).getMTerm().getName()} {gate['output']}")
+    for iterm, net, _ in enable_loads:
+        plan.append(f"connect {iterm.getInst().getName()} {iterm.getMTerm().getName()} {enable}")
+    with open(args.plan, "w") as file:
+        file.write("\n".join(plan) + "\n")
+
+    # the list of used spares
+    with open(args.spares, "w") as file:
+        file.write("# generated by eco/derive.py from the final database of release 1.2 (make eco1); do not edit\n")
+        for gate in sorted(gates, key=lambda g: g["inst"].getName()):
+            file.write(f"{gate['inst'].getName()} {gate['inst'].getMaster().getName()} {gate['function']}\n")
+
+    # gates, clusters, distances and loads
+    counts = collections.Counter(gate["function"] for gate in gates)
+    note(f"gates: {len(gates)} ({', '.join(f'{function} {count}' for function, count in counts.items())})"
+         f"{', enable buffered' if buffered else ''}")
+    for gate in gates:
+        net_load, wire = load_of(gate["output"])
+        inputs = " ".join(f"{pin}={gate['inputs'][role] if role != 'LOW' else 'tie'}"
+                          for pin, role in sorted(gate["pins"].items()))
+        note(f"gate {gate['inst'].getName()} {gate['function']} {gate['inst'].getMaster().getName()} "
+             f"cluster {gate['cluster']} at ({gate['place'][0] / dbu:.2f}, {gate['place'][1] / dbu:.2f}) "
+             f"{distance(gate['place'], gate['target']) / dbu:.1f} um from its inputs' centre; "
+             f"{inputs} -> {gate['output']}; load {net_load:.1f} fF ({wire:.1f} um)")
+    clusters = sorted({g["cluster"] for g in gates})
+    note(f"clusters: {len(clusters)} ({' '.join(clusters)})")
+    with open(args.report, "w") as file:
+        file.write("\n".join(report) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
