@@ -1,7 +1,7 @@
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 set_thread_count $::env(ROUTE_THREADS)
-set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
 set_global_routing_layer_adjustment $::env(ECO_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 set block [ord::get_db_block]
 source flow/wires.tcl
@@ -112,7 +112,22 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires put back on $restored nets"
 
+# a net left with one pin keeps no wire and is not routed
+set routed {}
+set bare {}
+foreach name [lsort $changed] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend routed $name
+  } else {
+    lappend bare $name
+  }
+}
+puts "ECO: [llength $bare] nets left with one pin and no wire: $bare"
 set stream [open $::env(ECO_DIR)/eco_nets_planned.txt w]
-puts $stream [join [lsort $changed] \n]
+puts $stream [join $routed \n]
+close $stream
+set stream [open $::env(ECO_DIR)/eco_nets_bare.txt w]
+puts $stream [join $bare \n]
 close $stream
 write_db $::env(ECO_DIR)/eco_placed.odb

@@ -33,7 +33,7 @@ MAPPINGS = {
     "inv": [("INVx1", {"A": "x"}, 0.0), ("NAND2x1", {"A": "x", "B": "x"}, 4.0),
             ("NOR2x1", {"A": "x", "B": "x"}, 4.0)],
     "oai": [("OAI21x1", {"A1": "x", "A2": "y", "B": "z"}, 0.0)],
-    "buf": [("BUFx4f", {"A": "x"}, 0.0), ("BUFx2", {"A": "x"}, 0.0)],
+    "buf": [("BUFx4f", {"A": "x"}, 0.0), ("BUFx2", {"A": "x"}, 20.0)],
 }
 EXPECTED = {
     "nor": lambda v: ~(v["x"] | v["y"]),
@@ -214,6 +214,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("spares")
     parser.add_argument("--x1-max-load-ff", type=float, required=True)
+    parser.add_argument("--split-bit", type=int, required=True)
     args = parser.parse_args()
     for name in ("PLATFORM_DIR", "SYNTH_VT"):
         if name not in os.environ:
@@ -263,41 +264,63 @@ def main():
     cone = netlist.cone(d_nets)
     note(f"next-state logic: {len(cone)} cells behind the counter's D pins")
 
-    # the qualified stall enable: loads inside that logic of nets that carry the stall alone
+    # the carry chain: nets of OR cells over the stall enable and counter outputs, each the inverted carry into
+    # the bits above it. Its trunk is the enable and the outputs of the OR cells that feed further OR cells.
     leaf_names = {net.getName() for net in leaf.values()} | {seen_net.getName()}
-    enable_loads = []
-    candidates = [seen_net]
-    checked = set()
-    while candidates:
-        net = candidates.pop()
-        if net.getName() in checked:
-            continue
-        checked.add(net.getName())
-        support = netlist.support(net, leaf_names)
-        if support != {seen_net.getName()}:
-            continue
-        polarity = netlist.truth_table(net, [seen_net.getName()])
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal() or iterm.getInst().getName() not in cone:
-                continue
-            inst = iterm.getInst()
-            output = [term for term in inst.getITerms() if term.isOutputSignal()]
-            if output and netlist.support(output[0].getNet(), leaf_names) == {seen_net.getName()}:
-                candidates.append(output[0].getNet())
-                continue
-            enable_loads.append((iterm, net, polarity))
-    if not enable_loads:
-        raise ValueError("no load of the stall enable inside the counter's next-state logic")
-    if any(polarity != 0b10 for _, _, polarity in enable_loads):
-        raise ValueError("a load takes the stall enable in true polarity; only the inverted one is mapped")
-    for iterm, net, _ in enable_loads:
-        note(f"enable load: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
-             f"({iterm.getInst().getMaster().getName()}) on {net.getName()}")
 
-    # existing nets that already give an AND of counter bits, or the stall itself in true polarity, proved by
-    # their truth tables over all their leaves
+    def is_or(inst):
+        master = inst.getMaster().getName()
+        if inst.getName() not in cone or master not in liberty.functions:
+            return False
+        inputs = [iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isInputSignal()]
+        outputs = list(liberty.functions[master])
+        if len(outputs) != 1 or len(inputs) < 2:
+            return False
+        size = 1 << len(inputs)
+        mask = (1 << size) - 1
+        values = {}
+        for index, name in enumerate(inputs):
+            values[name] = sum(1 << row for row in range(size) if (row >> index) & 1)
+        return liberty.evaluate(master, outputs[0], values, mask) == mask & ~1
+
+    carries = {seen_net.getName(): seen_net}
+    growing = True
+    while growing:
+        growing = False
+        for inst in cone.values():
+            out = output_iterm(inst).getNet()
+            if out.getName() in carries or not is_or(inst):
+                continue
+            nets = [iterm.getNet().getName() for iterm in inst.getITerms() if iterm.isInputSignal()]
+            if all(name in carries or name in leaf_names for name in nets) and any(name in carries for name in nets):
+                carries[out.getName()] = out
+                growing = True
+    chain = set()
+    for name, net in carries.items():
+        driver = netlist.driver(net)
+        if driver is None or driver.getInst().getName() not in cone:
+            continue
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and is_or(iterm.getInst()) and \
+                    output_iterm(iterm.getInst()).getNet().getName() in carries:
+                chain.add(driver.getInst().getName())
+    trunk = [seen_net] + [net for name, net in carries.items()
+                          if netlist.driver(net) is not None and netlist.driver(net).getInst().getName() in chain]
+    taps = {}
+    for net in trunk:
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getName() in cone and inst.getName() not in chain:
+                taps.setdefault(net.getName(), []).append(iterm)
+    if not taps:
+        raise ValueError("no carry net of the counter has a load outside the chain")
+    note(f"carry chain: {len(carries)} inverted-carry nets from the stall enable, {len(chain)} chain cells, "
+         f"{len(taps)} trunk nets with {sum(len(v) for v in taps.values())} loads outside the chain")
+    for name, iterms in taps.items():
+        note(f"trunk {name}: " + " ".join(f"{t.getInst().getName()}/{t.getMTerm().getName()}" for t in iterms))
+
+    # existing nets that already give an AND of counter bits, proved by their truth tables over all their leaves
     reused = []
-    stall_true = None
     visited = set()
     frontier = list(leaf.values()) + [seen_net]
     for depth in range(4):
@@ -316,9 +339,6 @@ def main():
                 continue
             order = sorted(support)
             table = netlist.truth_table(net, order)
-            if support == {seen_net.getName()} and table == 0b01:
-                stall_true = stall_true or net
-                continue
             if seen_net.getName() in support or len(support) < 2:
                 continue
             for invert in (False, True):
@@ -326,8 +346,7 @@ def main():
                     reused.append((net, frozenset(support), invert))
         frontier = following
     note(f"reuse: {len(visited)} nets within four cells of the counter outputs searched, "
-         f"{len(reused)} give an AND of two or more counter bits without the stall, "
-                  f"stall in true polarity: {stall_true.getName() if stall_true else 'none'}")
+         f"{len(reused)} give an AND of two or more counter bits without the stall")
 
     # free spares: every input on the cluster's tie net, no output net
     free = []
@@ -369,11 +388,13 @@ def main():
             continue
         covered |= support
         driver = netlist.driver(net)
-        terms.append({"net": net.getName(), "place": centre(driver), "inverted": invert, "bits": len(support)})
+        indices = {index for index, leaf_net in leaf.items() if leaf_net.getName() in support}
+        terms.append({"net": net.getName(), "place": centre(driver), "inverted": invert, "bits": len(support),
+                      "low": max(indices) < args.split_bit})
     for index, net in leaf.items():
         if net.getName() not in covered:
             terms.append({"net": net.getName(), "place": centre(output_iterm(bits[index])), "inverted": True,
-                          "bits": 1})
+                          "bits": 1, "low": index < args.split_bit})
 
     def combine(first, second):
         function = "nor" if first["inverted"] else "nand"
@@ -383,56 +404,81 @@ def main():
         gates.append({"function": function, "inst": inst, "cluster": cluster, "pins": pins,
                       "inputs": {"x": first["net"], "y": second["net"]}, "output": name,
                       "target": place, "place": spot})
-        return {"net": name, "place": spot, "inverted": not first["inverted"], "bits": first["bits"] + second["bits"]}
+        return {"net": name, "place": spot, "inverted": not first["inverted"], "bits": first["bits"] + second["bits"],
+                "low": first["low"]}
 
     def invert(term):
         inst, cluster, spot, pins = take("inv", term["place"])
         name = f"eco1_{inst.getName()}"
         gates.append({"function": "inv", "inst": inst, "cluster": cluster, "pins": pins,
                       "inputs": {"x": term["net"]}, "output": name, "target": term["place"], "place": spot})
-        return {"net": name, "place": spot, "inverted": not term["inverted"], "bits": term["bits"]}
+        return {"net": name, "place": spot, "inverted": not term["inverted"], "bits": term["bits"], "low": term["low"]}
 
-    # terms out of step with the rest go through an inverter, and an odd one waits for the next level
-    while len(terms) > 2:
-        inverted = [t for t in terms if t["inverted"]]
-        upright = [t for t in terms if not t["inverted"]]
-        if inverted and upright:
-            few, many = (inverted, upright) if len(inverted) < len(upright) else (upright, inverted)
-            terms = many + [invert(t) for t in few]
-        left = list(terms)
-        following = []
-        while len(left) > 1:
-            first, second = min(((a, b) for i, a in enumerate(left) for b in left[i + 1:]),
-                                key=lambda pair: distance(pair[0]["place"], pair[1]["place"]))
-            left.remove(first)
-            left.remove(second)
-            following.append(combine(first, second))
-        terms = following + left
-    if len(terms) == 2 and all(not t["inverted"] for t in terms):
-        terms = [invert(t) for t in terms]
-    if len(terms) != 2 or any(not t["inverted"] for t in terms) or sum(t["bits"] for t in terms) != WIDTH:
-        raise ValueError(f"the AND tree ends in {[(t['net'], t['inverted'], t['bits']) for t in terms]}, "
-                         "expected two inverted halves")
+    # one AND tree for the bits below the split and one above; in each, terms out of step with the rest go
+    # through an inverter, and an odd one waits for the next level
+    def reduce(terms):
+        while len(terms) > 1:
+            inverted = [t for t in terms if t["inverted"]]
+            upright = [t for t in terms if not t["inverted"]]
+            if inverted and upright:
+                few, many = (inverted, upright) if len(inverted) < len(upright) else (upright, inverted)
+                terms = many + [invert(t) for t in few]
+            left = list(terms)
+            following = []
+            while len(left) > 1:
+                first, second = min(((a, b) for i, a in enumerate(left) for b in left[i + 1:]),
+                                    key=lambda pair: distance(pair[0]["place"], pair[1]["place"]))
+                left.remove(first)
+                left.remove(second)
+                following.append(combine(first, second))
+            terms = following + left
+        return terms[0] if terms[0]["inverted"] else invert(terms[0])
 
-    # en_n = !(stall & !(all ones)) = OAI21(!half, !half, stall): the gate that takes over the enable's loads
-    load_places = [centre(iterm) for iterm, _, _ in enable_loads]
-    target = mean([t["place"] for t in terms] + load_places)
-    inst, cluster, spot, pins = take("oai", target)
-    enable = f"eco1_{inst.getName()}"
-    top = {"function": "oai", "inst": inst, "cluster": cluster, "pins": pins,
-           "inputs": {"x": terms[0]["net"], "y": terms[1]["net"], "z": None}, "output": enable,
-           "target": target, "place": spot}
-    if stall_true is not None:
-        top["inputs"]["z"] = stall_true.getName()
-    else:
-        seen_place = centre(seen_term)
-        inst, cluster, spot, pins = take("inv", mean([seen_place, top["place"]]))
+    halves = [reduce([t for t in terms if t["low"]]), reduce([t for t in terms if not t["low"]])]
+    if sum(t["bits"] for t in halves) != WIDTH:
+        raise ValueError(f"the AND trees cover {sum(t['bits'] for t in halves)} bits, expected {WIDTH}")
+
+    def place(function, inputs, target, places=()):
+        inst, cluster, spot, pins = take(function, target)
         name = f"eco1_{inst.getName()}"
-        gates.append({"function": "inv", "inst": inst, "cluster": cluster, "pins": pins,
-                      "inputs": {"x": seen_net.getName()}, "output": name,
-                      "target": mean([seen_place, top["place"]]), "place": spot})
-        top["inputs"]["z"] = name
-    gates.append(top)
+        gates.append({"function": function, "inst": inst, "cluster": cluster, "pins": pins, "inputs": inputs,
+                      "output": name, "target": target, "place": spot})
+        return name, spot
+
+    # the split: the carry net into the bits above it, which the upper bits then take from a net of their own
+    split = None
+    for name in taps:
+        net = carries[name]
+        support = netlist.support(net, leaf_names)
+        wanted = {seen_net.getName()} | {leaf[index].getName() for index in range(args.split_bit)}
+        if support == wanted:
+            order = sorted(support)
+            table = netlist.truth_table(net, order)
+            if table == ((1 << (1 << len(order))) - 1) & ~1:
+                split = net
+                proved = len(order)
+    if split is None:
+        raise ValueError(f"no carry net gives the inverted carry into bit {args.split_bit}")
+    upper_loads = [iterm for iterm in split.getITerms() if iterm.isInputSignal()]
+    enable_loads = [iterm for iterm in seen_net.getITerms()
+                    if iterm.isInputSignal() and iterm.getInst().getName() in cone]
+    note(f"split: {split.getName()} is the inverted carry into bit {args.split_bit}, "
+         f"proved over its {proved} leaves; its {len(upper_loads)} loads take the upper bits' carry")
+
+    # stall in true polarity, then the enable qualified by all ones for the chain below the split:
+    # en_n = !(stall & !(all ones)) = OAI21(!low, !high, stall)
+    enable_places = [centre(iterm) for iterm in enable_loads]
+    stall, stall_place = place("inv", {"x": seen_net.getName()}, mean([centre(seen_term)] + enable_places))
+    target = mean([t["place"] for t in halves] + enable_places)
+    enable, _ = place("oai", {"x": halves[0]["net"], "y": halves[1]["net"], "z": stall}, target)
+
+    # the carry into the upper bits from the trees, so that it waits for no stage of the chain below:
+    # !(stall & !(below not all ones | above all ones)) = NAND(stall, NOR(!low, high))
+    upper_places = [centre(iterm) for iterm in upper_loads]
+    high, _ = place("inv", {"x": halves[1]["net"]}, halves[1]["place"])
+    either, either_place = place("nor", {"x": halves[0]["net"], "y": high}, mean([halves[0]["place"]] + upper_places))
+    carry, _ = place("nand", {"x": stall, "y": either}, mean([either_place, stall_place] + upper_places))
+    moves = [(iterm, enable) for iterm in enable_loads] + [(iterm, carry) for iterm in upper_loads]
 
     # the load of each new net at SS: input pins plus the half-perimeter of its pins with a detour
     def load_of(net_name):
@@ -444,8 +490,8 @@ def main():
                     master = gate["inst"].getMaster().getName()
                     cap += liberty.caps[master][pin]
                     pins.append(gate["place"])
-        if net_name == enable:
-            for iterm, _, _ in enable_loads:
+        for iterm, output in moves:
+            if output == net_name:
                 cap += liberty.caps[iterm.getInst().getMaster().getName()][iterm.getMTerm().getName()]
                 pins.append(centre(iterm))
         driver = next(g["place"] for g in gates if g["output"] == net_name)
@@ -455,20 +501,13 @@ def main():
         wire = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu * DETOUR
         return cap + wire * WIRE_FF_PER_UM, wire
 
-    buffered = False
-    enable_load, enable_wire = load_of(enable)
-    if X1.search(top["inst"].getMaster().getName()) and enable_load > args.x1_max_load_ff:
-        inst, cluster, spot, pins = take("buf", mean(load_places))
-        name = f"eco1_{inst.getName()}"
-        gates.append({"function": "buf", "inst": inst, "cluster": cluster, "pins": pins,
-                      "inputs": {"x": enable}, "output": name, "target": mean(load_places), "place": spot})
-        note(f"enable: {enable_load:.1f} fF on the x1 {kind(top['inst'])}, over {args.x1_max_load_ff:g} fF, "
-             f"so {inst.getName()} drives the loads")
-        enable = name
-        buffered = True
-    else:
-        note(f"enable: {enable_load:.1f} fF estimated on {top['inst'].getName()} "
-             f"({kind(top['inst'])}), within {args.x1_max_load_ff:g} fF for an x1 driver")
+    # an x1 gate over the limit is not mapped
+    for gate in gates:
+        load, wire = load_of(gate["output"])
+        if X1.search(gate["inst"].getMaster().getName()) and load > args.x1_max_load_ff:
+            raise ValueError(f"{gate['inst'].getName()} would drive {load:.1f} fF, over {args.x1_max_load_ff:g} fF")
+    note(f"enable: {load_of(enable)[0]:.1f} fF on the x1 OAI21 that takes over the enable's loads, "
+         f"carry above the split: {load_of(carry)[0]:.1f} fF, within {args.x1_max_load_ff:g} fF")
 
     # each mapped gate computes its function, proved over all input values
     for gate in gates:
@@ -502,8 +541,8 @@ def main():
             if role != "LOW":
                 plan.append(f"connect {inst.getName()} {pin} {gate['inputs'][role]}")
         plan.append(f"connect {inst.getName()} {output_iterm(inst).getMTerm().getName()} {gate['output']}")
-    for iterm, net, _ in enable_loads:
-        plan.append(f"connect {iterm.getInst().getName()} {iterm.getMTerm().getName()} {enable}")
+    for iterm, output in moves:
+        plan.append(f"connect {iterm.getInst().getName()} {iterm.getMTerm().getName()} {output}")
     with open(args.plan, "w") as file:
         file.write("\n".join(plan) + "\n")
 
@@ -516,7 +555,7 @@ def main():
     # gates, clusters, distances and loads
     counts = collections.Counter(gate["function"] for gate in gates)
     note(f"gates: {len(gates)} ({', '.join(f'{function} {count}' for function, count in counts.items())})"
-         f"{', enable buffered' if buffered else ''}")
+         )
     for gate in gates:
         net_load, wire = load_of(gate["output"])
         inputs = " ".join(f"{pin}={gate['inputs'][role] if role != 'LOW' else 'tie'}"

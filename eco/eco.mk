@@ -11,6 +11,11 @@ ECO_LAYERS = M2-M4
 # an x1 spare drives up to this load estimate before a spare buffer takes the enable's loads: 23 fF breaks the
 # 320 ps slew limit at SS, and the estimate is taken before routing
 ECO_X1_MAX_LOAD_FF = 18
+# bits from this one up take their carry from the AND trees instead of the chain below (runs/eco1.rst)
+ECO_SPLIT_BIT = 16
+# threads of the ECO's sessions, pinned so that its route repeats, and apart from ROUTE_THREADS, which is a setting
+# of 1.2's routing stages
+ECO_THREADS = 6
 
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard model/*.py tb/*.sv tb/models/*.sv tests/cases/*)) design.json
@@ -43,35 +48,64 @@ $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.hash
 	FLOW_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" TMPDIR=/tmp \
 	  yosys -q -l $(ECO_DIR)/synth/synth.log -c flow/synth.tcl
 
-ECO_STAGE_SETTINGS = PLATFORM_DIR SYNTH_VT CLOCK_LAYERS ROUTE_THREADS ROUTE_END_ITERATION ROUTE_LAYER_ADJUSTMENT \
-  FILL_CELLS DESIGN SRF_MACRO SCRATCHPAD_MACRO ECO_LAYERS ECO_X1_MAX_LOAD_FF
+ECO_STAGE_SETTINGS = PLATFORM_DIR SYNTH_VT SIGNAL_LAYERS CLOCK_LAYERS ECO_THREADS ROUTE_END_ITERATION \
+  ROUTE_LAYER_ADJUSTMENT FILL_CELLS DESIGN SRF_MACRO SCRATCHPAD_MACRO ECO_LAYERS ECO_X1_MAX_LOAD_FF ECO_SPLIT_BIT ECO_KEEPOUT_UM \
+  ECO_KEEPOUT_ROUNDS ECO_NEIGHBOUR_UM
+
+# held shapes within this margin of a marker that the check finds after the route become obstructions for the
+# next route, for this many rounds at most
+ECO_KEEPOUT_UM = 0.05
+ECO_KEEPOUT_ROUNDS = 3
+# ECO nets whose wires pass this close to a marker are routed again with the nets that it names
+ECO_NEIGHBOUR_UM = 1.0
+
+ECO_ROUTE = FLOW_DIR=$(ECO_DIR) SIGNAL_LAYERS=$(ECO_LAYERS) CLOCK_LAYERS=$(ECO_LAYERS) ROUTE_THREADS=$(ECO_THREADS) \
+  openroad -threads $(ECO_THREADS) -exit -no_init -log $(ECO_DIR)/eco_route.log flow/eco_route.tcl
+ECO_WRITE = ECO_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(ECO_DIR)/write.log eco/write.tcl
+ECO_KEEPOUT = ECO_DIR=$(ECO_DIR) ECO_KEEPOUT_UM=$(ECO_KEEPOUT_UM) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) $(OPENROAD) -log $(ECO_DIR)/keepout.log eco/keepout.tcl
+
+# flow/eco_check.tcl reads eco.odb and the net list from its folder, so it is given the written database there
+ECO_CHECK = mkdir -p $(ECO_DIR)/check && ln -sf ../final.odb $(ECO_DIR)/check/eco.odb && \
+  LC_ALL=C sort -u $(ECO_DIR)/eco_nets_routed.txt > $(ECO_DIR)/check/eco_nets.txt && \
+  FLOW_DIR=$(ECO_DIR)/check ROUTE_THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -exit -no_init \
+    -log $(ECO_DIR)/check/eco_check.log flow/eco_check.tcl > /dev/null
 
 $(ECO_DIR)/eco.hash: FORCE $(FLOW_DIR)/final.gds
-	@$(STAMP) $@ $(FLOW_DIR)/final.odb eco/derive.py eco/apply.tcl eco/write.tcl eco/layers.py flow/wires.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/final.odb eco/derive.py eco/apply.tcl eco/keepout.tcl eco/write.tcl eco/layers.py flow/wires.tcl \
 	  flow/eco_route.tcl flow/eco_check.tcl flow/drc_tiling.tcl flow/extract.tcl flow/corners.tcl \
 	  flow/libraries.tcl flow/constraints.tcl flow/summary.tcl flow/stream.py $(SDC_FILE) \
 	  -- $(call settings,$(ECO_STAGE_SETTINGS))
 
 # the change from the netlist onto free spares, the changed nets' routes against every other wire held, the
-# database and DEF, extraction in a session of its own, then the GDS from the DEF; no cell is added or moved
+# database and DEF, extraction in a session of its own, then the GDS from the DEF; no cell is added or moved. The
+# incremental global route gave signal nets guides up to the clock layers' top, which the detailed router then
+# refused (DRT-0155), so both ranges are the ECO's while its nets are routed.
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.hash
 	@date +%s > $(ECO_DIR)/eco.start
-	rm -f $(ECO_DIR)/*.odb $(ECO_DIR)/plan.txt $(ECO_DIR)/eco_nets*.txt $(ECO_DIR)/final.*
+	rm -rf $(ECO_DIR)/*.odb $(ECO_DIR)/plan.txt $(ECO_DIR)/eco_nets*.txt $(ECO_DIR)/final.* $(ECO_DIR)/check \
+	  $(ECO_DIR)/keepouts.txt
 	$(OPENROAD_PYTHON) -log $(ECO_DIR)/derive.log eco/derive.py $(FLOW_DIR)/final.odb $(ECO_DIR)/plan.txt \
-	  $(ECO_DIR)/derive.txt $(ECO_DIR)/used_spares.txt --x1-max-load-ff $(ECO_X1_MAX_LOAD_FF)
-	ECO_START=$(FLOW_DIR)/final.odb ECO_DIR=$(ECO_DIR) ECO_LAYERS=$(ECO_LAYERS) \
-	  openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(ECO_DIR)/apply.log eco/apply.tcl
-	FLOW_DIR=$(ECO_DIR) SIGNAL_LAYERS=$(ECO_LAYERS) \
-	  openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(ECO_DIR)/eco_route.log flow/eco_route.tcl
-	cmp $(ECO_DIR)/eco_nets_planned.txt $(ECO_DIR)/eco_nets.txt
-	FLOW_DIR=$(ECO_DIR) openroad -threads $(ROUTE_THREADS) -exit -no_init -log $(ECO_DIR)/eco_check.log \
-	  flow/eco_check.tcl
-	ECO_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(ECO_DIR)/write.log eco/write.tcl
-	FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=final openroad -threads $(ROUTE_THREADS) -exit -no_init \
+	  $(ECO_DIR)/derive.txt $(ECO_DIR)/used_spares.txt --x1-max-load-ff $(ECO_X1_MAX_LOAD_FF) \
+	  --split-bit $(ECO_SPLIT_BIT)
+	ECO_START=$(FLOW_DIR)/final.odb ECO_DIR=$(ECO_DIR) ECO_LAYERS=$(ECO_LAYERS) ROUTE_THREADS=$(ECO_THREADS) \
+	  openroad -threads $(ECO_THREADS) -exit -no_init -log $(ECO_DIR)/apply.log eco/apply.tcl
+	$(ECO_ROUTE)
+	cp $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_nets_routed.txt
+	$(ECO_WRITE)
+	@rounds=0; until $(ECO_CHECK); do \
+	  rounds=$$((rounds + 1)); \
+	  if [ $$rounds -gt $(ECO_KEEPOUT_ROUNDS) ]; then echo "ECO: markers left after $(ECO_KEEPOUT_ROUNDS) rounds"; exit 1; fi; \
+	  echo "ECO: keep-out round $$rounds"; \
+	  KEEPOUT_STEP=add $(ECO_KEEPOUT) && $(ECO_ROUTE) && cat $(ECO_DIR)/eco_nets.txt >> $(ECO_DIR)/eco_nets_routed.txt && \
+	    KEEPOUT_STEP=remove $(ECO_KEEPOUT) && $(ECO_WRITE) || exit 1; \
+	done
+	LC_ALL=C sort -u $(ECO_DIR)/eco_nets_routed.txt | cmp - $(ECO_DIR)/eco_nets_planned.txt
+	FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=final ROUTE_THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -exit -no_init \
 	  -log $(ECO_DIR)/extract.log flow/extract.tcl
+	cat $(ECO_DIR)/eco_nets_planned.txt $(ECO_DIR)/eco_nets_bare.txt > $(ECO_DIR)/eco_nets_changed.txt
 	python3 eco/layers.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def \
-	  $(ECO_DIR)/eco_nets.txt --out $(ECO_DIR)/layers.txt > $(ECO_DIR)/layers.log
-	@echo "ECO took $$(( $$(date +%s) - $$(cat $(ECO_DIR)/eco.start) )) s on $(ROUTE_THREADS) threads, $(HOST_CPU)" \
+	  $(ECO_DIR)/eco_nets_changed.txt --out $(ECO_DIR)/layers.txt > $(ECO_DIR)/layers.log
+	@echo "ECO took $$(( $$(date +%s) - $$(cat $(ECO_DIR)/eco.start) )) s on $(ECO_THREADS) threads, $(HOST_CPU)" \
 	  | tee $(ECO_DIR)/eco_runtime.txt
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
@@ -174,3 +208,13 @@ eco-bench-wrap: $(ECO_DIR)/design.json
 	  > $(ECO_WRAP_DIR)/bench.log 2>&1
 	grep "^FAIL  bench" $(ECO_WRAP_DIR)/bench.log
 	grep -h "expected 1 [0-9] 9 ffffffff, got" $(ECO_WRAP_DIR)/signoff/bench/*.log | head -5
+
+# the worst setup paths through the used spares at SS and FF, for the run record
+.PHONY: eco-paths
+
+eco-paths:
+	for corner in SS FF; do \
+	  ECO_DIR=$(ECO_DIR) ECO_CORNER=$$corner $(OPENROAD) -log $(ECO_DIR)/eco_paths_$$corner.log eco/eco_paths.tcl \
+	    > /dev/null || exit 1; \
+	  grep "^ECO path" $(ECO_DIR)/eco_paths_$$corner.log; \
+	done

@@ -15,8 +15,8 @@ gds = "build/eco1/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change on spare cells: the ECO routes on M2 to M4 against every other wire held (runs/eco1.rst)"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on spare cells; the ECO routes on M2 to M4 against every other wire held, and its nets had no wire above M4 (runs/eco1.rst)"
 
 [[goal]]
 figure = "cells_added"
