@@ -4,7 +4,8 @@ Design review
 The table lists the faults that were found in the architecture plan before
 design work began (R1 to R10), the cases found after that (S1 to S5) and the
 findings of a review of the spare-cell fabric against the requirements and the
-specification alone (T1 to T9). Each
+specification alone (T1 to T9) and the faults found in the plan of release
+1.3's metal-only change (Q1 to Q5). Each
 row gives the case that fails, its severity, the fix adopted, and the testbench
 run or layout run that covers it. Testbench runs are named by their
 plusargs and layout runs by their flow step.
@@ -167,27 +168,38 @@ plusargs and layout runs by their flow step.
      - Not changed. A change of about 40 gates of the cluster's mix fits two
        clusters; a fix as wide as a 32-bit word takes the clusters along that
        word's datapath, and the specification's floorplan section states the
-       reach for the mix, not for any 40 gates.
-     - ``flow/spare_check.py`` in the placement stage (counts, distances)
+       reach for the mix, not for any 40 gates. Release 1.3 confirmed it: its
+       32-bit AND needed 21 NOR functions, and the three NOR2 and two AOI21 of
+       each cluster near the counter ran out, so 35 gates took five clusters
+       and four of them lie over 30 um from their inputs (worst 35.4 um).
+     - ``flow/spare_check.py`` in the placement stage (counts, distances);
+       ``runs/eco1.rst``
    * - T2
      - Two clusters within about 30 um is not met everywhere: the second
        nearest cluster is up to 50.8 um away at the ends of the SRF row and
        36.3 um above it, and only the nearest is checked.
      - medium
-     - Not changed; the second distance is reported, not checked.
-     - ``flow/spare_check.py`` (second-nearest figures)
+     - Not changed; the second distance is reported, not checked. Release
+       1.3 used five clusters, c0r1 to c1r3, all within 40 um of the counter.
+     - ``flow/spare_check.py`` (second-nearest figures); ``runs/eco1.rst``
    * - T3
      - A gate added on the stall, switch-enable or IR-decode paths, 30 um away
        and x1, costs tens of picoseconds, and no slack is reserved for it.
      - medium
      - Open. No routed-slack reserve is set for metal-only changes, and the
-       paths that cannot take one are not listed.
-     - none
+       paths that cannot take one are not listed. Release 1.3 met it: the
+       counter's enable, qualified in front of its 16-stage carry chain, missed
+       setup at SS by 88.8 ps, and ORing each chain net missed by 157.8 ps; a
+       split carry at bit 16 passed, with +107.5 ps on the worst path through a
+       spare.
+     - ``runs/eco1.rst`` (three forms, timed at SS)
    * - T4
      - No spare flops, so a fix that needs new state cannot be made in metal.
      - medium
      - Not changed, for the reasons in the specification's floorplan section;
        a spare flop with its clock tied would also stop ``flow/scan.py``.
+       Release 1.3 needed no new state. A spare flop would have let its
+       saturation be registered a cycle early, off the carry chain.
      - none
    * - T5
      - One ``TIELOx1`` drives the 42 inputs of its cluster on a
@@ -221,9 +233,55 @@ plusargs and layout runs by their flow step.
        of new gates to spares, the record of used spares, and repair, fill and
        antenna handling.
      - medium
-     - The integration notes give the steps of a change; no metal-only change
-       has been run, and the check stops on a used spare.
-     - none
+     - Release 1.3 defines it: ``eco/eco.mk`` maps the change onto free
+       spares by query, keeps every other wire, lists the kept layers in
+       ``[frozen]`` from a trial, writes the used spares, has no fill step,
+       and checks the spares against that list in ``eco/spare_check.py``.
+       The router needed both layer ranges narrowed and obstructions for the
+       markers that it misses against held wires.
+     - ``signoff run signoff/vc_cluster_eco1.toml`` (``frozen``, ``drc``,
+       ``routing``); ``runs/eco1.rst``
+   * - Q1
+     - ``[frozen]`` names the layers kept, and a list of the layers that the
+       change uses fails on its first spare input; a route that takes up a
+       touched net's whole wire changes every layer that its 1.2 wire used.
+     - high
+     - ``layers`` lists the kept layers, V4 and M5 to M9 with V5 to V8, from
+       a trial of three ranges on 1.2's database; the touched nets had no wire
+       above M4, and M2-M4 changes 7 masks.
+     - ``frozen`` of ``vc_cluster_eco1``; ``runs/eco1.rst``
+   * - Q2
+     - Extraction before the writes drops the router's patches from the GDS,
+       and a refill step does not apply to a block without metal fill.
+     - medium
+     - The database and DEF are written after the route, extraction runs in a
+       session of its own, and the GDS comes from that DEF; there is no
+       refill step.
+     - ``drc`` and ``frozen`` of ``vc_cluster_eco1``; ``nets_rerouted`` 74,
+       the listed ECO nets
+   * - Q3
+     - The placement stage's spare check fails every used spare, and editing
+       it changes 1.2's build; the four-state check reads the unpatched RTL.
+     - medium
+     - ``eco/spare_check.py`` accepts exactly the spares on the used list
+       with ``dont_touch``, and ``xcheck`` runs on the patched copy.
+     - ``make eco-own-checks``; ``make check-fault-eco-spares`` (an unlisted
+       spare off its tie net fails it)
+   * - Q4
+     - One patch for RTL and bench lets a bench check be removed while
+       ``lock`` passes.
+     - medium
+     - ``eco/tb.patch`` is apart from ``eco/rtl.patch``, from its own author,
+       and only adds tests.
+     - ``make eco-bench-wrap`` (the saturation tests fail on 1.2's RTL);
+       ``bench``, ``gatesim`` and ``mutants`` of ``vc_cluster_eco1``
+   * - Q5
+     - Without coverage and mutants of the ECO configuration in CI, a shorter
+       saturation test that lets a mutant live lands unseen.
+     - medium
+     - CI runs ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+       of ``vc_cluster_eco1`` (``make eco-bench-signoff``).
+     - CI at ``fddf1ae`` (724 s in all; that step's checks 53 s)
 
 Every testbench run named in the table passes in ``signoff run --only bench``,
 and the floorplan check passes in CI. For R9, the global route had no

@@ -362,6 +362,27 @@ database of release 1.2.
 
 .. include:: integration_spares.rst
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one metal-only change: the stall-cycle counter
+(register 9) saturates at 0xFFFF_FFFF instead of wrapping to zero (the
+interface document, configuration registers). Its base layers are 1.2's, so
+the top needs no new placement, and only the masks M1 to M4 and V1 to V3
+change. The ports, their pins and the outline are unchanged: the LEF in
+``views/eco1/`` is byte-equal to 1.2's, and the Liberty views differ from
+1.2's by under 1 ps in a few port arcs. ``make eco-read-views`` links eight
+copies from 1.3's views at SS, TT and FF, and every port group stays within
+its budget.
+
+The change took the 35 spares listed below (``eco/used_spares.txt``, written
+by ``eco/derive.py``) in clusters c0r1, c0r2, c0r3, c1r2 and c1r3. The
+other 745 gates of the fabric stay tied, and a later change can take them.
+``runs/eco1.rst`` gives the gates and their places.
+
+.. include:: ../eco/used_spares.txt
+   :literal:
+
 Flat timing
 -----------
 

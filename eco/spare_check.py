@@ -44,8 +44,13 @@ def untie(block, used):
             continue
         iterm = next(term for term in inst.getITerms() if term.isInputSignal())
         net = odb.dbNet_create(block, "untied_spare_input")
+        tie_net = iterm.getNet()
+        inst.setDoNotTouch(False)
+        tie_net.setDoNotTouch(False)
         iterm.disconnect()
         iterm.connect(net)
+        inst.setDoNotTouch(True)
+        tie_net.setDoNotTouch(True)
         print(f"spare_check: {inst.getName()}/{iterm.getMTerm().getName()} moved off {tie}")
         return
     raise ValueError("no unlisted spare gate to untie")

@@ -780,6 +780,38 @@ Sign-off runs of the session, each with its own output folder:
    * - ``make check-fault-flat-top`` on that build
      - flat top on a SPEF with one net left out
      - fails as it must (about 2.7 minutes)
+   * - ``make finish views`` at ``2df475f`` from an empty build folder (new
+       host, AMD EPYC), then ``signoff run signoff/vc_cluster.toml``
+     - synthesis to GDS and views, whole sign-off run
+     - SIGNOFF PASS, 30 passed; setup +20.8, hold +6.3 ps; views byte-equal to
+       the committed 1.2 views (``runs/eco1.rst``)
+   * - ECO trials on that build, ``M2-M3``, ``M2-M4``, ``M2-M5``
+     - ECO route and check
+     - M2-M3 refused by the global route (GRT-0029); M2-M4 7 masks, M2-M5 9
+       masks; first tries stopped on DRT-0155, DRT-0415 and on markers the
+       router missed (``runs/eco1.rst``)
+   * - ECO, enable qualified at the chain's foot (``2a4a991``'s form)
+     - ECO to extraction
+     - -88.8 / -291.0 ps at SS
+   * - ECO, each chain net ORed with all ones (not committed)
+     - ECO to extraction
+     - -157.8 / -658.8 ps at SS
+   * - ECO, carry split at bit 16 (``fddf1ae``)
+     - ECO to extraction, views
+     - +20.8 / 0 ps at SS, hold +6.3 ps at FF; 0 router markers after one
+       obstruction round
+   * - ``signoff run signoff/vc_cluster_eco1.toml --record``, first
+     - whole sign-off run
+     - SIGNOFF FAIL: ``frozen`` (V4, M5) and ``routing`` (M4 minimum area)
+       on vias the router put on 44 unread inputs
+   * - the same after ``eco/write.tcl`` takes single-pin wires off
+     - whole sign-off run
+     - SIGNOFF PASS, 30 passed; ``nets_rerouted`` 74, cells added, removed,
+       moved and resized 0
+   * - CI at ``fddf1ae``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass in 724 s, the ECO configuration's bench, coverage and mutants
+       among its steps
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

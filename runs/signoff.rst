@@ -838,7 +838,7 @@ seven rounds as pass A), extraction and ECO 229 s, finishing 184 s, views
 217 s, read-back 8 s, the whole sign-off run 1,042 s, IR at offset b 464 s
 and the own checks 93 s. Its whole run gave ``SIGNOFF PASS vc_cluster: 30 passed; not applicable: frozen, antenna, levels, faults``, with
 ``rebuilt`` passed (4 of 4 items): the views it built are byte-equal to the
-committed ones. IR at offset b 464B, and the own checks 93V. Every
+committed ones. IR at offset b passed at 1.83%, and every own check passed. Every
 database of the build is byte-equal to pass A's (``runs/rebuild.rst``), so
 the figures of pass A above are pass B's too. ``signoff run
 signoff/vc_cluster.toml --release --out build/signoff/release`` on pass B's

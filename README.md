@@ -8,6 +8,21 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
+Release 1.3 is in hand but not yet released: release 1.2 with one
+metal-only change, the stall-cycle counter (register 9) saturating at
+0xFFFF_FFFF, made on 35 of 1.2's spare cells by the ECO stage in `eco/`
+(`make eco1`; `runs/eco1.rst`). `rtl/`, `tb/`, `tests/cases/`, `model/`,
+`constraints/` and every input of 1.2's flow are unchanged; the RTL change and
+the test change are patches in `eco/` applied to a copy under `build/eco1`.
+On one build of this host, begun empty at `2df475f` with 1.2's flow inputs,
+`signoff run signoff/vc_cluster.toml` gave `SIGNOFF PASS vc_cluster: 30
+passed` and `signoff run signoff/vc_cluster_eco1.toml --record` on the ECO's
+database gave `SIGNOFF PASS vc_cluster_eco1: 30 passed` (`frozen` with no
+cell added, removed, moved or resized, 74 nets rerouted, V4 and M5 to M9
+unchanged; setup at SS +20.8 ps). The release procedure below was not run for
+1.3: neither pass A nor pass B, so the ECO's rebuild from a clean checkout
+is not shown, and no `--release` run was made.
+
 Release 1.2 is commit `cf538d9`. It is proven by a clean rebuild: pass A,
 `make signoff` at `2998786` in a fresh clone with an empty build folder,
 gave `SIGNOFF FAIL vc_cluster (not signed off): 29 passed; failed: rebuilt`,
@@ -57,6 +72,7 @@ on an older build:
 | 1.0 | `478bd23` | `make signoff` at `478bd23` on pass 4's build (pass 4 itself was `make signoff` at `bf4209a` from an empty build folder); `signoff run --release` at `478bd23`; CI at `478bd23` | first release |
 | 1.1 | `a6d692c` | the 1.1 pass (`make signoff` at `d1a41f2` from an empty build folder); on its build at `a6d692c`, the ECO stage onwards redone, `make signoff` and `signoff run --release`; CI at `71df62c`. Fails `rebuilt` from a clean checkout | scan chains stitched by clock-gate group, which removes 8,851 of 1.0's 9,207 shift-only hold buffers; a flavour swap for slew in the ECO stage |
 | 1.2 | `cf538d9` | pass A (`make signoff` at `2998786` from an empty build folder) and pass B (`make signoff` at `cf538d9` in a new fresh clone from an empty build folder); `signoff run --release` on pass B's build; CI at `cf538d9` | mirroring that repeats, so the release rebuilds; spare cells for metal-only changes; registers that feed an SRAM held by their pin; far clock sinks moved to a nearer leaf; slew margin 32%; the eight copies timed flat |
+| 1.3 | not released | the ECO's whole run, SIGNOFF PASS, on one build (see above); passes A and B not run | the stall-cycle counter saturates at all ones, a metal-only change on 35 spares (`eco/`) |
 
 The commits after `cf538d9` change only the README, the documents (the
 integration notes' generated tables and spare list among them, from pass A's
@@ -137,6 +153,24 @@ and SRAM power on the limits' figures, so both are estimates. "Pass A" is
 | Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes, pass B's views byte-equal to pass A's | pass B |
 | Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass A |
 
+### Release 1.3 (`vc_cluster_eco1`)
+
+Figures from the ECO's build (`make eco1` at `fddf1ae`, with `eco/write.tcl`
+as at the commit that records it) and `signoff run
+signoff/vc_cluster_eco1.toml --record` on it (`runs/eco1.rst`).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS from a clean checkout, `vc_cluster` still SIGNOFF PASS | SIGNOFF PASS, 30 passed, `rebuilt` and `frozen` among them; `vc_cluster` SIGNOFF PASS, 30 passed, on the same build; not yet from a clean checkout | the ECO's whole run |
+| Metal only | 0 cells added, removed, moved or resized; only the ECO's nets rerouted | 0, 0, 0, 0; `nets_rerouted` 74, the 74 nets that the stage lists | `frozen` and goals |
+| Frozen layers | base layers, placement, clock tree, ports, pins and outline kept; the kept layers listed | V4, M5 to M9 and V5 to V8 kept; M1 to M4 and V1 to V3 changed (7 masks) | `frozen`; `build/eco1/layers.txt` |
+| Setup at SS | within 5 ps of 1.2's +20.8 ps | +20.8 ps (1.2's worst path); +107.5 ps on the worst path through a spare | the ECO's whole run; `make eco-paths` |
+| Hold at SS, TT, FF, both modes | met | +19.2 / +13.1 / +6.3 ps; flat top of eight copies passes | the ECO's whole run; `make eco-flat-top` |
+| Saturation tests | fail on 1.2's RTL, pass on 1.3's RTL and netlist | 3 of 16 bench runs fail on 1.2's RTL (`make eco-bench-wrap`); `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `rtl` pass | the ECO's whole run; CI at `fddf1ae` |
+| Hand-off views | LEF byte-equal to 1.2's | equal; Liberty within 1 ps of 1.2's; read-back passes at SS, TT and FF | `make eco-views`, `make eco-read-views` |
+| Own checks on the ECO database | pass; the ECO spare check fails on a bad input | scan shift (9 chains), four-state reset on the patched copy, SLVT 7.4%, scan coverage, outline, 35 used spares as listed; `make check-fault-eco-spares` fails as it must | `make eco-own-checks` |
+| Static IR drop | at most 3% | 2.19% at offset a; IR_B at offset b | the ECO's whole run and its IR run at offset b |
+
 ## Status
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design
@@ -183,6 +217,39 @@ Closed for 1.2, and signed off at `cf538d9`:
 `signoff/pending` is empty. RTL freeze stands at `a7100bf`; no change to
 `rtl/`, `tb/`, `tests/cases/` or `constraints/` was needed for 1.2.
 
+Done for 1.3, not released:
+- the ECO stage (`eco/eco.mk`): the change derived from the netlist by query
+  and mapped onto the nearest free spares (`eco/derive.py`), applied with
+  `dont_touch` restored (`eco/apply.tcl`), routed by the kept-wire method of
+  the ECO stage on M2 to M4, markers that the router misses against held
+  wires mended by obstructions (`eco/keepout.tcl`), written before a separate
+  extraction, streamed from the DEF, and its views written; three forms were
+  timed, and the third, a carry split at bit 16, meets setup (`runs/eco1.rst`);
+- the RTL patch and, from its own author, the test patch (`eco/rtl.patch`,
+  `eco/tb.patch`); register 9 in the specification and the interface
+  document; the ECO configuration with its frozen table and goals; its own
+  checks and spare check with a bad input; its bench, coverage and mutants in
+  CI (passed at `fddf1ae` in 724 s); the plan's review findings Q1 to Q5 and
+  the updates of T1 to T4 and T9 in `doc/design_review.rst`.
+
+Open at 1.3:
+- 1.3 is not released: pass A and pass B of the release procedure were not
+  run, so `make signoff` with the ECO from a clean checkout, and the ECO's
+  repeatability across builds, are not shown; no `--release` run was made;
+- the spares over 30 um from their inputs: four of 35, worst 35.4 um, since
+  the clusters beside the counter hold five NOR-capable gates each;
+- the stage's own check of the written database found five markers that the
+  router had missed against held wires; the obstruction round cleared them
+  in every run so far, but the router's blindness to held special wires is
+  not understood;
+- the ECO leaves `_35060_` and its OR3 driving nothing, and the 1.2 chain
+  above bit 16 idle below its new carry;
+- the testbench cannot tell a write that also counts its own cycle's stall
+  from a correct write one cycle earlier (found by the test patch's author);
+  stalls forced before a segment's setup in four existing cases are dropped,
+  which the test patch leaves as it is, since mending it changes existing
+  tests.
+
 Open at release 1.2, none of them judged by sign-off:
 - the flat top takes the top's wires and clock as ideal, which is why no
   internal endpoint moved; a top with its own tree gives each copy's clock
@@ -225,7 +292,8 @@ Open at release 1.2, none of them judged by sign-off:
 | `flow/` | synthesis, floorplan, power grid, placement and later stages |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `views/` | the hand-off LEF and Liberty views, generated by `make commit-views` |
+| `views/` | the hand-off LEF and Liberty views, generated by `make commit-views`; 1.3's in `views/eco1/` (`make commit-eco-views`) |
+| `eco/` | release 1.3's metal-only change: RTL and test patches, the ECO stage and its checks, the list of used spares |
 | `doc/` | specification, interface, design review, verification, integration |
 | `runs/` | run table and records |
 
@@ -240,7 +308,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `4bf5509`, the records of
+It passed in a fresh clone with an empty HOME at `fddf1ae`, with the ECO
+configuration's bench, coverage and mutants, in 724 s, and at `4bf5509`, the records of
 release 1.2, in 764 s, at `cf538d9`, the release commit of 1.2, in 774 s on
 an AMD EPYC host, and at `5770295` in 1,288 s
 beside the 1.2 scratch run and the rebuild of 1.1. On the slower Intel Xeon
