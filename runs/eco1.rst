@@ -204,10 +204,19 @@ Both from sign-off's whole runs on this build: 1.2 with
      - 51.345 mW
    * - Static IR drop at offsets a, b
      - 2.19%, 1.83% (offset b from 1.2's pass B)
-     - 2.19%, IR_B
+     - 2.19%, 1.83%
 
 Not run or open
 ---------------
 
 - The second form's code was not committed; its figures come from its run.
-- The ECO was run on one build; pass B of the release was not run.
+- The ECO was run on one build, and its steps were run one by one (``make
+  eco1 eco-views eco-synth``, the two sign-off runs, ``make eco-own-checks``,
+  ``make eco-read-views``, ``make eco-flat-top``); ``make signoff`` with the
+  ECO in it has not run as a whole, and passes A and B of the release were
+  not run.
+- The reference model leaves register 9 to the testbench (it raises
+  ``ModelError`` on a read), so ``eco/rtl.patch`` has no model hunk; the test
+  patch changes the case generator, which writes the new commands.
+- ``eco/apply.tcl`` repeats the put-back of kept wires from
+  ``flow/eco.tcl``, which is frozen with 1.2's flow.

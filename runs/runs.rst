@@ -812,6 +812,13 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME
      - pass in 724 s, the ECO configuration's bench, coverage and mutants
        among its steps
+   * - ``make eco-flat-top``, ``make eco-read-views`` and IR at offset b on
+       the ECO's build
+     - flat top, read-back, IR
+     - pass; flat hold +30.3 / +17.6 / +8.4 ps; IR 1.83% at offset b
+   * - CI at ``f208e0b``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass in 813 s
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

@@ -165,11 +165,11 @@ signoff/vc_cluster_eco1.toml --record` on it (`runs/eco1.rst`).
 | Metal only | 0 cells added, removed, moved or resized; only the ECO's nets rerouted | 0, 0, 0, 0; `nets_rerouted` 74, the 74 nets that the stage lists | `frozen` and goals |
 | Frozen layers | base layers, placement, clock tree, ports, pins and outline kept; the kept layers listed | V4, M5 to M9 and V5 to V8 kept; M1 to M4 and V1 to V3 changed (7 masks) | `frozen`; `build/eco1/layers.txt` |
 | Setup at SS | within 5 ps of 1.2's +20.8 ps | +20.8 ps (1.2's worst path); +107.5 ps on the worst path through a spare | the ECO's whole run; `make eco-paths` |
-| Hold at SS, TT, FF, both modes | met | +19.2 / +13.1 / +6.3 ps; flat top of eight copies passes | the ECO's whole run; `make eco-flat-top` |
+| Hold at SS, TT, FF, both modes | met | +19.2 / +13.1 / +6.3 ps alone; +30.3 / +17.6 / +8.4 ps in the flat top of eight copies, both modes | the ECO's whole run; `make eco-flat-top` |
 | Saturation tests | fail on 1.2's RTL, pass on 1.3's RTL and netlist | 3 of 16 bench runs fail on 1.2's RTL (`make eco-bench-wrap`); `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `rtl` pass | the ECO's whole run; CI at `fddf1ae` |
 | Hand-off views | LEF byte-equal to 1.2's | equal; Liberty within 1 ps of 1.2's; read-back passes at SS, TT and FF | `make eco-views`, `make eco-read-views` |
 | Own checks on the ECO database | pass; the ECO spare check fails on a bad input | scan shift (9 chains), four-state reset on the patched copy, SLVT 7.4%, scan coverage, outline, 35 used spares as listed; `make check-fault-eco-spares` fails as it must | `make eco-own-checks` |
-| Static IR drop | at most 3% | 2.19% at offset a; IR_B at offset b | the ECO's whole run and its IR run at offset b |
+| Static IR drop | at most 3% | 2.19% at offset a; 1.83% at offset b | the ECO's whole run and its IR run at offset b |
 
 ## Status
 
@@ -308,7 +308,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `fddf1ae`, with the ECO
+It passed in a fresh clone with an empty HOME at `f208e0b` in 813 s and at `fddf1ae`, with the ECO
 configuration's bench, coverage and mutants, in 724 s, and at `4bf5509`, the records of
 release 1.2, in 764 s, at `cf538d9`, the release commit of 1.2, in 774 s on
 an AMD EPYC host, and at `5770295` in 1,288 s
