@@ -1,4 +1,4 @@
-"""usage: openroad -python -exit -no_init eco/derive.py DATABASE PLAN REPORT SPARES [--x1-max-load-ff FF]
+"""usage: openroad -python -exit -no_init eco/derive.py DATABASE PLAN REPORT SPARES --x1-max-load-ff FF --split-bit N
 
 Derives the saturating stall counter from the netlist of DATABASE and maps it onto free spare cells. PLAN lists the
 edits for eco/apply.tcl, REPORT the gates, spares, distances and load estimates, SPARES the used spare cells.
@@ -33,14 +33,12 @@ MAPPINGS = {
     "inv": [("INVx1", {"A": "x"}, 0.0), ("NAND2x1", {"A": "x", "B": "x"}, 4.0),
             ("NOR2x1", {"A": "x", "B": "x"}, 4.0)],
     "oai": [("OAI21x1", {"A1": "x", "A2": "y", "B": "z"}, 0.0)],
-    "buf": [("BUFx4f", {"A": "x"}, 0.0), ("BUFx2", {"A": "x"}, 20.0)],
 }
 EXPECTED = {
     "nor": lambda v: ~(v["x"] | v["y"]),
     "nand": lambda v: ~(v["x"] & v["y"]),
     "inv": lambda v: ~v["x"],
     "oai": lambda v: ~((v["x"] | v["y"]) & v["z"]),
-    "buf": lambda v: v["x"],
 }
 X1 = re.compile(r"x1_ASAP7")
 
@@ -51,7 +49,6 @@ class Liberty:
     def __init__(self, platform, vts):
         self.functions = {}
         self.caps = {}
-        self.outputs = {}
         names = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
         files = []
         for vt in vts:

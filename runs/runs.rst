@@ -819,6 +819,17 @@ Sign-off runs of the session, each with its own output folder:
    * - CI at ``f208e0b``
      - ``.ci/run`` in a fresh clone with an empty HOME
      - pass in 813 s
+   * - ``make eco-bench-signoff`` on the patched copy (before the first ECO)
+     - lock, design, bench, coverage, mutants of ``vc_cluster_eco1``
+     - pass (bench 16 of 16, mutants 2 of 2)
+   * - ``make eco-bench-wrap``: the patched bench on 1.2's RTL
+     - bench
+     - fails as it must: 13 of 16, ``ring`` and both ``random`` runs
+       (``runs/eco1.rst``)
+   * - ``make -n signoff`` on the ECO's build, started by mistake
+     - read-back, 1.2's whole sign-off run, part of its IR run at offset b
+     - stopped; its whole run gave SIGNOFF PASS with the same figures, and
+       nothing from it was committed
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
