@@ -393,22 +393,22 @@ def main():
             terms.append({"net": net.getName(), "place": centre(output_iterm(bits[index])), "inverted": True,
                           "bits": 1, "low": index < args.split_bit})
 
+    def place(function, inputs, target):
+        inst, cluster, spot, pins = take(function, target)
+        name = f"eco1_{inst.getName()}"
+        gates.append({"function": function, "inst": inst, "cluster": cluster, "pins": pins, "inputs": inputs,
+                      "output": name, "target": target, "place": spot})
+        return name, spot
+
     def combine(first, second):
         function = "nor" if first["inverted"] else "nand"
-        place = mean([first["place"], second["place"]])
-        inst, cluster, spot, pins = take(function, place)
-        name = f"eco1_{inst.getName()}"
-        gates.append({"function": function, "inst": inst, "cluster": cluster, "pins": pins,
-                      "inputs": {"x": first["net"], "y": second["net"]}, "output": name,
-                      "target": place, "place": spot})
+        name, spot = place(function, {"x": first["net"], "y": second["net"]},
+                           mean([first["place"], second["place"]]))
         return {"net": name, "place": spot, "inverted": not first["inverted"], "bits": first["bits"] + second["bits"],
                 "low": first["low"]}
 
     def invert(term):
-        inst, cluster, spot, pins = take("inv", term["place"])
-        name = f"eco1_{inst.getName()}"
-        gates.append({"function": "inv", "inst": inst, "cluster": cluster, "pins": pins,
-                      "inputs": {"x": term["net"]}, "output": name, "target": term["place"], "place": spot})
+        name, spot = place("inv", {"x": term["net"]}, term["place"])
         return {"net": name, "place": spot, "inverted": not term["inverted"], "bits": term["bits"], "low": term["low"]}
 
     # one AND tree for the bits below the split and one above; in each, terms out of step with the rest go
@@ -434,13 +434,6 @@ def main():
     halves = [reduce([t for t in terms if t["low"]]), reduce([t for t in terms if not t["low"]])]
     if sum(t["bits"] for t in halves) != WIDTH:
         raise ValueError(f"the AND trees cover {sum(t['bits'] for t in halves)} bits, expected {WIDTH}")
-
-    def place(function, inputs, target, places=()):
-        inst, cluster, spot, pins = take(function, target)
-        name = f"eco1_{inst.getName()}"
-        gates.append({"function": function, "inst": inst, "cluster": cluster, "pins": pins, "inputs": inputs,
-                      "output": name, "target": target, "place": spot})
-        return name, spot
 
     # the split: the carry net into the bits above it, which the upper bits then take from a net of their own
     split = None

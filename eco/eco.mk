@@ -8,8 +8,8 @@ ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco1
 
 # layers that the ECO's route may use, from the trial in runs/eco1.rst
 ECO_LAYERS = M2-M4
-# an x1 spare drives up to this load estimate before a spare buffer takes the enable's loads: 23 fF breaks the
-# 320 ps slew limit at SS, and the estimate is taken before routing
+# an x1 spare may drive up to this load estimate, and the stage stops on a larger one: 23 fF breaks the 320 ps
+# slew limit at SS, and the estimate is taken before routing
 ECO_X1_MAX_LOAD_FF = 18
 # bits from this one up take their carry from the AND trees instead of the chain below (runs/eco1.rst)
 ECO_SPLIT_BIT = 16
@@ -56,7 +56,7 @@ ECO_STAGE_SETTINGS = PLATFORM_DIR SYNTH_VT SIGNAL_LAYERS CLOCK_LAYERS ECO_THREAD
 # next route, for this many rounds at most
 ECO_KEEPOUT_UM = 0.05
 ECO_KEEPOUT_ROUNDS = 3
-# ECO nets whose wires pass this close to a marker are routed again with the nets that it names
+# ECO nets with a cell this close to a marker are routed again with the nets that it names
 ECO_NEIGHBOUR_UM = 1.0
 
 ECO_ROUTE = FLOW_DIR=$(ECO_DIR) SIGNAL_LAYERS=$(ECO_LAYERS) CLOCK_LAYERS=$(ECO_LAYERS) ROUTE_THREADS=$(ECO_THREADS) \

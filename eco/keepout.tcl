@@ -141,7 +141,7 @@ foreach {type sources bbox} $lines {
   }
 }
 if {[llength $boxes] == 0} {
-  error "ECO: no held shape found beside the markers"
+  error "ECO: no marker read from check/eco_check_drc.rpt"
 }
 
 foreach name [lsort -unique $again] {

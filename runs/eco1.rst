@@ -220,3 +220,12 @@ Not run or open
   patch changes the case generator, which writes the new commands.
 - ``eco/apply.tcl`` repeats the put-back of kept wires from
   ``flow/eco.tcl``, which is frozen with 1.2's flow.
+- After the runs, ``eco/derive.py`` lost an unused buffer mapping and its
+  gate placement went into one helper; on 1.2's final database its plan,
+  report and list of used spares are byte-equal to those of the run. A
+  message of ``eco/keepout.tcl`` and two comments of ``eco/eco.mk`` were
+  corrected; the stage was not run again with them.
+- The stage stops when an x1 spare's load estimate exceeds
+  ``ECO_X1_MAX_LOAD_FF``, where a spare buffer could take the load; the
+  largest estimate here was 14.0 fF, so no buffer was needed, and the
+  buffering is not written.
