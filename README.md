@@ -244,6 +244,11 @@ Open at 1.3:
   not understood;
 - the ECO leaves `_35060_` and its OR3 driving nothing, and the 1.2 chain
   above bit 16 idle below its new carry;
+- the stage stops, rather than adding a spare buffer, when an x1 spare's load
+  estimate exceeds 18 fF (the largest here was 14.0 fF); `eco/derive.py` was
+  tidied after the runs, its output byte-equal on 1.2's database;
+- the views rule and the kept-wire put-back are repeated in `eco/` from the
+  Makefile and `flow/eco.tcl`, which stay frozen with 1.2's flow;
 - the testbench cannot tell a write that also counts its own cycle's stall
   from a correct write one cycle earlier (found by the test patch's author);
   stalls forced before a segment's setup in four existing cases are dropped,
