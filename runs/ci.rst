@@ -1,8 +1,9 @@
 CI: time by step, and repeated work cut
 =======================================
 
-CI runs ``.ci/run`` in a fresh clone with an empty HOME and the shared folder
-beside it, and ``.ci/run`` runs ``make ci``: ``bench-signoff``, ``place``
+CI runs ``.ci/run`` in a fresh clone with an empty HOME and the lock's source
+folder (``LOCK_SOURCE`` below: the folder whose ``lock/`` sign-off's ``lock``
+check compares with the project's copies) beside it, and ``.ci/run`` runs ``make ci``: ``bench-signoff``, ``place``
 (synthesis, floorplan, power grid and placement), ``check-floorplan``,
 ``check-floorplan-rotated``, ``early-signoff`` and ``own-checks-placed``. Every
 line of the CI log was stamped with the seconds since the start, and each
@@ -21,7 +22,7 @@ changes of this record: the same files committed once in a scratch
 repository and cloned from there, without this record. Each run was::
 
    git clone CHECKOUT ci/main
-   cp -r SHARED ci/shared
+   cp -r LOCK_SOURCE ci/
    cd ci/main && HOME=$(mktemp -d) .ci/run
 
 Grid checked twice

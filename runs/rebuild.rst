@@ -2,7 +2,7 @@ Rebuilding a release
 ====================
 
 Release 1.1 did not rebuild. ``make signoff`` at ``bb71b49``, whose flow
-inputs are those of ``a6d692c``, in a fresh clone with the shared folder
+inputs are those of ``a6d692c``, in a fresh clone with the lock's source folder
 beside it and an empty build folder, on a host with an AMD EPYC CPU and 15
 cores, gave ``SIGNOFF FAIL vc_cluster (not signed off): 29 passed; failed:
 rebuilt``. The committed Liberty views differed from the rebuilt ones in about

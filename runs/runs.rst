@@ -380,7 +380,7 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME
      - pass in 1,081 s
    * - third pass: ``make signoff`` at ``f8b51c6`` in a fresh clone, empty build
-       folder, shared folder beside it
+       folder, lock's source folder beside it
      - synthesis to GDS, views, read-back, whole run, IR at offset b, own
        checks
      - SIGNOFF FAIL, 26 passed; failed: routing (21 violations on the ECO's
@@ -450,14 +450,14 @@ Sign-off runs of the session, each with its own output folder:
      - ``.ci/run`` in a fresh clone with an empty HOME, beside the fourth pass
      - pass in 1,294 s
    * - ``signoff run --release`` on the third pass's build (clone at
-       ``f8b51c6``, views committed after it, no shared folder beside it)
+       ``f8b51c6``, views committed after it, no lock's source folder beside it)
      - the release bars, whole run
      - SIGNOFF FAIL: routing (the 21 violations), electrical (the clone's stale
        pending row), record (no ``runs/signoff.csv``); lock not applicable;
        rebuilt passes; no bar beyond the whole run's appeared
        (``runs/excerpts/release_probe_pass3.txt``)
    * - fourth pass: ``make signoff`` at ``bf4209a`` in a fresh clone, empty
-       build folder, shared folder beside it
+       build folder, lock's source folder beside it
      - synthesis to GDS, views, read-back, whole run, IR at offset b, own
        checks
      - SIGNOFF FAIL, 27 passed; failed: routing (stale pending row only, no

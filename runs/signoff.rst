@@ -273,7 +273,7 @@ Third pass, at ``f8b51c6``
 --------------------------
 
 ``make signoff`` ran uninterrupted at ``f8b51c6`` in a fresh clone whose build
-folder started empty, with a copy of the shared folder beside it, so the lock
+folder started empty, with a copy of the lock's source folder beside it, so the lock
 check compared and passed. Nothing was pulled into the clone while it ran. It
 started at 22:16 UTC; placement took 634 s, the tree and its repair 2,950 s,
 global route 883 s, detailed route 6,681 s on 10 threads (17,028 violations
@@ -408,7 +408,7 @@ Fourth pass, at ``bf4209a``
 ---------------------------
 
 ``make signoff`` ran uninterrupted at ``bf4209a`` in a fresh clone whose build
-folder started empty, with a copy of the shared folder beside it; nothing was
+folder started empty, with a copy of the lock's source folder beside it; nothing was
 pulled into the clone while it ran, and CI passed at that commit. It started
 at 03:42 UTC and took 243 minutes: placement 859 s, the tree and its repair
 2,930 s, global route 1,154 s, detailed route 6,567 s on 10 threads (16,935
@@ -566,7 +566,7 @@ passed (1.82%), and every own check passed
    SIGNOFF PASS vc_cluster: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``signoff run signoff/vc_cluster.toml --release`` at the same commit, on the
-same build and with the shared folder beside the clone, gave SIGNOFF PASS, 30
+same build and with the lock's source folder beside the clone, gave SIGNOFF PASS, 30
 passed (``runs/excerpts/release_478bd23.txt``). Its first start was killed by
 the kernel's out-of-memory killer after 7 minutes, while it, ``make
 signoff``'s own run and CI ran together; it was started again with its
@@ -578,8 +578,8 @@ Release 1.1: the pass at ``d1a41f2``
 ------------------------------------
 
 ``make signoff`` at ``d1a41f2`` (which had landed with CI green) ran
-uninterrupted in a fresh clone with an empty build folder and the shared
-folder beside it, detailed routing on 14 threads. Beside it ran CI at
+uninterrupted in a fresh clone with an empty build folder and the lock's
+source folder beside it, detailed routing on 14 threads. Beside it ran CI at
 ``71df62c`` during the tree and global route, short probes of 4 threads or
 fewer, and, beside its whole sign-off run, the record run below. It took
 17,907 s (``runs/excerpts/signoff_pass_1.1.txt``): placement 1,082 s, tree and
@@ -652,7 +652,7 @@ passed on the final database, scan shift through the nine chains included
 (``runs/excerpts/signoff_release_1.1.txt``). ``signoff run
 signoff/vc_cluster.toml --release --out build/signoff/release`` at the same
 commit, on the same build and with
-the shared folder beside the clone, gave SIGNOFF PASS, 30 passed, in 2,480 s
+the lock's source folder beside the clone, gave SIGNOFF PASS, 30 passed, in 2,480 s
 beside that run (``runs/excerpts/release_a6d692c.txt``). CI had passed at
 ``71df62c``, whose CI-run inputs ``a6d692c`` leaves unchanged apart from the
 ECO stage's, which CI does not run.
@@ -775,7 +775,7 @@ Release 1.2: pass A
 -------------------
 
 ``make signoff`` at ``2998786`` in a fresh clone with an empty build folder
-and the shared folder beside it (AMD EPYC, 15 cores), uninterrupted, with CI,
+and the lock's source folder beside it (AMD EPYC, 15 cores), uninterrupted, with CI,
 the flat top and the record run beside parts of it, took 7,355 s: synthesis
 79 s, floorplan 3 s, grid 1 s, placement 376 s, tree and repair 690 s, global
 route and repair 447 s (4 threads each), detailed route 3,767 s on 14 threads
@@ -829,7 +829,7 @@ Release 1.2: pass B and the release run
 ---------------------------------------
 
 ``make signoff`` at ``cf538d9``, the commit of pass A's views and record, in a
-new fresh clone with a build folder of its own, empty, and the shared folder
+new fresh clone with a build folder of its own, empty, and the lock's source folder
 beside it (AMD EPYC, 15 cores), uninterrupted, beside CI at ``cf538d9`` and
 the flat top on pass A's build, took 7,834 s: synthesis 96 s, floorplan
 3 s, grid 2 s, placement 478 s, tree and repair 689 s, global route and

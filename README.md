@@ -30,7 +30,7 @@ since the views committed then were 1.1's, with IR at offset b and every own
 check passing; its views were committed with `make commit-views` and its
 `signoff run --record` figures as `runs/signoff.csv`, which together make the
 release commit. Pass B, `make signoff` at `cf538d9` in a new fresh clone
-with a build folder of its own, empty, and the shared folder beside it, gave
+with a build folder of its own, empty, and the lock's source folder beside it, gave
 `SIGNOFF PASS vc_cluster: 30 passed`, with `rebuilt` among the passed checks, IR at offset b and
 every own check passing; `signoff run --release`
 there gave `SIGNOFF PASS vc_cluster: 30 passed` as well (`runs/signoff.rst`, `runs/rebuild.rst`).
@@ -56,13 +56,16 @@ A release is made in this order, and no stage of the release build is redone
 on an older build:
 
 1. Pass A: `make signoff` from an empty build folder at a landed commit.
-2. `make commit-views` and `signoff run signoff/vc_cluster.toml --record` on
-   pass A's build; the views and `runs/signoff.csv` committed make the
-   release commit.
+2. `make commit-views commit-eco-views`, `signoff run
+   signoff/vc_cluster.toml --record` and `signoff run
+   signoff/vc_cluster_eco1.toml --record` on pass A's build; the views, the
+   list of used spares and `runs/signoff.csv` committed make the release
+   commit.
 3. Pass B: `make signoff` at the release commit in a new fresh clone, its
-   build folder its own and empty, with the shared folder beside it. It must
-   give SIGNOFF PASS with `rebuilt` passed, and `signoff run --release` runs
-   there.
+   build folder its own and empty, with the lock's source folder beside it (the folder whose `lock/` the
+   `lock` check compares with the project's copies). Both
+   configurations must give SIGNOFF PASS with `rebuilt` passed, and
+   `signoff run --release` runs there on each.
 4. If pass B fails `rebuilt`, `python3 scripts/compare_builds.py` on the two
    flow folders names the first stage where they part; that stage is fixed
    and both passes are run again.
