@@ -154,7 +154,8 @@ Tests
 
 ``eco/tb.patch`` (its own author) adds the saturation tests to the ``ring``
 and ``random`` cases, since the bench allows 12 runs. On the 1.2 RTL with the
-patched bench (``make eco-bench-wrap``), ``bench`` fails 13 of 16:
+patched bench (``make eco-bench-wrap``), ``bench`` fails: 13 of 16 items pass, and the ``ring`` run and both
+``random`` runs fail (``build/eco1_wrap/bench.log``):
 
 ::
 

@@ -824,7 +824,8 @@ Sign-off runs of the session, each with its own output folder:
      - pass (bench 16 of 16, mutants 2 of 2)
    * - ``make eco-bench-wrap``: the patched bench on 1.2's RTL
      - bench
-     - fails as it must: 13 of 16, ``ring`` and both ``random`` runs
+     - fails as it must: 13 of 16 items pass, ``ring`` and both ``random`` runs
+       fail
        (``runs/eco1.rst``)
    * - ``make -n signoff`` on the ECO's build, started by mistake
      - read-back, 1.2's whole sign-off run, part of its IR run at offset b
