@@ -831,6 +831,20 @@ Sign-off runs of the session, each with its own output folder:
      - read-back, 1.2's whole sign-off run, part of its IR run at offset b
      - stopped; its whole run gave SIGNOFF PASS with the same figures, and
        nothing from it was committed
+   * - release 1.3, pass A: ``make signoff`` at ``b38f9a7`` in a fresh clone
+       with an empty build folder (AMD EPYC)
+     - 1.2 from synthesis to GDS, its views, read-back, whole run, IR at
+       offset b and own checks; then the ECO, its views, read-back, whole
+       run, IR at offset b and own checks
+     - about 9,950 s; detailed route 3,742 s on 14 threads, ECO stage 522 s on 6;
+       ``vc_cluster`` SIGNOFF PASS, 30 passed; ``vc_cluster_eco1`` SIGNOFF
+       PASS, 31 passed, ``rebuilt`` and ``frozen`` among them; IR 1.83% at
+       offset b and every own check pass on both; databases, views and spare
+       list byte-equal to the ECO's first build (``runs/signoff.rst``)
+   * - ``signoff run --record`` on pass A's build, both configurations
+     - whole sign-off runs
+     - SIGNOFF PASS, 29 and 30 passed, beside pass A's whole runs;
+       ``runs/signoff.csv`` unchanged
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
@@ -851,5 +865,6 @@ release build's (``signoff_release_1.1.txt``), the release run
 at ``71df62c``; for release 1.2 the lines of pass A (``signoff_passA_1.2.txt``),
 of pass B, the release run and the comparison of the two builds
 (``signoff_passB_1.2.txt``), and of the rebuild of 1.1, the scratch run and CI
-(``rebuild_scratch_1.2.txt``). They are copied from
+(``rebuild_scratch_1.2.txt``); for release 1.3 the stage times, verdicts
+and record runs of pass A (``signoff_passA_1.3.txt``). They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

@@ -843,3 +843,41 @@ database of the build is byte-equal to pass A's (``runs/rebuild.rst``), so
 the figures of pass A above are pass B's too. ``signoff run
 signoff/vc_cluster.toml --release --out build/signoff/release`` on pass B's
 build, beside its whole run, gave ``SIGNOFF PASS vc_cluster: 30 passed`` (1,123 s).
+
+Release 1.3: pass A
+-------------------
+
+``make signoff`` at ``b38f9a7`` in a fresh clone with an empty build folder
+and the lock's source folder beside it (AMD EPYC, 15 cores), uninterrupted,
+with the two record runs beside parts of it, took about 9,950 s (05:39 to 08:25
+UTC): synthesis 97 s, floorplan 3 s, grid 2 s, placement 441 s, tree and
+repair 788 s, global route and repair 562 s (4 threads each), detailed route
+3,742 s on 14 threads (the same seven rounds as 1.2's passes), extraction and
+ECO 206 s, finishing 174 s, views 211 s, read-back 5 s, 1.2's whole sign-off
+run 1,034 s, its IR at offset b 363 s, its own checks 91 s; then the ECO and
+its views 827 s (the ECO stage 522 s on 6 threads), the ECO's read-back 6 s,
+its whole sign-off run 917 s, its IR at offset b 380 s and its own checks
+88 s (``build/flow/signoff_runtime.txt``).
+
+1.2's whole run gave ``SIGNOFF PASS vc_cluster: 30 passed; not applicable:
+frozen, antenna, levels, faults`` and the ECO's ``SIGNOFF PASS
+vc_cluster_eco1: 31 passed; not applicable: antenna, levels, faults``, with
+``rebuilt`` and ``frozen`` passed; IR at offset b passed at 1.83% on both
+databases, and every own check passed on both, the 1.2 spare check on 1.2's
+database and the ECO spare check on the ECO's. The figures equal those of
+the ECO's first build (``runs/eco1.rst``): setup +20.8 / +170.0 / +222.6 ps
+and hold +19.2 / +13.1 / +6.3 ps at SS / TT / FF for 1.3, ``nets_rerouted``
+74, cells added, removed, moved and resized 0, 471.9 mm of wire, 618,504
+vias, 51.345 mW.
+
+1.2's final database, 1.2's views, the ECO's final database, 1.3's views and
+the list of used spares are byte-equal to those of the ECO's first build and
+to the committed files; the two GDS files differ from that build's only in
+the dates of their library and structure records. ``signoff run
+signoff/vc_cluster.toml --record`` (07:23 to 07:40, beside 1.2's whole run)
+gave ``SIGNOFF PASS vc_cluster: 29 passed``, and ``signoff run
+signoff/vc_cluster_eco1.toml --record`` (beside the ECO's whole run, ended
+08:17) ``SIGNOFF PASS vc_cluster_eco1: 30 passed``; each wrote its 19
+figures to ``runs/signoff.csv``, which came out unchanged. ``make
+commit-views commit-eco-views`` on the build changed no file. The release
+commit is therefore the commit that adds this record.

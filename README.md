@@ -8,20 +8,21 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-Release 1.3 is in hand but not yet released: release 1.2 with one
-metal-only change, the stall-cycle counter (register 9) saturating at
-0xFFFF_FFFF, made on 35 of 1.2's spare cells by the ECO stage in `eco/`
-(`make eco1`; `runs/eco1.rst`). `rtl/`, `tb/`, `tests/cases/`, `model/`,
-`constraints/` and every input of 1.2's flow are unchanged; the RTL change and
-the test change are patches in `eco/` applied to a copy under `build/eco1`.
-On one build of this host, begun empty at `2df475f` with 1.2's flow inputs,
-`signoff run signoff/vc_cluster.toml` gave `SIGNOFF PASS vc_cluster: 30
-passed` and `signoff run signoff/vc_cluster_eco1.toml --record` on the ECO's
-database gave `SIGNOFF PASS vc_cluster_eco1: 30 passed` (`frozen` with no
-cell added, removed, moved or resized, 74 nets rerouted, V4 and M5 to M9
-unchanged; setup at SS +20.8 ps). The release procedure below was not run for
-1.3: neither pass A nor pass B, so the ECO's rebuild from a clean checkout
-is not shown, and no `--release` run was made.
+Release 1.3 is release 1.2 with one metal-only change, the stall-cycle
+counter (register 9) saturating at 0xFFFF_FFFF, made on 35 of 1.2's spare
+cells by the ECO stage in `eco/` (`make eco1`; `runs/eco1.rst`). `rtl/`,
+`tb/`, `tests/cases/`, `model/`, `constraints/` and every input of 1.2's
+flow are unchanged; the RTL change and the test change are patches in `eco/`
+applied to a copy under `build/eco1`. Pass A of its release, `make signoff`
+at `b38f9a7` in a fresh clone with an empty build folder, rebuilt 1.2, ran
+the ECO on it and gave `SIGNOFF PASS vc_cluster: 30 passed` and `SIGNOFF
+PASS vc_cluster_eco1: 31 passed` (`frozen` with no cell added, removed,
+moved or resized, 74 nets rerouted, V4 and M5 to M9 unchanged; `rebuilt`
+passed; setup at SS +20.8 ps), with IR at offset b and every own check
+passing on both databases. Its views of both releases, its list of used
+spares and both record runs' `runs/signoff.csv` were byte-equal to those
+committed, so the release commit adds only this record (`runs/signoff.rst`).
+Pass B at the release commit is the remaining step of the procedure below.
 
 Release 1.2 is commit `cf538d9`. It is proven by a clean rebuild: pass A,
 `make signoff` at `2998786` in a fresh clone with an empty build folder,
