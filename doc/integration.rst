@@ -365,8 +365,8 @@ database of release 1.2.
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with one metal-only change: the stall-cycle counter
-(register 9) saturates at 0xFFFF_FFFF instead of wrapping to zero (the
+Release 1.3, commit ``afcc8fd``, is release 1.2 with one metal-only change:
+the stall-cycle counter (register 9) saturates at 0xFFFF_FFFF instead of wrapping to zero (the
 interface document, configuration registers). Its base layers are 1.2's, so
 the top needs no new placement, and only the masks M1 to M4 and V1 to V3
 change. The ports, their pins and the outline are unchanged: the LEF in

@@ -211,11 +211,13 @@ Not run or open
 ---------------
 
 - The second form's code was not committed; its figures come from its run.
-- The ECO was run on one build, and its steps were run one by one (``make
-  eco1 eco-views eco-synth``, the two sign-off runs, ``make eco-own-checks``,
-  ``make eco-read-views``, ``make eco-flat-top``); ``make signoff`` with the
-  ECO in it has not run as a whole, and passes A and B of the release were
-  not run.
+- The figures of this record come from the ECO's first build, whose steps
+  were run one by one (``make eco1 eco-views eco-synth``, the two sign-off
+  runs, ``make eco-own-checks``, ``make eco-read-views``, ``make
+  eco-flat-top``). ``make signoff`` with the ECO in it then ran as a whole in
+  pass A (``b38f9a7``) and pass B (``afcc8fd``) of the release, each from an
+  empty build folder, with the same figures (``runs/signoff.rst``);
+  ``make eco-flat-top`` and ``make eco-bench-wrap`` were not run again there.
 - The reference model leaves register 9 to the testbench (it raises
   ``ModelError`` on a read), so ``eco/rtl.patch`` has no model hunk; the test
   patch changes the case generator, which writes the new commands.

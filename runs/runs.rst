@@ -845,6 +845,23 @@ Sign-off runs of the session, each with its own output folder:
      - whole sign-off runs
      - SIGNOFF PASS, 29 and 30 passed, beside pass A's whole runs;
        ``runs/signoff.csv`` unchanged
+   * - CI at ``afcc8fd``, the release commit of 1.3
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside pass B's
+       synthesis and placement, on the replaced host
+     - pass in 725 s (``runs/excerpts/ci_afcc8fd.txt``)
+   * - release 1.3, pass B: ``make signoff`` at ``afcc8fd`` in a new fresh
+       clone with an empty build folder, on the replaced host (AMD EPYC)
+     - as pass A
+     - 8,621 s; detailed route 3,429 s on 14 threads (seven rounds), ECO
+       stage 396 s on 6; ``vc_cluster`` SIGNOFF PASS, 30 passed;
+       ``vc_cluster_eco1`` SIGNOFF PASS, 31 passed, ``rebuilt`` and
+       ``frozen`` among them; IR 1.83% at offset b and every own check pass
+       on both; every timing, wire, via and power figure equal to pass A's;
+       views and spare list byte-equal to the committed ones
+       (``runs/signoff.rst``)
+   * - ``signoff run --release`` on pass B's build, both configurations
+     - whole sign-off runs
+     - SIGNOFF PASS, 30 and 31 passed, beside pass B's whole runs
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
@@ -866,5 +883,7 @@ at ``71df62c``; for release 1.2 the lines of pass A (``signoff_passA_1.2.txt``),
 of pass B, the release run and the comparison of the two builds
 (``signoff_passB_1.2.txt``), and of the rebuild of 1.1, the scratch run and CI
 (``rebuild_scratch_1.2.txt``); for release 1.3 the stage times, verdicts
-and record runs of pass A (``signoff_passA_1.3.txt``). They are copied from
+and record runs of pass A (``signoff_passA_1.3.txt``), the stage times,
+verdicts, routing rounds, release runs and database digests of pass B
+(``signoff_passB_1.3.txt``), and CI at ``afcc8fd`` (``ci_afcc8fd.txt``). They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

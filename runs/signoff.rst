@@ -881,3 +881,47 @@ signoff/vc_cluster_eco1.toml --record`` (beside the ECO's whole run, ended
 figures to ``runs/signoff.csv``, which came out unchanged. ``make
 commit-views commit-eco-views`` on the build changed no file. The release
 commit is therefore the commit that adds this record.
+
+Release 1.3: pass B and the release runs
+----------------------------------------
+
+The host was replaced after pass A (a new machine of the same kind, AMD EPYC,
+15 cores), and pass A's build folder went with it. ``make signoff`` at the
+release commit ``afcc8fd`` in a new fresh clone, with a build folder of its
+own, empty, and the lock's source folder beside it, ran uninterrupted from
+08:55 to 11:18 UTC (8,621 s), beside CI for its first 12 minutes and beside
+the two release runs from read-back on: synthesis 81 s, floorplan 3 s, grid
+2 s, placement 422 s, tree and repair 598 s, global route and repair 353 s (4
+threads each), detailed route 3,429 s on 14 threads (seven rounds, 0
+violations after the last, as in pass A), extraction and ECO 181 s,
+finishing 144 s, views 187 s, read-back 5 s, 1.2's whole sign-off run 901 s,
+its IR at offset b 309 s, its own checks 76 s; then the ECO and its views
+665 s (the ECO stage 396 s on 6 threads), the ECO's read-back 5 s, its whole
+sign-off run 833 s, its IR at offset b 340 s and its own checks 75 s
+(``runs/excerpts/signoff_passB_1.3.txt``).
+
+1.2's whole run gave ``SIGNOFF PASS vc_cluster: 30 passed; not applicable:
+frozen, antenna, levels, faults`` and the ECO's ``SIGNOFF PASS
+vc_cluster_eco1: 31 passed; not applicable: antenna, levels, faults``, with
+``rebuilt`` and ``frozen`` (17 of 17 items) passed; IR at offset b passed at
+1.83% on both databases, and every own check passed on both. The figures of
+the two ``report.json`` files equal pass A's to the digits that they carry:
+for 1.2 setup +20.8 / +170.3 / +222.5 ps and hold +19.4 / +13.4 / +6.3 ps
+at SS / TT / FF, 471.0 mm of wire, 617,815 vias, 51.344 mW; for 1.3 setup
++20.8 / +170.0 / +222.6 ps and hold +19.2 / +13.1 / +6.3 ps, 471.9 mm,
+618,504 vias, 51.345 mW, ``nets_rerouted`` 74 and 0 cells added, removed,
+moved or resized. ``make commit-views commit-eco-views`` on pass B's build
+left the clone unchanged, so 1.2's views, 1.3's views and
+``eco/used_spares.txt`` are byte-equal to the committed ones, which are
+pass A's. With pass A's build gone, ``scripts/compare_builds.py`` was not run
+between the two builds; the digests of pass B's final databases are in the
+excerpt, for the next build to compare.
+
+``signoff run signoff/vc_cluster.toml --release --out
+build/signoff/release`` (10:25 to 10:39, beside 1.2's whole run) gave
+``SIGNOFF PASS vc_cluster: 30 passed``, and ``signoff run
+signoff/vc_cluster_eco1.toml --release --out build/signoff/release_eco1``
+(10:58 to 11:12, beside the ECO's whole run) ``SIGNOFF PASS
+vc_cluster_eco1: 31 passed``; both ``report.json`` files say ``release``
+true. CI at ``afcc8fd`` passed in 725 s (``runs/excerpts/ci_afcc8fd.txt``).
+Release 1.3 is therefore commit ``afcc8fd``.

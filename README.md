@@ -8,9 +8,9 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-Release 1.3 is release 1.2 with one metal-only change, the stall-cycle
-counter (register 9) saturating at 0xFFFF_FFFF, made on 35 of 1.2's spare
-cells by the ECO stage in `eco/` (`make eco1`; `runs/eco1.rst`). `rtl/`,
+Release 1.3 is commit `afcc8fd`: release 1.2 with one metal-only change,
+the stall-cycle counter (register 9) saturating at 0xFFFF_FFFF, made on 35
+of 1.2's spare cells by the ECO stage in `eco/` (`make eco1`; `runs/eco1.rst`). `rtl/`,
 `tb/`, `tests/cases/`, `model/`, `constraints/` and every input of 1.2's
 flow are unchanged; the RTL change and the test change are patches in `eco/`
 applied to a copy under `build/eco1`. Pass A of its release, `make signoff`
@@ -22,7 +22,15 @@ passed; setup at SS +20.8 ps), with IR at offset b and every own check
 passing on both databases. Its views of both releases, its list of used
 spares and both record runs' `runs/signoff.csv` were byte-equal to those
 committed, so the release commit adds only this record (`runs/signoff.rst`).
-Pass B at the release commit is the remaining step of the procedure below.
+Pass B, `make signoff` at `afcc8fd` in a new fresh clone with a build folder
+of its own, empty, on a replaced host of the same kind, gave the same two
+verdicts with `rebuilt` and `frozen` passed, every timing, wire, via and
+power figure equal to pass A's, IR at offset b and every own check passing,
+and views and spare list byte-equal to the committed ones; `signoff run
+--release` there gave `SIGNOFF PASS vc_cluster: 30 passed` and `SIGNOFF PASS
+vc_cluster_eco1: 31 passed`, and CI at `afcc8fd` passed in 725 s. Pass A's
+build went with the old host, so the two builds were not compared stage by
+stage.
 
 Release 1.2 is commit `cf538d9`. It is proven by a clean rebuild: pass A,
 `make signoff` at `2998786` in a fresh clone with an empty build folder,
@@ -76,12 +84,11 @@ on an older build:
 | 1.0 | `478bd23` | `make signoff` at `478bd23` on pass 4's build (pass 4 itself was `make signoff` at `bf4209a` from an empty build folder); `signoff run --release` at `478bd23`; CI at `478bd23` | first release |
 | 1.1 | `a6d692c` | the 1.1 pass (`make signoff` at `d1a41f2` from an empty build folder); on its build at `a6d692c`, the ECO stage onwards redone, `make signoff` and `signoff run --release`; CI at `71df62c`. Fails `rebuilt` from a clean checkout | scan chains stitched by clock-gate group, which removes 8,851 of 1.0's 9,207 shift-only hold buffers; a flavour swap for slew in the ECO stage |
 | 1.2 | `cf538d9` | pass A (`make signoff` at `2998786` from an empty build folder) and pass B (`make signoff` at `cf538d9` in a new fresh clone from an empty build folder); `signoff run --release` on pass B's build; CI at `cf538d9` | mirroring that repeats, so the release rebuilds; spare cells for metal-only changes; registers that feed an SRAM held by their pin; far clock sinks moved to a nearer leaf; slew margin 32%; the eight copies timed flat |
-| 1.3 | not released | the ECO's whole run, SIGNOFF PASS, on one build (see above); passes A and B not run | the stall-cycle counter saturates at all ones, a metal-only change on 35 spares (`eco/`) |
+| 1.3 | `afcc8fd` | pass A (`make signoff` at `b38f9a7` from an empty build folder) and pass B (`make signoff` at `afcc8fd` in a new fresh clone from an empty build folder); `signoff run --release` on both configurations on pass B's build; CI at `afcc8fd` | the stall-cycle counter saturates at all ones, a metal-only change on 35 spares (`eco/`) |
 
-The commits after `cf538d9` change only the README, the documents (the
-integration notes' generated tables and spare list among them, from pass A's
-build), the run records and the layout picture; no input of the flow or of
-sign-off changed.
+The commits after `afcc8fd` change only the README, the run records and the
+integration notes' naming of the release; no input of the flow or of sign-off
+changed.
 
 Figures of the final database, by the same counting (`runs/signoff.rst`;
 the 1.1 rebuild is `make signoff` at `bb71b49` from an empty build folder,
@@ -112,6 +119,9 @@ threads for each stage but detailed routing, 14 there):
 | ECO, finishing, views | 405, 336, 378 s | 241, 177, 239 s | 192, 149, 189 s | 229, 184, 217 s |
 | Whole sign-off run, IR at offset b, own checks | 2,065, 612, 139 s | 713, 342, 82 s | 994, 360, 90 s | 1,042, 464, 93 s |
 | `make signoff` in all | 17,907 s | 9,585 s | 7,355 s | 7,834 s |
+
+Release 1.3's pass A took about 9,950 s and its pass B 8,621 s, the ECO,
+its views and its sign-off runs included (`runs/signoff.rst`).
 
 Setup at SS fell 1.9 ps from 1.1's pass, within the 5 ps allowed; its worst
 path now ends on bank 6's write gate (`runs/signoff.rst`). The functional hold
@@ -159,18 +169,20 @@ and SRAM power on the limits' figures, so both are estimates. "Pass A" is
 
 ### Release 1.3 (`vc_cluster_eco1`)
 
-Figures from the ECO's build (`make eco1` at `fddf1ae`, with `eco/write.tcl`
-as at the commit that records it) and `signoff run
-signoff/vc_cluster_eco1.toml --record` on it (`runs/eco1.rst`).
+Figures from the ECO's first build (`make eco1` at `fddf1ae`, with
+`eco/write.tcl` as at the commit that records it) and `signoff run
+signoff/vc_cluster_eco1.toml --record` on it (`runs/eco1.rst`); passes A and
+B of the release, `make signoff` at `b38f9a7` and at `afcc8fd` from empty
+build folders, gave the same figures (`runs/signoff.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS from a clean checkout, `vc_cluster` still SIGNOFF PASS | SIGNOFF PASS, 30 passed, `rebuilt` and `frozen` among them; `vc_cluster` SIGNOFF PASS, 30 passed, on the same build; not yet from a clean checkout | the ECO's whole run |
+| Sign-off verdict | SIGNOFF PASS from a clean checkout, `vc_cluster` still SIGNOFF PASS | SIGNOFF PASS, 31 passed, `rebuilt` and `frozen` among them, from a clean checkout in passes A and B; `vc_cluster` SIGNOFF PASS, 30 passed, in both; `signoff run --release` SIGNOFF PASS on both configurations | pass B at `afcc8fd`, and pass A at `b38f9a7` |
 | Metal only | 0 cells added, removed, moved or resized; only the ECO's nets rerouted | 0, 0, 0, 0; `nets_rerouted` 74, the 74 nets that the stage lists | `frozen` and goals |
 | Frozen layers | base layers, placement, clock tree, ports, pins and outline kept; the kept layers listed | V4, M5 to M9 and V5 to V8 kept; M1 to M4 and V1 to V3 changed (7 masks) | `frozen`; `build/eco1/layers.txt` |
 | Setup at SS | within 5 ps of 1.2's +20.8 ps | +20.8 ps (1.2's worst path); +107.5 ps on the worst path through a spare | the ECO's whole run; `make eco-paths` |
 | Hold at SS, TT, FF, both modes | met | +19.2 / +13.1 / +6.3 ps alone; +30.3 / +17.6 / +8.4 ps in the flat top of eight copies, both modes | the ECO's whole run; `make eco-flat-top` |
-| Saturation tests | fail on 1.2's RTL, pass on 1.3's RTL and netlist | 3 of 16 bench runs fail on 1.2's RTL (`make eco-bench-wrap`); `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `rtl` pass | the ECO's whole run; CI at `fddf1ae` |
+| Saturation tests | fail on 1.2's RTL, pass on 1.3's RTL and netlist | 3 of 16 bench runs fail on 1.2's RTL (`make eco-bench-wrap`); `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `rtl` pass | the ECO's whole run; CI at `fddf1ae` and `afcc8fd` |
 | Hand-off views | LEF byte-equal to 1.2's | equal; Liberty within 1 ps of 1.2's; read-back passes at SS, TT and FF | `make eco-views`, `make eco-read-views` |
 | Own checks on the ECO database | pass; the ECO spare check fails on a bad input | scan shift (9 chains), four-state reset on the patched copy, SLVT 7.4%, scan coverage, outline, 35 used spares as listed; `make check-fault-eco-spares` fails as it must | `make eco-own-checks` |
 | Static IR drop | at most 3% | 2.19% at offset a; 1.83% at offset b | the ECO's whole run and its IR run at offset b |
@@ -221,7 +233,12 @@ Closed for 1.2, and signed off at `cf538d9`:
 `signoff/pending` is empty. RTL freeze stands at `a7100bf`; no change to
 `rtl/`, `tb/`, `tests/cases/` or `constraints/` was needed for 1.2.
 
-Done for 1.3, not released:
+Closed for 1.3, and signed off at `afcc8fd`:
+- the release: pass A at `b38f9a7` and pass B at `afcc8fd`, each `make
+  signoff` from an empty build folder, gave SIGNOFF PASS on both
+  configurations with `rebuilt` passed and the same figures, and `signoff
+  run --release` gave SIGNOFF PASS on both; CI passed at `afcc8fd` in 725 s
+  (`runs/signoff.rst`);
 - the ECO stage (`eco/eco.mk`): the change derived from the netlist by query
   and mapped onto the nearest free spares (`eco/derive.py`), applied with
   `dont_touch` restored (`eco/apply.tcl`), routed by the kept-wire method of
@@ -237,9 +254,10 @@ Done for 1.3, not released:
   the updates of T1 to T4 and T9 in `doc/design_review.rst`.
 
 Open at 1.3:
-- 1.3 is not released: pass A and pass B of the release procedure were not
-  run, so `make signoff` with the ECO from a clean checkout, and the ECO's
-  repeatability across builds, are not shown; no `--release` run was made;
+- pass A's build went with the replaced host, so `scripts/compare_builds.py`
+  was not run between passes A and B; pass B was compared with the committed
+  views and spare list and with pass A's recorded figures, and the digests of
+  its final databases are recorded (`runs/excerpts/signoff_passB_1.3.txt`);
 - the spares over 30 um from their inputs: four of 35, worst 35.4 um, since
   the clusters beside the counter hold five NOR-capable gates each;
 - the stage's own check of the written database found five markers that the
@@ -317,7 +335,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `f208e0b` in 813 s and at `fddf1ae`, with the ECO
+It passed in a fresh clone with an empty HOME at `afcc8fd`, the release
+commit of 1.3, in 725 s beside pass B, at `f208e0b` in 813 s and at `fddf1ae`, with the ECO
 configuration's bench, coverage and mutants, in 724 s, and at `4bf5509`, the records of
 release 1.2, in 764 s, at `cf538d9`, the release commit of 1.2, in 774 s on
 an AMD EPYC host, and at `5770295` in 1,288 s
