@@ -282,7 +282,7 @@ plusargs and layout runs by their flow step.
      - CI runs ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
        of ``vc_cluster_eco1`` (``make eco-bench-signoff``).
      - CI at ``fddf1ae`` (724 s in all; that step's checks 53 s) and at
-       the release commit ``afcc8fd`` (725 s; 51 s)
+       the release commit ``afcc8fd`` (725 s in all; that step's checks 51 s)
 
 Every testbench run named in the table passes in ``signoff run --only bench``,
 and the floorplan check passes in CI. For R9, the global route had no

@@ -862,6 +862,9 @@ Sign-off runs of the session, each with its own output folder:
    * - ``signoff run --release`` on pass B's build, both configurations
      - whole sign-off runs
      - SIGNOFF PASS, 30 and 31 passed, beside pass B's whole runs
+   * - CI at ``4a28191``, the records of release 1.3
+     - ``.ci/run`` in a fresh clone with an empty HOME, alone on the host
+     - pass in 608 s (``runs/excerpts/ci_4a28191.txt``)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
@@ -885,5 +888,6 @@ of pass B, the release run and the comparison of the two builds
 (``rebuild_scratch_1.2.txt``); for release 1.3 the stage times, verdicts
 and record runs of pass A (``signoff_passA_1.3.txt``), the stage times,
 verdicts, routing rounds, release runs and database digests of pass B
-(``signoff_passB_1.3.txt``), and CI at ``afcc8fd`` (``ci_afcc8fd.txt``). They are copied from
+(``signoff_passB_1.3.txt``), and CI at ``afcc8fd`` and ``4a28191`` (``ci_afcc8fd.txt``,
+``ci_4a28191.txt``). They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

@@ -10,9 +10,9 @@ the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
 Release 1.3 is commit `afcc8fd`: release 1.2 with one metal-only change,
 the stall-cycle counter (register 9) saturating at 0xFFFF_FFFF, made on 35
-of 1.2's spare cells by the ECO stage in `eco/` (`make eco1`; `runs/eco1.rst`). `rtl/`,
-`tb/`, `tests/cases/`, `model/`, `constraints/` and every input of 1.2's
-flow are unchanged; the RTL change and the test change are patches in `eco/`
+of 1.2's spare cells by the ECO stage in `eco/` (`make eco1`;
+`runs/eco1.rst`). `rtl/`, `tb/`, `tests/cases/`, `model/`, `constraints/`
+and every input of 1.2's flow are unchanged; the RTL change and the test change are patches in `eco/`
 applied to a copy under `build/eco1`. Pass A of its release, `make signoff`
 at `b38f9a7` in a fresh clone with an empty build folder, rebuilt 1.2, ran
 the ECO on it and gave `SIGNOFF PASS vc_cluster: 30 passed` and `SIGNOFF
@@ -86,8 +86,9 @@ on an older build:
 | 1.2 | `cf538d9` | pass A (`make signoff` at `2998786` from an empty build folder) and pass B (`make signoff` at `cf538d9` in a new fresh clone from an empty build folder); `signoff run --release` on pass B's build; CI at `cf538d9` | mirroring that repeats, so the release rebuilds; spare cells for metal-only changes; registers that feed an SRAM held by their pin; far clock sinks moved to a nearer leaf; slew margin 32%; the eight copies timed flat |
 | 1.3 | `afcc8fd` | pass A (`make signoff` at `b38f9a7` from an empty build folder) and pass B (`make signoff` at `afcc8fd` in a new fresh clone from an empty build folder); `signoff run --release` on both configurations on pass B's build; CI at `afcc8fd` | the stall-cycle counter saturates at all ones, a metal-only change on 35 spares (`eco/`) |
 
-The commits after `afcc8fd` change only the README, the run records and the
-integration notes' naming of the release; no input of the flow or of sign-off
+The commits after `afcc8fd` change only the README, the run records, the
+review table's CI entry for Q5 and the integration notes' naming of the
+release; no input of the flow or of sign-off
 changed.
 
 Figures of the final database, by the same counting (`runs/signoff.rst`;
@@ -335,8 +336,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `afcc8fd`, the release
-commit of 1.3, in 725 s beside pass B, at `f208e0b` in 813 s and at `fddf1ae`, with the ECO
+It passed in a fresh clone with an empty HOME at `4a28191`, the records of
+release 1.3, in 608 s, at `afcc8fd`, the release commit of 1.3, in 725 s
+beside pass B, at `f208e0b` in 813 s and at `fddf1ae`, with the ECO
 configuration's bench, coverage and mutants, in 724 s, and at `4bf5509`, the records of
 release 1.2, in 764 s, at `cf538d9`, the release commit of 1.2, in 774 s on
 an AMD EPYC host, and at `5770295` in 1,288 s
