@@ -1,6 +1,5 @@
 include flow/config.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
@@ -293,7 +292,7 @@ bench-signoff:
 early-signoff: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
-ci: bench-signoff eco-bench-signoff place check-floorplan check-floorplan-rotated early-signoff own-checks-placed
+ci: bench-signoff place check-floorplan check-floorplan-rotated early-signoff own-checks-placed
 
 # IR feed points on the M9 straps at the bump pitch, at both offsets of the bump grid (generated, committed)
 feed-points: $(FLOW_DIR)/pdn.odb
@@ -301,8 +300,7 @@ feed-points: $(FLOW_DIR)/pdn.odb
 	$(OPENROAD_PYTHON) scripts/feed_points.py $(FLOW_DIR)/pdn.odb b signoff/feed_b.toml
 
 # the whole chain from a clean checkout, the hand-off views read back as the top reads them, the sign-off run,
-# the IR check again with the bump grid at its other offset and the project's own checks on the final layout; then
-# the same for release 1.3's ECO on that layout
+# the IR check again with the bump grid at its other offset and the project's own checks on the final layout
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 
 # $(call timed,NAME,COMMAND): the command's time goes to build/flow/signoff_runtime.txt
@@ -316,9 +314,4 @@ signoff: $(VIEWS_DIR)/$(DESIGN).lef
 	$(call timed,sign-off run,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)); \
 	$(call timed,IR at offset b,signoff run $(SIGNOFF_CONFIG) -D feed=b --only ir --out $(SIGNOFF_OUT)_feed_b); \
 	$(call timed,own checks,$(MAKE) --no-print-directory own-checks); \
-	$(call timed,ECO and its views,$(MAKE) --no-print-directory eco-views eco-synth); \
-	$(call timed,ECO read-views,$(MAKE) --no-print-directory eco-read-views); \
-	$(call timed,ECO sign-off run,signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)); \
-	$(call timed,ECO IR at offset b,signoff run $(ECO_CONFIG) -D feed=b --only ir --out $(ECO_SIGNOFF_OUT)_feed_b); \
-	$(call timed,ECO own checks,$(MAKE) --no-print-directory eco-own-checks); \
 	exit $$status

@@ -3,7 +3,7 @@
 ECO_DIR = build/eco1
 ECO_SRC = $(ECO_DIR)/src
 ECO_VIEWS = $(ECO_DIR)/views
-ECO_CONFIG = signoff/$(DESIGN)_eco1.toml
+ECO_CONFIG = eco/$(DESIGN)_eco1.toml
 ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco1
 
 # layers that the ECO's route may use, from the trial in runs/eco1.rst

@@ -48,6 +48,7 @@ module vc_cluster #(
     logic [1:0]  si_end;
     logic [1:0]  so_end;
     logic [7:0]  count;
+    logic [7:0]  end_count;
     logic [1:0]  so_push;
     logic [31:0] so_data0;
     logic [31:0] so_data1;
@@ -97,6 +98,7 @@ module vc_cluster #(
         .si_end(si_end),
         .so_end(so_end),
         .count(count),
+        .end_count(end_count),
         .so_push(so_push),
         .so_data0(so_data0),
         .so_data1(so_data1),
@@ -114,6 +116,7 @@ module vc_cluster #(
         .so_end(so_end),
         .so_push(so_push),
         .count(count),
+        .end_count(end_count),
         .so_data0(so_data0),
         .so_data1(so_data1),
         .si_head0(si_head0),

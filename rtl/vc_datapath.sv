@@ -13,6 +13,7 @@ module vc_datapath #(
     output logic [1:0]   si_end,
     output logic [1:0]   so_end,
     output logic [7:0]   count,
+    output logic [7:0]   end_count,
     output logic [1:0]   so_push,
     output logic [31:0]  so_data0,
     output logic [31:0]  so_data1,
@@ -72,6 +73,7 @@ module vc_datapath #(
         .si_end(si_end),
         .so_end(so_end),
         .count(count),
+        .end_count(end_count),
         .imm(imm)
     );
 

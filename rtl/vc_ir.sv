@@ -3,7 +3,7 @@ module vc_ir (
     input  logic              rst,
     input  logic              stall,
     input  logic              scan_en,
-    // reserved bits 191 and 255..213 are ignored
+    // reserved bits 191 and 255..221 are ignored
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [255:0]      seq_instr,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -23,12 +23,13 @@ module vc_ir (
     output logic [1:0]        si_end,
     output logic [1:0]        so_end,
     output logic [7:0]        count,
+    output logic [7:0]        end_count,
     output logic [31:0]       imm
 );
 
     logic        ir_clk;
     logic [190:0] unit_bits;
-    logic [20:0] stream_bits;
+    logic [28:0] stream_bits;
 
     // reset wins over the stall so the no-op word is loaded during reset
     vc_clock_gate u_gate (
@@ -40,7 +41,7 @@ module vc_ir (
 
     always_ff @(posedge ir_clk) begin
         unit_bits <= {191{!rst}} & seq_instr[190:0];
-        stream_bits <= {21{!rst}} & seq_instr[212:192];
+        stream_bits <= {29{!rst}} & seq_instr[220:192];
         imm <= seq_imm;
     end
 
@@ -62,7 +63,7 @@ module vc_ir (
         assign alu_bimm[u] = unit_bits[172 + 9 * u];
     end
 
-    // bits 212..192 of the word
+    // bits 220..192 of the word
     assign mul_mode = stream_bits[3:0];
     assign sp_op = stream_bits[5:4];
     assign xch_send = stream_bits[6];
@@ -70,5 +71,6 @@ module vc_ir (
     assign si_end = stream_bits[10:9];
     assign so_end = stream_bits[12:11];
     assign count = stream_bits[20:13];
+    assign end_count = stream_bits[28:21];
 
 endmodule

@@ -6,6 +6,7 @@ module vc_stream_in (
     input  logic            pop,
     input  logic            finish,
     input  logic [1:0]      count,
+    input  logic [1:0]      end_count,
     input  logic            region_ready,
     input  logic            refill_grant,
     input  logic [2:0]      refill_bank,
@@ -23,6 +24,7 @@ module vc_stream_in (
     logic [2:0]  issue_ptr;
     logic [3:0]  level;
     logic [3:0]  committed;
+    logic [2:0]  needed;
     logic        stage1_valid;
     logic        stage2_valid;
     logic [2:0]  stage1_bank;
@@ -44,7 +46,10 @@ module vc_stream_in (
     assign level = {land_ptr, 1'b0} - read_ptr;
     assign committed = {issue_ptr, 1'b0} - read_ptr;
     assign empty = (level == 4'd0) & (issue_ptr == land_ptr);
-    assign starving = level < {2'd0, count};
+    // words that the next three words use: their pops and the high halves that
+    // their si_end discards
+    assign needed = {1'b0, count} + {1'b0, end_count};
+    assign starving = level < {1'b0, needed};
 
     // ask for a 64-bit word while the buffer has room for it beside the words in flight
     assign refill_request = region_ready & (committed <= 4'd6);

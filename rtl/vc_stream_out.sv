@@ -7,6 +7,7 @@ module vc_stream_out (
     input  logic        finish,
     input  logic [31:0] data,
     input  logic [1:0]  count,
+    input  logic [1:0]  end_count,
     input  logic        region_room,
     input  logic        drain_grant,
     output logic        drain_request,
@@ -20,6 +21,7 @@ module vc_stream_out (
     logic [3:0]  write_ptr;
     logic [2:0]  drain_ptr;
     logic [3:0]  level;
+    logic [2:0]  needed;
     logic        accepting;
     logic [3:0]  pushed_ptr;
     logic        padding;
@@ -28,7 +30,10 @@ module vc_stream_out (
     // occupancy
     assign level = write_ptr - {drain_ptr, 1'b0};
     assign empty = (level == 4'd0);
-    assign crowded = (4'd8 - level) < {2'd0, count};
+    // entries that the next three words use: their pushes and the zero high
+    // halves that their so_end pads
+    assign needed = {1'b0, count} + {1'b0, end_count};
+    assign crowded = (4'd8 - level) < {1'b0, needed};
 
     // push, then pad a waiting low half after so_end
     assign accepting = push & (level != 4'd8);

@@ -29,7 +29,7 @@ set ring_scan_bits {scan_in[8] scan_out[8]}
 # ports that have no arc in the functional mode: the scan enable is held at 0 and these instruction bits are
 # reserved, so the block does not read them
 set no_arcs {scan_en seq_instr[191]}
-for {set bit 213} {$bit <= 255} {incr bit} {
+for {set bit 221} {$bit <= 255} {incr bit} {
   lappend no_arcs seq_instr\[$bit\]
 }
 

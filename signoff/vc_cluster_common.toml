@@ -1,4 +1,4 @@
-# modes, macros, scan, crossings and waivers shared by release 1.2 (vc_cluster) and its ECO (vc_cluster_eco1)
+# modes, macros, scan, crossings and waivers of the block
 [[mode]]
 name = "func"
 sdc = ["constraints/vc_cluster.func.sdc"]
@@ -46,5 +46,5 @@ reason = "snapshot held from before the acknowledge rises until a new request, a
 
 [[allow]]
 what = "unread_input"
-names = ["seq_instr[191]", "seq_instr[213]", "seq_instr[214]", "seq_instr[215]", "seq_instr[216]", "seq_instr[217]", "seq_instr[218]", "seq_instr[219]", "seq_instr[220]", "seq_instr[221]", "seq_instr[222]", "seq_instr[223]", "seq_instr[224]", "seq_instr[225]", "seq_instr[226]", "seq_instr[227]", "seq_instr[228]", "seq_instr[229]", "seq_instr[230]", "seq_instr[231]", "seq_instr[232]", "seq_instr[233]", "seq_instr[234]", "seq_instr[235]", "seq_instr[236]", "seq_instr[237]", "seq_instr[238]", "seq_instr[239]", "seq_instr[240]", "seq_instr[241]", "seq_instr[242]", "seq_instr[243]", "seq_instr[244]", "seq_instr[245]", "seq_instr[246]", "seq_instr[247]", "seq_instr[248]", "seq_instr[249]", "seq_instr[250]", "seq_instr[251]", "seq_instr[252]", "seq_instr[253]", "seq_instr[254]", "seq_instr[255]"]
+names = ["seq_instr[191]", "seq_instr[221]", "seq_instr[222]", "seq_instr[223]", "seq_instr[224]", "seq_instr[225]", "seq_instr[226]", "seq_instr[227]", "seq_instr[228]", "seq_instr[229]", "seq_instr[230]", "seq_instr[231]", "seq_instr[232]", "seq_instr[233]", "seq_instr[234]", "seq_instr[235]", "seq_instr[236]", "seq_instr[237]", "seq_instr[238]", "seq_instr[239]", "seq_instr[240]", "seq_instr[241]", "seq_instr[242]", "seq_instr[243]", "seq_instr[244]", "seq_instr[245]", "seq_instr[246]", "seq_instr[247]", "seq_instr[248]", "seq_instr[249]", "seq_instr[250]", "seq_instr[251]", "seq_instr[252]", "seq_instr[253]", "seq_instr[254]", "seq_instr[255]"]
 reason = "reserved bits of the instruction word, which the specification says are ignored"
