@@ -4,8 +4,9 @@ Design review
 The table lists the faults that were found in the architecture plan before
 design work began (R1 to R10), the cases found after that (S1 to S5) and the
 findings of a review of the spare-cell fabric against the requirements and the
-specification alone (T1 to T9) and the faults found in the plan of release
-1.3's metal-only change (Q1 to Q5). Each
+specification alone (T1 to T9), the faults found in the plan of release
+1.3's metal-only change (Q1 to Q5) and the faults of the look-ahead counts at
+a stream's end (E1 and E2). Each
 row gives the case that fails, its severity, the fix adopted, and the testbench
 run or layout run that covers it. Testbench runs are named by their
 plusargs and layout runs by their flow step.
@@ -283,6 +284,30 @@ plusargs and layout runs by their flow step.
        of ``vc_cluster_eco1`` (``make eco-bench-signoff``).
      - CI at ``fddf1ae`` (724 s in all; that step's checks 53 s) and at
        the release commit ``afcc8fd`` (725 s in all; that step's checks 51 s)
+
+   * - E1
+     - SO0's region is one link word and the receiver takes nothing. Every
+       word pushes and pads with ``so_end``, and the count is 3. With two
+       entries held a push and its pad leave four, so the buffer asks for no
+       stall at six free entries, and the third push meets a full buffer, is
+       dropped and sets error bit 2.
+     - high
+     - Each word carries a 2-bit end count per stream of the pads and
+       discards in that word and the next two (bits 220 to 213). A stream-out
+       buffer requests when its free entries are fewer than the count plus
+       the end count.
+     - ``test=streams`` (fails before the end counts)
+   * - E2
+     - Every word pops SI0 and discards its high half with ``si_end``, and the
+       sender uses half its permissions. Four words held cover the count of 3
+       but only two pops, so the third pop meets an empty buffer, routes zero
+       and shifts the rest of the stream by one word. A stricter compare of
+       the words held alone hangs an even-length stream whose last high half
+       is popped.
+     - high
+     - The end count of E1; a stream-in buffer requests when its words held
+       are fewer than the count plus the end count.
+     - ``test=streams`` (fails before the end counts)
 
 Every testbench run named in the table passes in ``signoff run --only bench``,
 and the floorplan check passes in CI. For R9, the global route had no

@@ -308,6 +308,18 @@ the *Velvetleaf-VC arithmetic cluster specification*, section Instruction word.
    * - SO1 count
      - 212 .. 211
      - look-ahead access count of SO1
+   * - SI0 end count
+     - 214 .. 213
+     - look-ahead end count of SI0
+   * - SI1 end count
+     - 216 .. 215
+     - look-ahead end count of SI1
+   * - SO0 end count
+     - 218 .. 217
+     - look-ahead end count of SO0
+   * - SO1 end count
+     - 220 .. 219
+     - look-ahead end count of SO1
 
 Switch sources 8 and 9 route the head words of SI0 and SI1, and source 7 routes
 the exchange receive register. Routing a head word and popping it are separate
@@ -349,14 +361,20 @@ delay, and the results equal those of the same program without stalls.
 Look-ahead counts
 ~~~~~~~~~~~~~~~~~
 
-Each word carries a 2-bit count for each stream. It is the number of that
-stream's accesses (pops for SI0 and SI1, pushes for SO0 and SO1) in this word
-and the next two words on the path actually taken. Counts are in words, not
-cycles, and stalls do not change them. A stream-in buffer requests a stall when
-it holds fewer words than the count of the word in the IR, and a stream-out
-buffer when it has fewer free entries than that count. Each buffer holds eight
-32-bit words. At full rate the count is 3. At the end of a stream the count
-falls with the accesses left, and a drained buffer does not hold the DSP.
+Each word carries a 2-bit count and a 2-bit end count for each stream. The
+count is the number of that stream's accesses (pops for SI0 and SI1, pushes for
+SO0 and SO1) in this word and the next two words on the path actually taken.
+The end count is the number of those three words whose ``si_end`` discards a
+high half or whose ``so_end`` pads a waiting low half (see Odd-length streams).
+An ``si_end`` or ``so_end`` that finds no half word does nothing and is not
+counted. Both are in words, not cycles, and stalls do not change them.
+
+Each buffer holds eight 32-bit words, and a discard or a pad uses one of them
+as a pop or a push does. A stream-in buffer therefore requests a stall when it
+holds fewer words than the count plus the end count of the word in the IR, and
+a stream-out buffer when it has fewer free entries than that sum. At full rate
+the count is 3 and the end count 0. At the end of a stream both fall with the
+accesses left, and a drained buffer does not hold the DSP.
 
 Because a request acts two words late, the first access of a stream after a core
 reset, or after the stream has been idle, must follow two lead-in words that
@@ -389,10 +407,11 @@ each word from word 2 to word n carries these SI0 counts:
      - 1
      - 0
 
-The counts must be exact on the path taken. A count that names an access that
-does not come keeps the request high once the buffer has drained, and the stall
-then does not clear. A count that misses an access can let that access meet an
-empty or full buffer. At a loop exit the last words must carry the counts of the
+The counts and end counts must be exact on the path taken. A count that names
+an access that does not come keeps the request high once the buffer has
+drained, and the stall then does not clear. A count that misses an access, or
+an end count that misses a discard or a pad, can let an access meet an empty or
+full buffer. At a loop exit the last words must carry the counts of the
 exit path, which the compiler gets by peeling the last iteration or the
 sequencer by correcting the counts.
 
@@ -450,8 +469,9 @@ A stream with an odd number of 32-bit words ends in half a link word, which
 word whose low half was the last word popped, whatever the sender put there.
 ``so_end`` completes a waiting low half with a zero high half and sends the pair
 to the SRF, and the last link word of the stream then carries zero in bits
-63 .. 32. Both act after a pop or push in the same word. Without them the half
-word stays in the buffer and the stream does not become idle.
+63 .. 32. Both act after a pop or push in the same word, and each that acts is
+counted in the end counts. Without them the half word stays in the buffer and
+the stream does not become idle.
 
 Control ring
 ------------

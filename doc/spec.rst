@@ -105,6 +105,10 @@ ignored.
      - ``count[3:0]``
      - 2-bit look-ahead access counts of SI0, SI1, SO0, SO1 (bits 206..205 for
        SI0, then upward)
+   * - 220 .. 213
+     - ``end_count[3:0]``
+     - 2-bit look-ahead end counts of SI0, SI1, SO0, SO1 (bits 214..213 for
+       SI0, then upward)
 
 Register files, in field order f: ``A0A``, ``A0B``, ``A1A``, ``A1B``, ``A2A``,
 ``A2B`` (ALU operands), ``M0A``, ``M0B``, ``M1A``, ``M1B`` (multiplier
@@ -332,14 +336,17 @@ ORs the eight requests and registers the result, so ``seq_stall`` follows a
 request by exactly one cycle, and the word in the IR two cycles after a buffer
 decides to request is the first that the stall holds. Each word carries, for
 each stream, a 2-bit count of that stream's accesses in this word and the next
-two on the path actually taken. A stream-in buffer requests when it holds fewer
-words than its count, and a stream-out buffer when it has fewer free entries
-than its count. At full rate the count is 3. At the end of a stream the count
-falls with the accesses left, so a drained buffer does not hold the DSP.
+two on the path actually taken, and a 2-bit end count of the ``si_end``
+discards or ``so_end`` pads in the same three words (see Streams and the SRF).
+A stream-in buffer requests when it holds fewer words than the sum of the two,
+and a stream-out buffer when it has fewer free entries than that sum. At full
+rate the count is 3 and the end count 0. At the end of a stream both fall with
+the accesses left, so a drained buffer does not hold the DSP.
 
 Because a request acts two words late, a stream's first access after a reset
 or after the stream has been idle must follow two words that carry its count
-and access nothing of that stream. The counts must be exact on the path taken:
+and access nothing of that stream. The counts and end counts must be exact on
+the path taken:
 at a loop exit the compiler peels the last iteration or the sequencer corrects
 the counts, since a count that names an access that never comes holds the
 stall for ever once the buffer is drained.
@@ -389,7 +396,10 @@ whose low half was the last word popped, and does nothing otherwise. ``so_end``
 completes a waiting low half with a zero high half and sends the pair to the
 SRF, and does nothing when no low half waits. Both act after the word's own pop
 or push, and a stall holds them as it holds pops and pushes. Neither counts as
-an access in the look-ahead counts.
+an access in the look-ahead counts. Because a discard or a pad uses a buffer
+entry, each that acts is counted instead in the stream's end count, and a
+buffer compares its words held (SI) or free entries (SO) with the count plus
+the end count.
 
 Each link-in stream has a four-entry FIFO. ``link_in_ready[s]`` is registered:
 high in cycle t gives permission to present one word for stream s in cycle
@@ -572,7 +582,8 @@ The interfaces between the partitions:
    * - ``stall``
      - port, all
      - ``seq_stall`` as it arrives
-   * - ``si_pop[1:0]``, ``si_end[1:0]``, ``so_end[1:0]``, ``count[7:0]``
+   * - ``si_pop[1:0]``, ``si_end[1:0]``, ``so_end[1:0]``, ``count[7:0]``,
+       ``end_count[7:0]``
      - datapath, stream
      - IR fields, not qualified by the stall
    * - ``so_push[1:0]``, ``so_data0[31:0]``, ``so_data1[31:0]``

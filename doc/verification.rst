@@ -54,7 +54,10 @@ Testbench runs
        lengths closed by ``si_end`` and ``so_end``, unequal rates, a stream
        sent a region ahead, descriptor writes to busy and idle streams, a loop
        exit with exact counts under a stall, a program start with late link
-       data
+       data; on every stream, a pad or a discard in every word (an SO region
+       of one link word with the receiver stopped, an SI sender at half rate),
+       and streams of one to five words whose ends are followed at once by the
+       next stream's accesses, under random stalls and a slow link
    * - ``test=link``
      - ready rule with a sender that uses the previous cycle's ready, random
        ``link_out_ready``, a word sent without permission to a full FIFO

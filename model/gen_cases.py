@@ -13,7 +13,8 @@ from vc_case import (LEAD, FOREVER, KERNEL, FIGURES, SEND, SEND_WAIT, GO, WAIT_D
 from vc_kernels import (alu_op, colour_image, colour_inputs, colour_kernel, colour_reference,
                         exchange_kernel, fir_kernel, fir_reference, fir_signal, full_words,
                         idle_fields, peak_kernel, peak_reference, push, random_kernel, read, route)
-from vc_model import ALU_OPS, FILES, RESET_BASE, RESET_LIMIT, RF_DEPTH, ModelError, Word, alu, mul
+from vc_model import (ALU_LATENCY, ALU_OPS, FILES, MASK32, RESET_BASE, RESET_LIMIT, RF_DEPTH,
+                      ModelError, Word, alu, mul)
 from vc_schedule import Kernel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -917,6 +918,111 @@ def access_positions(words, stream):
     return [index for index, word in enumerate(words) if word.accesses()[stream]]
 
 
+def counted_values(count, first):
+    # ALU0's output register holds first + n in word n of the last count words, built on a zero
+    # that masks its leftover output
+    words = [Word() for _ in range(4 + ALU_LATENCY + count)]
+    route(words[0], 'A0A', 'ALU0', 0)
+    alu_op(words[1], 0, 'AND', bimm=1)
+    read(words[1], 'A0A', 0)
+    route(words[1 + ALU_LATENCY], 'A0A', 'ALU0', 0)
+    for n in range(count):
+        alu_op(words[4 + n], 0, 'OR', bimm=1)
+        read(words[4 + n], 'A0A', 0)
+        words[4 + n].imm = first + n
+    return words
+
+
+def crowded_pads(case, stream, first):
+    # every push pads, into a region of one link word while the receiver takes nothing
+    target = 2 + stream
+    base = RESET_BASE[target] + 0x100
+    case.region(target, base, base)
+    words = counted_values(24, first)
+    for word in words[-24:]:
+        push(word, stream, 'ALU0', end=1)
+    segment = case.program(words)
+    check(case.sent(segment, stream) == [first + n for n in range(24)], 'padded pushes differ')
+    case.out_ready(READY_LOW)
+    case.setup(segment)
+    case.command(GO)
+    case.wait_cycles(200)
+    case.out_ready(READY_HIGH)
+    case.command(WAIT_DONE, b=24)
+    case.read(10)
+    case.region(target, RESET_BASE[target], RESET_LIMIT[target])
+
+
+def starved_discards(case, stream, rng):
+    # every pop discards the high half of its link word, with the sender at half rate
+    words = []
+    for _ in range(200):
+        word = Word()
+        word.si_pop[stream] = 1
+        word.si_end[stream] = 1
+        push(word, stream, 'SI0' if stream == 0 else 'SI1')
+        words.append(word)
+    data = [[], []]
+    data[stream] = random_words(rng, 200)
+    segment = case.program(words, data)
+    check(case.sent(segment, stream) == pack([value & MASK32 for value in data[stream]]),
+          'discarding pops differ')
+    case.out_ready(READY_HIGH)
+    case.sender(SEND_RANDOM, 0.5)
+    case.run(segment)
+    case.sender(SEND_TURNS)
+    case.read(10)
+
+
+def stream_lengths(rng, total):
+    lengths = []
+    while sum(lengths) < total:
+        lengths.append(min(rng.randint(1, 5), total - sum(lengths)))
+    return lengths
+
+
+def close_streams(rng, words, stream):
+    position = 0
+    for length in stream_lengths(rng, len(words)):
+        position += length
+        words[position - 1].so_end[stream] = 1
+
+
+def back_to_back_pops(rng, pairs, total):
+    # streams of one to five words, each end followed at once by the next stream's first pop
+    words = [Word() for _ in range(total)]
+    data = [[], []]
+    for source, target in pairs:
+        position = 0
+        for length in stream_lengths(rng, total):
+            halves = [rng.getrandbits(32) for _ in range(length)]
+            data[source].extend(pack(halves, filler=rng.getrandbits(32)))
+            for word in words[position:position + length]:
+                word.si_pop[source] = 1
+                push(word, target, 'SI0' if source == 0 else 'SI1')
+            position += length
+            words[position - 1].si_end[source] = 1
+        close_streams(rng, words, target)
+    return words, data
+
+
+def back_to_back_pushes(rng, total, first):
+    # both SO streams pushed in every word, with ends of their own
+    words = counted_values(total, first)
+    for stream in range(2):
+        for word in words[-total:]:
+            push(word, stream, 'ALU0')
+        close_streams(rng, words[-total:], stream)
+    return words
+
+
+def slow_link(case, segment, chance, ready):
+    case.stall(STALL_RANDOM, 0.05, 8)
+    case.sender(SEND_RANDOM, chance)
+    case.out_ready(READY_RANDOM, ready)
+    case.run(segment)
+
+
 def streams():
     case = Case('streams')
     rng = random.Random(33)
@@ -1047,6 +1153,26 @@ def streams():
     for stream in range(4):
         case.region(stream, RESET_BASE[stream], RESET_LIMIT[stream])
     case.write(10, 0x3FF)
+    registers(case)
+
+    # pads and discards in every word, which take buffer entries beside the pushes and pops
+    for stream in range(2):
+        crowded_pads(case, stream, 0x30000000 + 0x1000 * stream)
+        starved_discards(case, stream, rng)
+
+    # stream ends under random stalls and a slow link, straight, crossed and from ALU0, with SO
+    # regions of 16 link words so that the receiver is what holds the SO buffers back
+    for stream in range(2, 4):
+        case.region(stream, RESET_BASE[stream] + 0x100, RESET_BASE[stream] + 0x10F)
+    for pairs, chance, ready in ((((0, 0), (1, 1)), 0.6, 0.5), (((0, 1), (1, 0)), 0.9, 0.4)):
+        words, data = back_to_back_pops(rng, pairs, 400)
+        slow_link(case, case.program(words, data), chance, ready)
+    slow_link(case, case.program(back_to_back_pushes(rng, 400, 0x40000000)), 1.0, 0.4)
+    case.stall(STALL_OFF)
+    case.sender(SEND_TURNS)
+    case.out_ready(READY_RANDOM, 0.8)
+    for stream in range(2, 4):
+        case.region(stream, RESET_BASE[stream], RESET_LIMIT[stream])
     registers(case)
     return case
 

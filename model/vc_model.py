@@ -54,6 +54,7 @@ class Word:
         self.si_end = [0, 0]
         self.so_end = [0, 0]
         self.count = [0, 0, 0, 0]
+        self.end_count = [0, 0, 0, 0]
         self.imm = 0
         self.uncounted = [0, 0, 0, 0]
 
@@ -88,6 +89,7 @@ class Word:
             bits |= (self.so_end[s] & 1) << (203 + s)
         for s in range(4):
             bits |= (self.count[s] & 3) << (205 + 2 * s)
+            bits |= (self.end_count[s] & 3) << (213 + 2 * s)
         return bits
 
     def hex(self):
@@ -219,9 +221,11 @@ class StreamIn:
         return word & MASK32
 
     def end(self):
-        if self.high_next:
-            self.words.popleft()
-            self.high_next = False
+        if not self.high_next:
+            return False
+        self.words.popleft()
+        self.high_next = False
+        return True
 
     def idle(self):
         return not self.words
@@ -240,9 +244,11 @@ class StreamOut:
             self.low = None
 
     def end(self):
-        if self.low is not None:
-            self.sent.append(self.low)
-            self.low = None
+        if self.low is None:
+            return False
+        self.sent.append(self.low)
+        self.low = None
+        return True
 
     def idle(self):
         return self.low is None
@@ -333,11 +339,12 @@ class Cluster:
             if value is None:
                 raise ModelError('word %d pushes an undefined value into SO%d' % (now, s))
             self.stream_out[s].push(value)
+        ended = [0, 0, 0, 0]
         for s in range(2):
             if word.si_end[s]:
-                self.stream_in[s].end()
+                ended[s] = int(self.stream_in[s].end())
             if word.so_end[s]:
-                self.stream_out[s].end()
+                ended[2 + s] = int(self.stream_out[s].end())
 
         # units
         for u in range(3):
@@ -374,14 +381,19 @@ class Cluster:
             self.xch_out = operand[12]
         self.xch_history.append(self.xch_out)
         self.words += 1
+        return ended
+
+
+def window_counts(marks):
+    counts = []
+    for index in range(len(marks)):
+        window = marks[index:index + 3]
+        counts.append([sum(mark[s] for mark in window) for s in range(4)])
+    return counts
 
 
 def access_counts(words):
-    counts = []
-    for index in range(len(words)):
-        window = words[index:index + 3]
-        counts.append([sum(word.counted()[s] for word in window) for s in range(4)])
-    return counts
+    return window_counts([word.counted() for word in words])
 
 
 class Config:
