@@ -238,12 +238,17 @@ Scan
 
 Each cluster has nine chains. Each chain takes the flops of one clock gate
 in one run, so that consecutive flops share a clock except at the boundaries
-between gates (296 in all, the specification's scan section). ASAP7's scan
-flop has only an inverted output, so a chain inverts where it holds an odd
-number of flops. In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the
-clock gates pass the clock through their test enable. The lengths and the
-inversion are those that the own check ``scan_shift`` found by shifting
-through each chain of release 1.2 (final netlist, ``runs/signoff.rst``).
+between gates (the specification's scan section). ASAP7's scan flop has only
+an inverted output, so a chain inverts where it holds an odd number of flops.
+In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the clock gates pass
+the clock through their test enable.
+
+The table is the chain listing of the delivered layout, release 1.3, whose
+base layers are release 1.2's. The own check ``scan_shift`` shifted a pattern
+through each chain of the final netlist and found these lengths, with
+inversion on exactly the chains of odd length, in both passes of release 1.2
+and on the ECO's netlist of release 1.3 (``runs/excerpts/signoff_passA_1.2.txt``,
+``signoff_passB_1.2.txt`` and ``eco1_1.3.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -252,21 +257,45 @@ through each chain of release 1.2 (final netlist, ``runs/signoff.rst``).
      - Clock
      - Flops
      - Inverting
-   * - 0, 1, 2, 3, 5, 7
+   * - 0
      - ``clk``
-     - 1,318, 1,356, 1,324, 1,342, 1,344, 1,336
+     - 1,324
      - no
-   * - 4, 6
+   * - 1
      - ``clk``
-     - 1,325, 1,341
+     - 1,347
      - yes
+   * - 2
+     - ``clk``
+     - 1,350
+     - no
+   * - 3
+     - ``clk``
+     - 1,322
+     - no
+   * - 4
+     - ``clk``
+     - 1,323
+     - yes
+   * - 5
+     - ``clk``
+     - 1,344
+     - no
+   * - 6
+     - ``clk``
+     - 1,458
+     - no
+   * - 7
+     - ``clk``
+     - 1,218
+     - no
    * - 8
      - ``ring_clk``
      - 89
      - yes
 
-Eight clusters have 72 chains. Run side by side, a load takes 1,356 shift
-cycles, 13.6 us at 100 MHz.
+Eight clusters have 72 chains. Run side by side, a load takes as many shift
+cycles as the longest chain, 1,458 cycles or 14.6 us at 100 MHz.
 
 Resets and power-up
 -------------------

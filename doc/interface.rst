@@ -454,12 +454,20 @@ the first link word and the second is bits 63 .. 32.
 Output
 ~~~~~~
 
-The link-out side presents one word at a time from a register. Once
+The link-out side reads link words from the two SO regions, in turn when both
+hold data, into a four-word queue in front of its output register. Once
 ``link_out_valid`` is high, ``link_out_data`` and ``link_out_stream`` hold until
 a clock edge at which ``link_out_ready`` is high, and the word is transferred at
-that edge. When both output streams have data they are taken in turn. The first
-word pushed into an SO buffer leaves in bits 31 .. 0 of a link word and the next
-in bits 63 .. 32.
+that edge. The first word pushed into an SO buffer leaves in bits 31 .. 0 of a
+link word and the next in bits 63 .. 32.
+
+The turn is taken when a word enters the queue, not when it leaves. After
+``link_out_ready`` has been low, up to five words of one stream can therefore
+leave before a word of the other. No word is lost, and the words of each stream
+leave in order. While the receiver takes no words, an SO stream holds its
+region, the four link words of its buffer, and its share of the five words in
+the queue and the output register. When these are full, the buffer requests a
+stall for any further push (Look-ahead counts).
 
 Odd-length streams
 ~~~~~~~~~~~~~~~~~~
@@ -532,14 +540,16 @@ master sends a packet only after the previous one has come back.
 Other packets pass unchanged. The index and the enumerated flag are in the ring
 domain and only the ring reset clears them.
 
-Register 0 is answered in the ring domain. The configuration has one copy, in
-the core, and accesses to registers 1 to 11 cross into the core by a four-phase
-request and acknowledge. The node holds the address, data and write bit in
-registers and raises the request. On the rising edge of the synchronized request
-the core side writes the register or takes a snapshot of it, then raises the
-acknowledge. The node takes the snapshot on the synchronized acknowledge, drops
-the request and passes the packet. It raises no new request until the
-acknowledge has fallen.
+Register 0 is answered in the ring domain, and an access to it passes the node
+in one ring cycle. The configuration has one copy, in the core, and accesses to
+registers 1 to 15 cross into the core by a four-phase request and acknowledge.
+The node holds the address, data and write bit in registers and raises the
+request. On the rising edge of the synchronized request the core side writes
+the register or takes a snapshot of it, then raises the acknowledge. The node
+takes the snapshot on the synchronized acknowledge, drops the request and
+passes the packet. It raises no new request until the acknowledge has fallen.
+The time that such an access holds the packet is given in the
+*Velvetleaf-VC arithmetic cluster specification*, section Control ring.
 
 Registers
 ~~~~~~~~~
@@ -620,6 +630,8 @@ Registers
      - reads zero, writes ignored
      -
 
+Bits outside the listed fields read zero, and writes to them are ignored.
+
 Base and limit are 11-bit SRF word addresses, with the bank in bits 2 .. 0 and
 the bank row in bits 10 .. 3. A write to either goes to a shadow register. Both
 take effect together when the limit is written, and only while the stream is
@@ -673,7 +685,12 @@ high still resets the core. A reset clears only its domain.
        stream buffers, FIFOs and pointers are emptied, the configuration returns
        to its reset values and the stall counter and error flags are cleared.
        ``seq_stall_req`` is high, ``link_in_ready`` and ``link_out_valid`` are
-       low and ``xch_out`` is zero. Register files are not reset.
+       low and ``xch_out`` is zero. Register files are not reset. Switch source
+       7 is undefined until a word that the partner sent after the reset has
+       arrived (by word n+3 for a send in word n), because the network register
+       may still hold a word sent before it. A stall that spans the end of the
+       reset counts as one that starts in the first cycle after it, at the end
+       of which the shadow register takes ``xch_in``.
      - The ring node keeps its index and passes packets. A packet that needs a
        core access waits, and the access is done after the core reset ends.
    * - ring (``ring_rst_n``)
@@ -730,6 +747,8 @@ Requests that meet
    * - a link word for a full link FIFO
      - The word is dropped and the stream's error bit (8, 9) is set.
    * - both output streams with data for the link
-     - Taken in turn.
+     - Read from their regions in turn into the link-out queue. Up to five
+       words of one stream can leave before a word of the other (Output). The
+       words of each stream leave in order.
    * - ``si_end`` or ``so_end`` with a pop or push in the same word
      - The end acts after the pop or push.

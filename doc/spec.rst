@@ -38,6 +38,28 @@ ASAP7 scan flip-flop has an asynchronous reset. The internal reset is asserted
 two edges after the pin falls and released two edges after it rises. A reset
 clears only its own domain.
 
+In ``func``, ``clk`` may run slower than 900 MHz. The core is synchronous, and
+each crossing between the domains is a request or acknowledge through a
+two-stage synchronizer, or data held until the other side has answered, so
+nothing in the block depends on the ratio of the two clocks. Only the latency
+of a ring access that crosses into the core grows. The core side raises the
+acknowledge four to six ``clk`` cycles after the request rises, within one ring
+cycle at 900 MHz, which gives the five ring cycles of such an access (see
+Control ring). Each further ring cycle that the acknowledge needs adds one ring
+cycle to the access.
+
+Either clock may also be stopped in ``func`` at any time, provided that it
+stops and restarts with no phase shorter than at its rated period. The block
+has no timer and every register keeps its value while its clock is stopped, so
+the block resumes where it stopped. The sequencer, the exchange network and
+the stream link exchange words with the cluster at every ``clk`` edge, so
+``clk`` must stop and restart for them and the cluster together, and
+``ring_clk`` likewise for the whole ring. A ring access that crosses into the
+core waits at the node while either clock is stopped, with ``ring_out_valid``
+low, and completes normally once both clocks run again. The host therefore sees
+the packet return only after ``clk`` has restarted. A reset acts only on edges
+of its own clock, so that clock must run while the reset is applied.
+
 In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock
 gate passes the clock through its test enable. There are eight scan chains on
 ``clk`` and one on ``ring_clk``.
@@ -407,9 +429,17 @@ t+1, and is high only while the FIFO has room for that word and for one more
 already permitted. A word that arrives for a full FIFO is dropped and sets the
 stream's link error flag. A word that arrives without permission is taken if
 the FIFO has room. Words presented during a core reset are ignored, and
-``link_in_ready`` is low then. The link-out side presents one word at a time from a
-register, holds it until ``link_out_ready`` is high at a clock edge, and takes
-the two output streams in turn when both have data.
+``link_in_ready`` is low then.
+
+The link-out side reads link words from the two SO regions, in turn when both
+hold data, into a four-word queue in front of its output register, and holds
+the word in that register until ``link_out_ready`` is high at a clock edge. A
+read is granted only while the queue has room for it beside the reads in
+flight. After ``link_out_ready`` has been low, up to five words of one stream
+can therefore leave before a word of the other, though the words of each
+stream leave in order. While the receiver takes no words, an SO stream holds
+its region, the four link words of its buffer and its share of the five in
+the queue and the register.
 
 The stream engine serves up to six bank requests each cycle (one link-in write,
 one link-out read, two refills, two drains). Requests that meet on one bank are
@@ -423,8 +453,12 @@ written in pointer order.
 
 A buffer asks for a refill when its words held and in flight are six or fewer
 and its region is not empty, and for a drain when it holds a whole 64-bit word
-and its region has room. A region holds limit - base + 1 words (modulo 2048, so
-a limit below the base wraps past 0x7FF).
+and its region has room. A region holds ((limit - base) mod 2048) + 1 words,
+1 to 2,048. A limit below the base wraps past 0x7FF, and a limit of base - 1
+gives the whole SRF. Each stream keeps its own pointers and fill count, and
+nothing checks one region against another, so the regions of streams in use
+at the same time must not overlap. A stream that writes into a shared word
+overwrites the other stream's data.
 
 A stream's base and limit are written to shadow registers and take effect
 together when the limit is written, and only while the stream is idle: its
@@ -508,8 +542,10 @@ node holds address, data and the write bit in registers, raises the request,
 and the core side, on the synchronized request's rising edge, writes the
 register or takes a snapshot of it, then raises the acknowledge. The node takes
 the snapshot on the synchronized acknowledge, drops the request, and passes the
-packet. It raises no new request until the acknowledge has fallen. A served
-access takes five ring cycles, during which ``ring_out_valid`` is low. A packet
+packet. It raises no new request until the acknowledge has fallen. Accesses to
+registers 1 to 15 cross into the core and, at the rated clocks, take five ring
+cycles, during which ``ring_out_valid`` is low (see Clocks and domains for a
+slower ``clk``). An access to register 0 passes in one. A packet
 that arrives while the node holds another is dropped; the ring carries one
 packet at a time, so this happens only when that rule is broken.
 
@@ -526,7 +562,10 @@ Resets
      - IR to the no-op word, pipeline and output registers cleared, stream
        buffers, FIFOs and pointers emptied, configuration to reset values, stall
        counter and flags cleared; ``seq_stall_req`` high, ``link_in_ready`` and
-       ``link_out_valid`` low, ``xch_out`` zero
+       ``link_out_valid`` low, ``xch_out`` zero. Switch source 7 is undefined
+       until a word that the partner sent after the reset has arrived, since
+       the network register may hold an older one, and a stall that spans the
+       end of the reset counts as one that starts in the first cycle after it.
      - the ring node keeps its index and passes packets; a packet whose core
        access has not been acknowledged waits, and the access is done after
        the core reset ends, on the reset configuration; an access already
