@@ -339,7 +339,8 @@ cycle. Another cluster's request can raise ``seq_stall`` in any cycle.
    * - Cycle
      - Event
    * - t
-     - a stream buffer compares its fill with the count of the word in the IR
+     - a stream buffer compares its fill with the count plus the end count of
+       the word in the IR
        and decides to request
    * - t+1
      - ``seq_stall_req`` is high
@@ -370,9 +371,11 @@ An ``si_end`` or ``so_end`` that finds no half word does nothing and is not
 counted. Both are in words, not cycles, and stalls do not change them.
 
 Each buffer holds eight 32-bit words, and a discard or a pad uses one of them
-as a pop or a push does. A stream-in buffer therefore requests a stall when it
-holds fewer words than the count plus the end count of the word in the IR, and
-a stream-out buffer when it has fewer free entries than that sum. At full rate
+as a pop or a push does. A stream-in buffer therefore requests a stall when its
+words held and in flight from the SRF are fewer than the count plus the end
+count of the word in the IR, and a stream-out buffer when it has fewer free
+entries than that sum. A word in flight lands by the end of the next cycle,
+before the first word that the request could hold. At full rate
 the count is 3 and the end count 0. At the end of a stream both fall with the
 accesses left, and a drained buffer does not hold the DSP.
 

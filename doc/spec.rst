@@ -360,8 +360,8 @@ decides to request is the first that the stall holds. Each word carries, for
 each stream, a 2-bit count of that stream's accesses in this word and the next
 two on the path actually taken, and a 2-bit end count of the ``si_end``
 discards or ``so_end`` pads in the same three words (see Streams and the SRF).
-A stream-in buffer requests when it holds fewer words than the sum of the two,
-and a stream-out buffer when it has fewer free entries than that sum. At full
+A stream-in buffer requests when its words held and in flight from the SRF are
+fewer than the sum of the two, and a stream-out buffer when it has fewer free entries than that sum. At full
 rate the count is 3 and the end count 0. At the end of a stream both fall with
 the accesses left, so a drained buffer does not hold the DSP.
 
@@ -420,8 +420,8 @@ SRF, and does nothing when no low half waits. Both act after the word's own pop
 or push, and a stall holds them as it holds pops and pushes. Neither counts as
 an access in the look-ahead counts. Because a discard or a pad uses a buffer
 entry, each that acts is counted instead in the stream's end count, and a
-buffer compares its words held (SI) or free entries (SO) with the count plus
-the end count.
+buffer compares its words held and in flight (SI) or its free entries (SO)
+with the count plus the end count.
 
 Each link-in stream has a four-entry FIFO. ``link_in_ready[s]`` is registered:
 high in cycle t gives permission to present one word for stream s in cycle

@@ -47,9 +47,10 @@ module vc_stream_in (
     assign committed = {issue_ptr, 1'b0} - read_ptr;
     assign empty = (level == 4'd0) & (issue_ptr == land_ptr);
     // words that the next three words use: their pops and the high halves that
-    // their si_end discards
+    // their si_end discards; a word in flight lands by the end of the next cycle,
+    // before any word that a request made now could hold, so it counts as held
     assign needed = {1'b0, count} + {1'b0, end_count};
-    assign starving = level < {1'b0, needed};
+    assign starving = committed < {1'b0, needed};
 
     // ask for a 64-bit word while the buffer has room for it beside the words in flight
     assign refill_request = region_ready & (committed <= 4'd6);
