@@ -382,16 +382,20 @@ accesses left, and a drained buffer does not hold the DSP.
 Because a request acts two words late, the first access of a stream after a core
 reset, or after the stream has been idle, must follow two lead-in words that
 carry its count and access nothing of that stream. A program that pops SI0 in
-each word from word 2 to word n carries these SI0 counts:
+each word from word 2 to word n, and closes the stream with ``si_end`` in word
+n, carries the SI0 counts below. The end counts are those of a stream of odd
+length (n even), whose ``si_end`` discards a high half. For an even length they
+are zero.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Word
      - 0
      - 1
-     - 2 .. n-2
+     - 2 .. n-3
+     - n-2
      - n-1
      - n
      - n+1
@@ -401,22 +405,38 @@ each word from word 2 to word n carries these SI0 counts:
      - 1
      - 1
      - 1
+     - 1
      - 0
    * - Count
      - 1
      - 2
      - 3
+     - 3
      - 2
      - 1
      - 0
+   * - End count
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
 
-The counts and end counts must be exact on the path taken. A count that names
-an access that does not come keeps the request high once the buffer has
-drained, and the stall then does not clear. A count that misses an access, or
-an end count that misses a discard or a pad, can let an access meet an empty or
-full buffer. At a loop exit the last words must carry the counts of the
-exit path, which the compiler gets by peeling the last iteration or the
-sequencer by correcting the counts.
+The counts and end counts must be exact on the path taken, with one freedom.
+An end count may leave out a discard or a pad that no later access of the same
+stream follows within its three words, because the high half that a discard
+drops always lands with the low half popped before it, and the odd fill before
+a pad always leaves the entry that the pad takes. A count that names an access
+that does not come keeps the request high once the buffer has drained, and the
+stall then does not clear. A count that misses an access, or an end count that
+misses a discard or a pad followed by an access, can let that access meet an
+empty or full buffer. At a loop exit the last words must carry the counts and
+end counts of the exit path, which the compiler gets by peeling the last
+iteration or the sequencer by correcting them. A stream whose length is not
+known when the program is written can leave its end out of the end counts if
+the stream's next access comes at least three words after the end.
 
 Exchange
 --------
@@ -480,7 +500,8 @@ A stream with an odd number of 32-bit words ends in half a link word, which
 word whose low half was the last word popped, whatever the sender put there.
 ``so_end`` completes a waiting low half with a zero high half and sends the pair
 to the SRF, and the last link word of the stream then carries zero in bits
-63 .. 32. Both act after a pop or push in the same word, and each that acts is
+63 .. 32. When the word also pops or pushes, the end acts after it. An end
+alone acts on the half word that an earlier word left. Each end that acts is
 counted in the end counts. Without them the half word stays in the buffer and
 the stream does not become idle.
 

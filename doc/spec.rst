@@ -365,13 +365,14 @@ fewer than the sum of the two, and a stream-out buffer when it has fewer free en
 rate the count is 3 and the end count 0. At the end of a stream both fall with
 the accesses left, so a drained buffer does not hold the DSP.
 
-Because a request acts two words late, a stream's first access after a reset
-or after the stream has been idle must follow two words that carry its count
-and access nothing of that stream. The counts and end counts must be exact on
-the path taken:
-at a loop exit the compiler peels the last iteration or the sequencer corrects
-the counts, since a count that names an access that never comes holds the
-stall for ever once the buffer is drained.
+Because a request acts two words late, a stream's first access after a core
+reset or after the stream has been idle must follow two words that carry its
+count and access nothing of that stream. The counts and end counts must be
+exact on the path taken: at a loop exit the compiler peels the last iteration
+or the sequencer corrects them, since a count that names an access that never
+comes holds the stall for ever once the buffer is drained. An end count may
+leave out a discard or pad that no later access of its stream follows within
+the three words (*vc_cluster interface*, Look-ahead counts).
 
 Streams and the SRF
 -------------------
