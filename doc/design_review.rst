@@ -6,7 +6,7 @@ design work began (R1 to R10), the cases found after that (S1 to S5) and the
 findings of a review of the spare-cell fabric against the requirements and the
 specification alone (T1 to T9), the faults found in the plan of release
 1.3's metal-only change (Q1 to Q5) and the faults of the look-ahead counts at
-a stream's end (E1 and E2). Each
+a stream's end and of their mend (E1 to E5). Each
 row gives the case that fails, its severity, the fix adopted, and the testbench
 run or layout run that covers it. Testbench runs are named by their
 plusargs and layout runs by their flow step.
@@ -308,6 +308,37 @@ plusargs and layout runs by their flow step.
      - The end count of E1; a stream-in buffer requests when its words held
        are fewer than the count plus the end count.
      - ``test=streams`` (fails before the end counts)
+
+   * - E3
+     - With end counts compared with the words held alone, one-word input
+       streams back to back (a pop and a discard in every word, count 3, end
+       count 3) ask for six words while two refills are still landing, and
+       the buffer requests in every other word: 1,204 stall cycles in 2,414
+       with the link at pace.
+     - medium
+     - A stream-in buffer compares the sum with its words held and in flight.
+       A word in flight lands by the end of the next cycle, before the first
+       word that a request could hold.
+     - ``test=streams``; ``test=workload`` (stalls 0 of 3,911 cycles)
+   * - E4
+     - A loop pops SI0 a number of times known only at run time and then ends
+       the stream. A compiler that assumes an odd length and counts the
+       discard holds the stall for ever when the length is even, and the end
+       count cannot be exact.
+     - medium
+     - An end count may leave out a discard or pad that no later access of its
+       stream follows within the three words, and loop-exit correction covers
+       the end counts.
+     - documents only (*vc_cluster interface*, Look-ahead counts); no run
+       leaves an end out
+   * - E5
+     - The stall table still compared the fill with the count alone, the
+       odd-length rule read as if an end needed a pop or push in its word,
+       and no example gave end counts.
+     - low
+     - The table names the end count, an end alone acts on the half word
+       that an earlier word left, and the worked example has an end-count row.
+     - documents only
 
 Every testbench run named in the table passes in ``signoff run --only bench``,
 and the floorplan check passes in CI. For R9, the global route had no
