@@ -35,16 +35,17 @@ Testbench runs
      - random programs under random stalls: single, back to back, long, in
        every pipeline stage and in the first cycle after reset, and a last
        program that starts with the stall counter 150 below 0xFFFF_FFFF and
-       takes it to saturation
+       has 200 forced stall cycles besides the random ones, after which
+       register 9 reads 0xFFFF_FFFF
    * - ``test=exchange,xnet=hold``, ``test=exchange,xnet=free``
      - exchange traffic with stalls, against a network register that holds on
        stall and one that does not
    * - ``test=ring``
      - enumerate, read and write of every register, stall counter, error flags
-       and their clear. The stall counter is also held at 0xFFFF_FFFF by
-       stalls, loaded by writes while saturated, cleared by a core reset, and
-       written in the cycle of the last counted stall and one cycle to either
-       side
+       and their clear. The stall counter also carries into bit 31, reaches
+       0xFFFF_FFFF and holds there under more stalls, takes a write while
+       saturated and counts on from it, is cleared by a core reset, and
+       saturates after a write that lands in a stall of 1,000 cycles
    * - ``test=resets``
      - core reset alone and ring reset alone in mid-traffic, after odd and even
        numbers of ring writes, an access in the first cycle after each reset,
@@ -67,8 +68,8 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic, and the testbench catches all of them but one, which the tool proves to
-change no output: ``rtl/vc_stream_out.sv:47``, ``accepting`` stuck at 1 in the
+logic, and the testbench catches all of them but one, which changes no
+output: ``rtl/vc_stream_out.sv:52``, ``accepting`` stuck at 1 in the
 push decode of SO1 word slot 1. It writes ``so_data1`` into the slot that the
 next push will fill. Without a push the switch port drives ``so_data1`` to
 zero, and the slot is drained only after a push or an ``so_end`` pad has filled

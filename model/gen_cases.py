@@ -51,6 +51,21 @@ def registers(case, busy=False):
             case.read(address)
 
 
+def count_is(case, value):
+    # the read names its value, because the testbench's own count wraps at all ones
+    check(case.served(case.index), 'the stall counter is read through a node that does not serve it')
+    case.packet(OP_READ, case.index, 9, 0x5A5A0009, value)
+
+
+def forced_stalls(case, segment, stalls):
+    # forced stalls follow the setup, since its segment command drops any given before it
+    case.setup(segment)
+    for index, length in stalls:
+        case.stall_at(segment.start + index, length)
+    case.command(GO)
+    case.command(WAIT_DONE, b=24)
+
+
 def model_checks():
     # hand-worked edges of the operations
     check(alu(ALU_OPS['ADD'], 0, 1, 0x7FFFFFFF, 1) == 0x7FFFFFFF, 'ADD saturates high')
@@ -490,6 +505,11 @@ def closing_words():
     return words
 
 
+# distance of the preset below all ones, fewer than the forced stall cycles after it
+TOP_MARGIN = 150
+TOP_STALLS = (100, 60, 40)
+
+
 def random_case(seed):
     case = Case('random%d' % seed)
     rng = random.Random(1000 + seed)
@@ -521,6 +541,23 @@ def random_case(seed):
     case.read(9)
     case.read(10)
     case.read(11)
+
+    # random stalls from just below the top, with forced ones enough to pass it
+    case.write(9, FOREVER - TOP_MARGIN)
+    case.read(9)
+    case.stall(STALL_RANDOM, 0.08, 40)
+    segment = random_program(case, rng, 200)
+    body = segment.end - segment.start - segment.body
+    stalls = [(segment.body + n * body // 3, length) for n, length in enumerate(TOP_STALLS)]
+    forced_stalls(case, segment, stalls)
+    case.run(case.program(closing_words()))
+    case.stall(STALL_OFF)
+    case.wait_cycles(8)
+    count_is(case, FOREVER)
+
+    # a write while nothing stalls brings the testbench's count back to the counter
+    case.write(9, 0x5A5A)
+    case.read(9)
     return case
 
 
@@ -641,11 +678,8 @@ def ring():
     case.read(9)
     case.wait_cycles(40)
     case.read(9)
-    words = [Word() for _ in range(30)]
-    segment = case.program(words)
-    for index in (3, 9, 10, 20):
-        case.stall_at(segment.start + index, 1 + index % 7)
-    case.run(segment)
+    segment = case.program([Word() for _ in range(30)])
+    forced_stalls(case, segment, [(index, 1 + index % 7) for index in (3, 9, 10, 20)])
     case.read(9)
     case.write(9, 0)
     case.read(9)
@@ -700,7 +734,68 @@ def ring():
     case.read(0)
     case.read(0, cluster=5)
     registers(case)
+
+    counter_top(case)
     return case
+
+
+def stall_burst(case, lengths):
+    segment = case.program([Word() for _ in range(4 * len(lengths))])
+    forced_stalls(case, segment, [(segment.body + 4 * n, length) for n, length in enumerate(lengths)])
+
+
+def counter_top(case):
+    # a carry into the top bit
+    case.write(9, 0x7FFFFFF0)
+    stall_burst(case, (24,))
+    count_is(case, 0x80000008)
+    case.read(9)
+
+    # stalls past the top
+    case.write(9, FOREVER - 15)
+    count_is(case, FOREVER - 15)
+    stall_burst(case, (24,))
+    count_is(case, FOREVER)
+    stall_burst(case, (1, 5))
+    count_is(case, FOREVER)
+
+    # all ones written, then stalled
+    case.write(9, FOREVER)
+    count_is(case, FOREVER)
+    stall_burst(case, (1, 3))
+    count_is(case, FOREVER)
+
+    # a write while saturated loads its value and counting goes on from there
+    case.write(9, 7)
+    count_is(case, 7)
+    case.read(9)
+    stall_burst(case, (2,))
+    count_is(case, 9)
+    case.read(9)
+    case.write(9, FOREVER - 2)
+    stall_burst(case, (2, 2))
+    count_is(case, FOREVER)
+
+    # a core reset, held with a stall, clears the saturated counter
+    case.core_reset(cycles=6, hold=True, extra=3)
+    case.read(9)
+    registers(case)
+
+    # writes that land in a long stall, which goes on past the top
+    # the packet leaves once the stalled word is in the IR, and the stall outlasts the access
+    for value in (FOREVER, FOREVER - 2):
+        case.write(9, 0x20)
+        segment = case.program([Word() for _ in range(4)])
+        case.setup(segment)
+        case.stall_at(segment.start + segment.body, 1000)
+        case.command(GO)
+        case.command(WAIT_WORDS, b=segment.body + 1)
+        case.packet(OP_WRITE, case.index, 9, value, flags=RING_ASYNC)
+        case.ring_wait()
+        case.command(WAIT_DONE, b=24)
+        count_is(case, FOREVER)
+    case.write(9, 0)
+    registers(case)
 
 
 # resets of each domain alone
