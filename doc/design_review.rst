@@ -329,8 +329,8 @@ plusargs and layout runs by their flow step.
      - An end count may leave out a discard or pad that no later access of its
        stream follows within the three words, and loop-exit correction covers
        the end counts.
-     - documents only (*vc_cluster interface*, Look-ahead counts); no run
-       leaves an end out
+     - ``test=streams`` (ends left out of the end counts on every stream,
+       the next access three to five words later)
    * - E5
      - The stall table still compared the fill with the count alone, the
        odd-length rule read as if an end needed a pop or push in its word,

@@ -30,7 +30,9 @@ Testbench runs
    * - ``test=units``
      - every ALU operation in every lane mode, saturation and wrap edges,
        rounding ties, shifts by 0 and by the maximum, both multiplier modes,
-       register files holding every entry across words that write nothing
+       register files holding every entry across words that write nothing,
+       and scratchpad stores and loads with a forced stall on every word after
+       the lead-in, so that the load data waits in its hold register
    * - ``test=random,seed=1``, ``test=random,seed=2``
      - random programs under random stalls: single, back to back, long, in
        every pipeline stage and in the first cycle after reset, and a last
@@ -38,8 +40,10 @@ Testbench runs
        has 200 forced stall cycles besides the random ones, after which
        register 9 reads 0xFFFF_FFFF
    * - ``test=exchange,xnet=hold``, ``test=exchange,xnet=free``
-     - exchange traffic with stalls, against a network register that holds on
-       stall and one that does not
+     - exchange traffic without and with random stalls, against a network
+       register that holds on stall and one that does not. The last program's
+       forced stalls are given before its segment command, which drops them,
+       so that program runs without injected stalls
    * - ``test=ring``
      - enumerate, read and write of every register, stall counter, error flags
        and their clear. The stall counter also carries into bit 31, reaches
@@ -51,14 +55,20 @@ Testbench runs
        numbers of ring writes, an access in the first cycle after each reset,
        a core reset held with ``seq_stall`` high, a load pending at the reset
    * - ``test=streams``
-     - stream ends of 1, 2 and 3 words with stalls on the last accesses, odd
-       lengths closed by ``si_end`` and ``so_end``, unequal rates, a stream
-       sent a region ahead, descriptor writes to busy and idle streams, a loop
-       exit with exact counts under a stall, a program start with late link
-       data; on every stream, a pad or a discard in every word (an SO region
-       of one link word with the receiver stopped, an SI sender at half rate),
-       and streams of one to five words whose ends are followed at once by the
-       next stream's accesses, under random stalls and a slow link
+     - stream ends of 1, 2 and 3 words with a forced stall on each of the last
+       accesses in turn, odd lengths closed by ``si_end`` and ``so_end``,
+       unequal rates, a stream sent a region ahead, descriptor writes to busy
+       and idle streams, a loop exit with exact counts and a forced stall on
+       each of its last three words, and a program start with late link data.
+       On every stream, a pad or a discard in every word (an SO region of one
+       link word with the receiver stopped, an SI sender at half rate), and
+       streams of one to five words under random stalls and a slow link. The
+       ends of these streams are either followed at once by the next stream's
+       accesses or left out of the end counts, with the stream's next access
+       three or more words later. For the ends left out, the SO regions hold
+       one or two link words, and a sender that uses its permissions at random
+       and a slow receiver take turns at being the slower side, so that the SI
+       buffers run dry and the SO buffers fill
    * - ``test=link``
      - ready rule with a sender that uses the previous cycle's ready, random
        ``link_out_ready``, a word sent without permission to a full FIFO

@@ -57,13 +57,13 @@ def count_is(case, value):
     case.packet(OP_READ, case.index, 9, 0x5A5A0009, value)
 
 
-def forced_stalls(case, segment, stalls):
+def forced_stalls(case, segment, stalls, idle=24):
     # forced stalls follow the setup, since its segment command drops any given before it
     case.setup(segment)
     for index, length in stalls:
         case.stall_at(segment.start + index, length)
     case.command(GO)
-    case.command(WAIT_DONE, b=24)
+    case.command(WAIT_DONE, b=idle)
 
 
 def model_checks():
@@ -478,10 +478,8 @@ def units():
         address = 0x5A5A5A00 | rng.randrange(256)
         inputs = (pack([address]), pack([rng.getrandbits(32), rng.getrandbits(32)]))
         segment = case.program(scratchpad_words(), inputs)
-        if stalls:
-            for index in range(segment.body, segment.end - segment.start):
-                case.stall_at(segment.start + index, 1 + index % 2)
-        case.run(segment)
+        lengths = [(index, 1 + index % 2) for index in range(segment.body, segment.end - segment.start)]
+        forced_stalls(case, segment, lengths if stalls else [])
     case.run(case.program(exchange_words(), (pack([rng.getrandbits(32)]), ())))
     case.read(10)
     case.read(11)
@@ -1118,6 +1116,65 @@ def slow_link(case, segment, chance, ready):
     case.run(segment)
 
 
+def loose_ends(rng, pairs, total):
+    # streams of one to five words whose ends stay out of the end counts, each stream's next access
+    # three or more words after its end
+    words = [Word() for _ in range(total)]
+    data = [[], []]
+    for source, target in pairs:
+        position = 0
+        while position + 12 <= total:
+            length = rng.randint(1, 5)
+            halves = [rng.getrandbits(32) for _ in range(length)]
+            data[source].extend(pack(halves, filler=rng.getrandbits(32)))
+            for word in words[position:position + length]:
+                word.si_pop[source] = 1
+                push(word, target, 'SI0' if source == 0 else 'SI1')
+            last = position + length - 1
+
+            # an exact end inside the run, since pushes follow it
+            if length > 2 and rng.random() < 0.25:
+                words[rng.randrange(position, last)].so_end[target] = 1
+
+            # the SI end with the last pop or alone after it, and the same for SO
+            finish = last + rng.choice((0, 0, 1, 2))
+            words[finish].si_end[source] = 1
+            words[finish].uncounted_end[source] = 1
+            gap = rng.choice((3, 3, 4, 5))
+
+            # the SO stream stays open only when a later run follows to close it
+            if rng.random() < 0.3 and finish + gap + 12 <= total:
+                position = finish + gap
+                continue
+            close = last + rng.choice((0, 0, 1, 2))
+            words[close].so_end[target] = 1
+            words[close].uncounted_end[2 + target] = 1
+            position = max(finish, close) + gap
+    return words, data
+
+
+# SO region size in link words, stream pairs, sender chance and receiver's ready chance of each program
+LOOSE_LINKS = ((1, ((0, 0), (1, 1)), 0.9, 0.2),
+               (2, ((0, 1), (1, 0)), 0.9, 0.2),
+               (2, ((0, 0), (1, 1)), 0.3, 0.5),
+               (1, ((0, 1), (1, 0)), 0.3, 0.3))
+
+
+def loose_runs(case, rng):
+    for size, pairs, chance, ready in LOOSE_LINKS:
+        for stream in range(2, 4):
+            base = RESET_BASE[stream] + 0x100
+            case.region(stream, base, base + size - 1)
+        words, data = loose_ends(rng, pairs, 360)
+        slow_link(case, case.program(words, data), chance, ready)
+    case.stall(STALL_OFF)
+    case.sender(SEND_TURNS)
+    case.out_ready(READY_RANDOM, 0.8)
+    for stream in range(2, 4):
+        case.region(stream, RESET_BASE[stream], RESET_LIMIT[stream])
+    case.read(10, expect=0)
+
+
 def streams():
     case = Case('streams')
     rng = random.Random(33)
@@ -1135,8 +1192,8 @@ def streams():
                     data[source] = pack(random_words(rng, count), filler=0xDEADBEEF)
                     segment = case.program(words, data)
                     position = access_positions(words, source)[count - 1 - back]
-                    case.stall_at(segment.start + segment.body + position, 1 + (back + spacing) % 3)
-                    case.run(segment, idle=12)
+                    stall = (segment.body + position, 1 + (back + spacing) % 3)
+                    forced_stalls(case, segment, [stall], idle=12)
 
     # odd lengths, closed by si_end and so_end on later words
     for count in (5, 7, 9):
@@ -1157,9 +1214,8 @@ def streams():
         push(body[2], 1, 'SI1')
         words.extend(body)
     segment = case.program(words, (pack(random_words(rng, 25)), pack(random_words(rng, 25))))
-    for position in (len(words) - 3, len(words) - 2, len(words) - 1):
-        case.stall_at(segment.start + segment.body + position, 6)
-    case.run(segment)
+    last = range(segment.body + len(words) - 3, segment.body + len(words))
+    forced_stalls(case, segment, [(index, 6) for index in last])
 
     # link data arriving late, after the two lead-in words
     for source in range(2):
@@ -1268,6 +1324,10 @@ def streams():
     case.out_ready(READY_RANDOM, 0.8)
     for stream in range(2, 4):
         case.region(stream, RESET_BASE[stream], RESET_LIMIT[stream])
+    registers(case)
+
+    # ends left out of the end counts, where the stream's next access is three words away
+    loose_runs(case, rng)
     registers(case)
     return case
 

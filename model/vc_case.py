@@ -70,6 +70,7 @@ OP_ENUMERATE = 3
 
 FOREVER = 0xFFFFFFFF
 LEAD = 2
+STREAMS = ('SI0', 'SI1', 'SO0', 'SO1')
 
 # array sizes of the testbench
 TRACE_DEPTH = 8192
@@ -123,7 +124,17 @@ class Case:
                                  'cannot be exact' % (len(self.trace) + index))
             ended.append([0, 0, 0, 0])
 
-        for index, (count, end_count) in enumerate(zip(access_counts(body), window_counts(ended))):
+        # ends left out of the end counts
+        for index, word in enumerate(body):
+            for s in range(4):
+                if word.uncounted_end[s] and any(later.accesses()[s] for later in body[index + 1:index + 3]):
+                    raise ModelError('word %d leaves an end of %s out of the end counts, but an access '
+                                     'of %s follows within three words'
+                                     % (len(self.trace) + index, STREAMS[s], STREAMS[s]))
+        counted = [[end & ~skip for end, skip in zip(marks, word.uncounted_end)]
+                   for marks, word in zip(ended, body)]
+
+        for index, (count, end_count) in enumerate(zip(access_counts(body), window_counts(counted))):
             if max(count) > 3 or max(end_count) > 3:
                 raise ModelError('word %d has a count or an end count above 3' % (len(self.trace) + index))
             body[index].count = count

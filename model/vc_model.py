@@ -57,6 +57,7 @@ class Word:
         self.end_count = [0, 0, 0, 0]
         self.imm = 0
         self.uncounted = [0, 0, 0, 0]
+        self.uncounted_end = [0, 0, 0, 0]
 
     def accesses(self):
         return (self.si_pop[0], self.si_pop[1],
