@@ -5,7 +5,8 @@ The table lists the faults that were found in the architecture plan before
 design work began (R1 to R10), the cases found after that (S1 to S5) and the
 findings of a review of the spare-cell fabric against the requirements and the
 specification alone (T1 to T9), the faults found in the plan of release
-1.3's metal-only change (Q1 to Q5) and the faults of the look-ahead counts at
+1.3's metal-only change (Q1 to Q5, whose runs are those of ``afcc8fd``,
+where ``eco/`` is built) and the faults of the look-ahead counts at
 a stream's end and of their mend (E1 to E5). Each
 row gives the case that fails, its severity, the fix adopted, and the testbench
 run or layout run that covers it. Testbench runs are named by their
@@ -280,8 +281,10 @@ plusargs and layout runs by their flow step.
      - Without coverage and mutants of the ECO configuration in CI, a shorter
        saturation test that lets a mutant live lands unseen.
      - medium
-     - CI runs ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
-       of ``vc_cluster_eco1`` (``make eco-bench-signoff``).
+     - CI ran ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+       of ``vc_cluster_eco1`` (``make eco-bench-signoff``) until release 1.4,
+       whose RTL carries the saturation and whose ``test=random`` and
+       ``test=ring`` read it.
      - CI at ``fddf1ae`` (724 s in all; that step's checks 53 s) and at
        the release commit ``afcc8fd`` (725 s in all; that step's checks 51 s)
 
