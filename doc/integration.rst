@@ -6,9 +6,9 @@ Each copy is identical, so the cluster index comes from the ring's enumerate
 packet, not from a strap.
 
 The views in ``views/``, the tables of clock insertion, port margins and
-static drop, and the figures in the text come from release 1.2: the build of
-pass A (``make signoff`` at ``2998786`` in a fresh clone from an empty build
-folder), whose views the release commits and which pass B rebuilt from the
+static drop, and the figures in the text come from release 1.4: the build of
+pass A (``make signoff`` at ``04f5ecb`` in a fresh clone from an empty build
+folder), whose views the release commits and which pass B rebuilds from the
 release commit (``runs/signoff.rst``). Its views stage wrote
 the views, ``make read-views``
 read them back at SS, TT and FF (``build/checks/views/*.log``), and its whole
@@ -55,7 +55,7 @@ view does not load.
 Outline and array
 -----------------
 
-The block is 183.06 x 153.36 um (LEF of release 1.2). The arrangement
+The block is 183.06 x 153.36 um (LEF of release 1.4). The arrangement
 below is the one that ``make read-views`` links and that these notes assume;
 the top may choose another, since every budget holds at a cluster's own pins.
 Eight copies form two rows of four, and cluster numbers are the ring order.
@@ -138,7 +138,7 @@ Clocks
 ``clk`` (1.111 ns in ``func``) enters at the centre of the north edge on M5,
 and ``ring_clk`` (10 ns, asynchronous to ``clk``) on the west edge on M6. In
 ``shift`` both run at 10 ns. The Liberty views give the insertion from the pin
-to the registers, rising edge, as below (``make read-views``, release 1.2).
+to the registers, rising edge, as below (``make read-views``, release 1.4).
 The port budgets count from the mean arrival at the block's registers, so the
 top must clock the registers that meet the clusters (sequencer, exchange
 registers, link partners, ring host) at the arrival at the cluster's pin plus
@@ -147,17 +147,17 @@ the middle of that range, at every corner.
 .. include:: integration_clocks.rst
 
 The block's own clock figures (``vc_cluster_*.clock.txt`` of the views stage,
-each register's arrival midway between early and late) give a mean of 256.6 ps
-and a skew of 90.3 ps at SS, 194.7 and 70.1 ps at TT, and 159.8 and 59.0 ps at
-FF, within 6 ps of the middles above. The whole sign-off run, with a driving
-cell on the clock port, measured 280.2 ps and 92.1 ps at SS, and a worst
-register clock-pin slew of 34.9 ps.
+each register's arrival midway between early and late) give a mean of 256.2 ps
+and a skew of 76.7 ps at SS, 194.4 and 60.0 ps at TT, and 159.5 and 50.7 ps at
+FF, within 5 ps of the middles above. The whole sign-off run, with a driving
+cell on the clock port, measured 278.8 ps and 78.4 ps at SS, and a worst
+register clock-pin slew of 31.4 ps.
 
 Across the eight instances the top must hold the skew between the ``clk``
 pins, and between each pin and its own registers, within the hold margins of
 the next section. The exchange runs through a register and tolerates the
 most. The ring hops join two clusters directly, so the ``ring_clk`` skew
-between neighbours must stay under the hop's hold margin, 111.0 ps at FF.
+between neighbours must stay under the hop's hold margin, 110.5 ps at FF.
 
 Port budgets
 ------------
@@ -182,10 +182,10 @@ ports of chains 0 to 7 count against ``clk`` and those of chain 8 against
 
 The hold margins are those of an ideal top, with data launched right at the
 balanced edge and no wire; they include the 8 ps of hold uncertainty. The
-thinnest are the scan inputs (+18.5 ps at FF, ``scan_in[8]``, the ring-clocked
-chain), the ring reset (+21.2 ps at FF, ``ring_rst_n``), the stream-link inputs
-(+32.6 ps at FF, ``link_in_data[36]``) and the sequencer inputs (+35.1 ps at
-FF, ``seq_instr[178]``); every input's thinnest corner is FF. The top keeps
+thinnest are the scan inputs (+18.8 ps at FF, ``scan_in[8]``, the ring-clocked
+chain), the ring reset (+20.4 ps at FF, ``ring_rst_n``), the stream-link inputs
+(+26.6 ps at FF, ``link_in_data[34]``) and the sequencer inputs (+32.1 ps at
+FF, ``seq_instr[36]``); every input's thinnest corner is FF. The top keeps
 them if, at every corner, the register that launches an input is clocked no
 more than that input's margin before the cluster's balanced edge (the arrival
 at the cluster's clock pin plus the middle of the insertion range above); the
@@ -243,12 +243,10 @@ an inverted output, so a chain inverts where it holds an odd number of flops.
 In ``shift`` (``scan_en`` at 1, both clocks at 100 MHz) the clock gates pass
 the clock through their test enable.
 
-The table is the chain listing of the delivered layout, release 1.3, whose
-base layers are release 1.2's. The own check ``scan_shift`` shifted a pattern
-through each chain of the final netlist and found these lengths, with
-inversion on exactly the chains of odd length, in both passes of release 1.2
-and on the ECO's netlist of release 1.3 (``runs/excerpts/signoff_passA_1.2.txt``,
-``signoff_passB_1.2.txt`` and ``eco1_1.3.txt``).
+The table is the chain listing of the delivered layout, release 1.4. The own
+check ``scan_shift`` shifted a pattern through each chain of the final netlist
+of its pass A and found these lengths, with inversion on exactly the chains of
+odd length (``runs/excerpts/signoff_passA_1.4.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -259,35 +257,35 @@ and on the ECO's netlist of release 1.3 (``runs/excerpts/signoff_passA_1.2.txt``
      - Inverting
    * - 0
      - ``clk``
-     - 1,324
+     - 1,328
      - no
    * - 1
      - ``clk``
-     - 1,347
+     - 1,345
      - yes
    * - 2
      - ``clk``
-     - 1,350
-     - no
+     - 1,341
+     - yes
    * - 3
      - ``clk``
-     - 1,322
+     - 1,348
      - no
    * - 4
      - ``clk``
-     - 1,323
+     - 1,327
      - yes
    * - 5
      - ``clk``
-     - 1,344
-     - no
+     - 1,333
+     - yes
    * - 6
      - ``clk``
-     - 1,458
+     - 1,330
      - no
    * - 7
      - ``clk``
-     - 1,218
+     - 1,342
      - no
    * - 8
      - ``ring_clk``
@@ -295,7 +293,7 @@ and on the ECO's netlist of release 1.3 (``runs/excerpts/signoff_passA_1.2.txt``
      - yes
 
 Eight clusters have 72 chains. Run side by side, a load takes as many shift
-cycles as the longest chain, 1,458 cycles or 14.6 us at 100 MHz.
+cycles as the longest chain, 1,348 cycles or 13.5 us at 100 MHz.
 
 Resets and power-up
 -------------------
@@ -343,27 +341,27 @@ elsewhere, must keep that drop within the remainder.
 .. include:: integration_drop.rst
 
 The top must therefore keep its own drop to the block within 0.81% of the
-supply (5.7 mV) where its bumps sit at offset a, and within 1.17% (8.2 mV)
+supply (5.7 mV) where its bumps sit at offset a, and within 1.19% (8.3 mV)
 at offset b; the smaller figure holds for any other offset that the top has
 not analysed with the block. The analysis takes each SRF bank at 1.5 mW and
 the scratchpad SRAM at 0.8 mW (``signoff/vc_cluster.limits.toml``). On the
-workload at TT the block drew 51.3 mW, of which the SRAMs 35.9 mW and the
-clock 4.6 mW (whole sign-off run).
+workload at TT the block drew 51.1 mW, of which the SRAMs 35.9 mW and the
+clock 4.4 mW (whole sign-off run).
 
 Spare cells
 -----------
 
 From release 1.2 the placement stage puts spare cells for metal-only changes
-over the block. Release 1.1 holds none.
+over the block.
 They stand in clusters on a 28 um grid, and each cluster holds 20 gates
 (``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
 ``XOR2x2``, ``XNOR2x2``, ``BUFx2`` and ``BUFx4f``), a spare ``TIEHIx1`` and the
 ``TIELOx1`` that holds every input low. All are LVT, and the fabric holds no
 flops. Every name begins with ``spare_``, followed by the cluster (``c3r2`` is
 grid column 3 from the west, row 2 from the south) and the cell. On the final
-database of release 1.2, 858 spares stand in 39 clusters, every cell lies
-within 35.0 um of a cluster (25.9 um at the 99th percentile), and 99% of the
-cells lie within 31.0 um of two. The specification's floorplan section derives the grid and
+database of release 1.4, 858 spares stand in 39 clusters, every cell lies
+within 35.8 um of a cluster (25.8 um at the 99th percentile), and 99% of the
+cells lie within 30.9 um of two. The specification's floorplan section derives the grid and
 the content.
 
 A metal-only change takes its gates from the clusters nearest the logic that
@@ -387,7 +385,7 @@ off its cluster's tie net.
 
 ``make spare-list`` writes the list below from the final database once it is
 built, and from the placed one before that. This one comes from the final
-database of release 1.2.
+database of release 1.4, whose spares are all tied.
 
 .. include:: integration_spares.rst
 
@@ -395,19 +393,13 @@ Release 1.3
 -----------
 
 Release 1.3, commit ``afcc8fd``, is release 1.2 with one metal-only change:
-the stall-cycle counter (register 9) saturates at 0xFFFF_FFFF instead of wrapping to zero (the
-interface document, configuration registers). Its base layers are 1.2's, so
-the top needs no new placement, and only the masks M1 to M4 and V1 to V3
-change. The ports, their pins and the outline are unchanged: the LEF in
-``views/eco1/`` is byte-equal to 1.2's, and the Liberty views differ from
-1.2's by under 1 ps in a few port arcs. ``make eco-read-views`` links eight
-copies from 1.3's views at SS, TT and FF, and every port group stays within
-its budget.
-
-The change took the 35 spares listed below (``eco/used_spares.txt``, written
-by ``eco/derive.py``) in clusters c0r1, c0r2, c0r3, c1r2 and c1r3. The
-other 745 gates of the fabric stay tied, and a later change can take them.
-``runs/eco1.rst`` gives the gates and their places.
+the stall-cycle counter (register 9) saturates at 0xFFFF_FFFF instead of
+wrapping to zero. Its base layers are 1.2's, and only the masks M1 to M4 and
+V1 to V3 change. The LEF in ``views/eco1/`` is byte-equal to 1.2's, and its
+Liberty views differ from 1.2's by under 1 ps in a few port arcs. The change
+took the 35 spares of 1.2's layout listed below (``eco/used_spares.txt``), and
+``runs/eco1.rst`` gives the gates and their places. Release 1.4 is a new
+layout with the saturation in its RTL, so none of this applies to it.
 
 .. include:: ../eco/used_spares.txt
    :literal:
@@ -554,11 +546,11 @@ The kit's SRAM views are typical only. Every Liberty view therefore carries
 SRAM timing taken from the typical view with a 10% derate, and the SRAM power
 above rests on the limits' figures and the kit's models. Both are estimates.
 
-The block's own hold slack at FF is +6.3 ps (whole sign-off run, each corner
+The block's own hold slack at FF is +3.0 ps (whole sign-off run, each corner
 timed alone with the block's extraction). The Liberty views carry no internal
 paths, so a top that reads them sees none of that slack. Flat timing (Flat
 timing above) left every internal endpoint at its block-alone slack, but it
 takes the top's wires and clock as ideal. A real top's clock tree gives each
-cluster's clock pin a slew and an arrival of its own, and +6.3 ps leaves
+cluster's clock pin a slew and an arrival of its own, and +3.0 ps leaves
 little room for either, so the top should time the copies flat at FF with its
 own tree and parasitics.

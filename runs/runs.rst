@@ -217,6 +217,30 @@ estimate.
      - 0
      - 0 (router)
      - 9,296
+   * - release 1.4, pass A at ``04f5ecb`` (``cts``)
+     - clock tree, repair
+     - +40.2
+     - 0
+     - +10.7 (FF)
+     - not run
+     - not run
+     - 8,888
+   * - the same, ``global-route``
+     - global route, repair
+     - +45.2
+     - 0
+     - +9.6 (FF)
+     - 0
+     - not run
+     - 8,907
+   * - the same, ``detailed-route`` and ``eco``
+     - detailed route, clean in seven rounds; no ECO change
+     - +15.3 (extracted)
+     - 0
+     - +3.0 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 8,907
 
 Sign-off runs of the session, each with its own output folder:
 
@@ -865,6 +889,24 @@ Sign-off runs of the session, each with its own output folder:
    * - CI at ``4a28191``, the records of release 1.3
      - ``.ci/run`` in a fresh clone with an empty HOME, alone on the host
      - pass in 608 s (``runs/excerpts/ci_4a28191.txt``)
+   * - CI at ``7c50e8a``, the end counts and their tests
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside release 1.4's
+       pass A
+     - pass in 983 s
+   * - release 1.4, pass A: ``make signoff`` at ``04f5ecb`` in a fresh clone
+       with an empty build folder (AMD EPYC)
+     - synthesis to GDS, views, read-back, whole sign-off run, IR at offset
+       b, own checks
+     - about 10,510 s; tree and repair 2,463 s, detailed route 4,426 s on 14
+       threads (seven rounds); the ECO found nothing; SIGNOFF FAIL, 28
+       passed, failing on rebuilt and record only (1.2's views and record
+       committed); IR 1.81% at offset b and every own check pass
+       (``runs/signoff.rst``, ``runs/end-counts.rst``)
+   * - ``signoff run --record`` on pass A's build, from a checkout of
+       ``d52b7e9`` with pass A's views
+     - whole sign-off run
+     - SIGNOFF PASS, 29 passed, beside pass A's whole run;
+       ``runs/signoff.csv`` committed in ``2b4a92a``
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the

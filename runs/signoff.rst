@@ -925,3 +925,106 @@ signoff/vc_cluster_eco1.toml --release --out build/signoff/release_eco1``
 vc_cluster_eco1: 31 passed``; both ``report.json`` files say ``release``
 true. CI at ``afcc8fd`` passed in 725 s (``runs/excerpts/ci_afcc8fd.txt``).
 Release 1.3 is therefore commit ``afcc8fd``.
+
+Release 1.4: pass A
+-------------------
+
+``make signoff`` at ``04f5ecb``, the RTL of the end counts with the flow of
+release 1.2, in a fresh clone with an empty build folder and the lock's
+source folder beside it (AMD EPYC, 15 cores), uninterrupted, ran from 22:45
+to 01:40 UTC (about 10,510 s): synthesis 104 s, floorplan 3 s, grid 2 s,
+placement 537 s, tree and repair 2,463 s, global route and repair 660 s (4
+threads each), detailed route 4,426 s on 14 threads (seven rounds: 18,062,
+2,063, 1,331, 27, 4, 4 and 0 violations), extraction and ECO 237 s,
+finishing 172 s, views 212 s, read-back 6 s, the whole sign-off run 1,217 s,
+IR at offset b 395 s and the own checks 69 s
+(``runs/excerpts/signoff_passA_1.4.txt``). Its placement and tree stages ran
+beside CI at ``7c50e8a`` and two coverage and mutant runs of the testbench.
+The tree stage took 2,463 s against 690 s in 1.2's pass A, most of it in the
+setup repair, which began at -171.7 ps over 915 endpoints; 1.2's figures at
+that point were not recorded.
+
+The ECO found nothing to mend (``ECO: setup 15.3 ps, hold 3.0 ps at the
+worse corner, 0 hold misses, 0 slew misses``). The whole run gave ``SIGNOFF
+FAIL vc_cluster (not signed off): 28 passed; failed: rebuilt, record``: the
+views and ``runs/signoff.csv`` committed at ``04f5ecb`` were release 1.2's,
+and the record missed on the workload's stalls (0 against 3), setup and hold.
+IR at offset b passed at 1.81%, and every own check passed: scan shift
+through the nine chains (1,328, 1,345, 1,341, 1,348, 1,327, 1,333, 1,330,
+1,342 and 89 flops), the four-state reset, SLVT at 6.7%, scan coverage of
+10,783 registers, the outline and the spare check (nearest cluster at most
+35.8 um).
+
+``signoff run signoff/vc_cluster.toml --record --out build/signoff/record``
+on pass A's build, from a checkout of ``d52b7e9`` (the same RTL, flow and
+constraints, with the later tests) holding pass A's views, ran beside pass
+A's whole run and gave ``SIGNOFF PASS vc_cluster: 29 passed; not applicable:
+frozen, antenna, levels, faults, record``. Its views and ``runs/signoff.csv``
+make the release commit ``2b4a92a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (pass A, ``2998786``)
+     - 1.4 (pass A, ``04f5ecb``)
+   * - Cells after synthesis, registers
+     - 48,349, 10,775
+     - 48,156, 10,783
+   * - Placed cells (spares), cell area, utilization
+     - 53,781 (858), 8,762.6 um2, 55.7%
+     - 53,803 (858), 8,789.2 um2, 55.8%
+   * - Hold buffers shift-only, functional, all
+     - 347, 1,606, 1,953
+     - 370, 1,508, 1,878
+   * - Setup at SS / TT / FF
+     - +20.8 / +170.3 / +222.5 ps
+     - +15.3 / +171.0 / +222.6 ps
+   * - Hold at SS / TT / FF, func and shift
+     - +19.4 / +13.4 / +6.3 ps
+     - +8.1 / +8.3 / +3.0 ps
+   * - Clock arrival, skew, port registers, clock-pin slew at SS
+     - 280.2, 92.1, 53.2, 34.9 ps
+     - 278.8, 78.4, 33.6, 31.4 ps
+   * - Wire, vias, router violations
+     - 471.0 mm, 617,815, 0
+     - 498.5 mm, 622,078, 0
+   * - Power on the workload (TT), clock, SRAMs
+     - 51.34, 4.63, 35.88 mW
+     - 51.15, 4.42, 35.88 mW
+   * - Static IR drop at offsets a and b
+     - 2.19%, 1.83%
+     - 2.19%, 1.81%
+   * - Workload stalls, issue rate
+     - 3 of 3,914 cycles, 0.999
+     - 0 of 3,911 cycles, 1.000
+
+The five worst setup paths at SS (``timing/func/SS/setup.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+   * - ``u_stream.g_out[1].u_out.write_ptr[2]_reg``
+     - ``u_stream.g_bank[2].u_bank.wdata_q[39]_reg``
+     - +15.3
+   * - ``u_stream.g_out[1].u_out.write_ptr[2]_reg``
+     - ``u_stream.g_bank[3].u_bank.wdata_q[39]_reg``
+     - +26.3
+   * - ``u_stream.g_out[1].u_out.write_ptr[2]_reg``
+     - ``u_stream.g_bank[0].u_bank.u_access_gate.u_icg`` (enable)
+     - +31.3
+   * - ``u_stream.g_in[1].u_in.land_ptr[1]_reg``
+     - ``u_stream.g_in[1].u_in.head[27]_reg``
+     - +32.3
+   * - ``u_stream.g_out[1].u_out.write_ptr[2]_reg``
+     - ``u_stream.g_bank[2].u_bank.u_write_gate.u_icg`` (enable)
+     - +32.4
+
+The worst path starts, as in 1.2, at the second output stream's write
+pointer, which selects the drain data and the bank across the block; the
+end counts do not lie on it. The worst hold at FF, +3.0 ps, is from
+``u_stream.u_link_out.g_entry[2].stored[14]_reg`` to bank 7's
+``enable_q_reg``; the stream-link inputs follow at +3.1 ps.
