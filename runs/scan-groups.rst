@@ -311,5 +311,5 @@ database all passed (``build/checks/final``)::
 database, and exited 1 on the whole run's verdict.
 
 ``runs/final_1.1_scratch.png`` is the picture of that final database written
-by the finish stage; ``runs/final.png`` is that of release 1.1
+by the finish stage; ``runs/final_1.1.png`` is that of release 1.1
 (``runs/signoff.rst``), and ``runs/final_1.0.png`` that of release 1.0.

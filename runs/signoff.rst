@@ -664,8 +664,9 @@ cells 52,636 against 61,439; cell area 8,665.2 against 9,307.9 um2;
 utilization 55.4% against 57.8%; setup at SS +22.7 ps against +9.0; hold
 +18.4 / +12.0 / +7.1 ps at SS / TT / FF against +15.0 / +11.1 / +5.6; wire
 487.3 against 463.1 mm; power on the workload at TT 51.3 against 51.4 mW,
-4.5 mW of it in the clock in both. The layout picture is ``runs/final.png``
-(``runs/final_1.0.png`` is release 1.0's).
+4.5 mW of it in the clock in both. The layout picture is ``runs/final_1.1.png``
+(``runs/final_1.0.png`` is release 1.0's, ``runs/final_1.2.png`` release
+1.2's and ``runs/final.png`` release 1.4's).
 
 After the release, ``signoff run --record --out build/signoff/record`` at
 ``a6d692c`` on the same build gave ``SIGNOFF PASS vc_cluster: 29 passed; not
