@@ -430,12 +430,12 @@ its parasitics. An ICG whose test enable is held at 1 passes no rising edge in
 OpenSTA, so in ``shift`` the scan enable is left free, alone and flat, and
 shift and functional paths are both timed at the 10 ns clock.
 
-On the build of pass A of release 1.2 (``make flat-top`` at ``cf538d9`` on
-the final netlist and SPEF of ``2998786``) the flat top passed at every corner
-in both modes, with a worst setup slack of 26.5, 213.0 and 288.2 ps in
-``func`` and a worst hold slack of 30.3, 17.6 and 8.4 ps at SS, TT and FF, and
-flat minus alone was 0.0 ps at the worst over every endpoint of the eight
-copies in all six runs (25.8 minutes in all).
+On the build of pass A of release 1.4 (``make flat-top`` from a checkout of
+``d52b7e9`` on the final netlist and SPEF of ``04f5ecb``) the flat top passed
+at every corner in both modes, with a worst setup slack of 20.9, 221.4 and
+284.4 ps in ``func`` and a worst hold slack of 29.2, 15.0 and 5.4 ps at SS,
+TT and FF, and flat minus alone was 0.0 ps at the worst over every endpoint
+of the eight copies in all six runs (27.0 minutes in all).
 
 On the build of ``bb71b49`` (``make flat-top`` and ``make read-views`` on
 its final netlist, SPEF and views) the flat top passed at every corner in both

@@ -907,6 +907,10 @@ Sign-off runs of the session, each with its own output folder:
      - whole sign-off run
      - SIGNOFF PASS, 29 passed, beside pass A's whole run;
        ``runs/signoff.csv`` committed in ``2b4a92a``
+   * - ``make flat-top`` on pass A's build, from a checkout of ``d52b7e9``
+     - flat top of eight copies, SS, TT and FF, both modes
+     - pass; worst hold 29.2 / 15.0 / 5.4 ps at SS / TT / FF, worst setup
+       +20.9 ps at SS; no endpoint slower flat than alone (1,617 s)
 
 ``runs/excerpts/`` holds short copies of the reports behind these figures:
 the floorplan record and the synthesis cell counts (earlier session), the
