@@ -8,29 +8,26 @@ instruction word per cycle from a shared sequencer, and eight copies run in
 lockstep. It is hardened flat on ASAP7 at 900 MHz (1.111 ns) with nine SRAMs:
 the 16 KB stream register file in eight 256x64 banks and a 256x32 scratchpad.
 
-Release 1.3 is commit `afcc8fd`: release 1.2 with one metal-only change,
-the stall-cycle counter (register 9) saturating at 0xFFFF_FFFF, made on 35
-of 1.2's spare cells by the ECO stage in `eco/` (`make eco1`;
-`runs/eco1.rst`). `rtl/`, `tb/`, `tests/cases/`, `model/`, `constraints/`
-and every input of 1.2's flow are unchanged; the RTL change and the test change are patches in `eco/`
-applied to a copy under `build/eco1`. Pass A of its release, `make signoff`
-at `b38f9a7` in a fresh clone with an empty build folder, rebuilt 1.2, ran
-the ECO on it and gave `SIGNOFF PASS vc_cluster: 30 passed` and `SIGNOFF
-PASS vc_cluster_eco1: 31 passed` (`frozen` with no cell added, removed,
-moved or resized, 74 nets rerouted, V4 and M5 to M9 unchanged; `rebuilt`
-passed; setup at SS +20.8 ps), with IR at offset b and every own check
-passing on both databases. Its views of both releases, its list of used
-spares and both record runs' `runs/signoff.csv` were byte-equal to those
-committed, so the release commit adds only this record (`runs/signoff.rst`).
-Pass B, `make signoff` at `afcc8fd` in a new fresh clone with a build folder
-of its own, empty, on a replaced host of the same kind, gave the same two
-verdicts with `rebuilt` and `frozen` passed, every timing, wire, via and
-power figure equal to pass A's, IR at offset b and every own check passing,
-and views and spare list byte-equal to the committed ones; `signoff run
---release` there gave `SIGNOFF PASS vc_cluster: 30 passed` and `SIGNOFF PASS
-vc_cluster_eco1: 31 passed`, and CI at `afcc8fd` passed in 725 s. Pass A's
-build went with the old host, so the two builds were not compared stage by
-stage.
+Release 1.4 is commit `2b4a92a`, a new layout from synthesis by the flow of
+release 1.2, unchanged. Each instruction word now carries look-ahead end
+counts (bits 220 to 213): for each stream, the `si_end` discards or `so_end`
+pads in the word and the next two, which take buffer entries of their own, so
+that an exact program no longer pushes into a full stream-out buffer or pops
+an empty stream-in buffer. A stream-in buffer compares the count plus the end
+count with its words held and in flight, and release 1.3's saturating stall
+counter is in the RTL (`runs/end-counts.rst`). Pass A, `make signoff` at
+`04f5ecb` in a fresh clone with an empty build folder, gave `SIGNOFF FAIL
+vc_cluster (not signed off): 28 passed; failed: rebuilt, record`, since the
+views and record committed then were release 1.2's, with IR at offset b and
+every own check passing; its views and the figures of `signoff run --record`
+on its build (SIGNOFF PASS, 29 passed) make the release commit. Pass B, `make signoff` at `2b4a92a` in a new fresh clone with an empty
+build folder, started at that commit and has not ended at the commit of
+this README; until it gives SIGNOFF PASS, release 1.4 is not signed off.
+
+Release 1.3 (`afcc8fd`) made the saturating counter in metal on 35 of 1.2's
+spare cells. Its ECO stage, patches and sign-off configuration stay in `eco/`
+and run at `afcc8fd`, where passes A and B gave SIGNOFF PASS on release 1.2
+and on the ECO (`runs/eco1.rst`, `runs/signoff.rst`).
 
 Release 1.2 is commit `cf538d9`. It is proven by a clean rebuild: pass A,
 `make signoff` at `2998786` in a fresh clone with an empty build folder,
@@ -65,16 +62,14 @@ A release is made in this order, and no stage of the release build is redone
 on an older build:
 
 1. Pass A: `make signoff` from an empty build folder at a landed commit.
-2. `make commit-views commit-eco-views`, `signoff run
-   signoff/vc_cluster.toml --record` and `signoff run
-   signoff/vc_cluster_eco1.toml --record` on pass A's build; the views, the
-   list of used spares and `runs/signoff.csv` committed make the release
-   commit.
+2. `make commit-views` and `signoff run signoff/vc_cluster.toml --record`
+   on pass A's build; the views and `runs/signoff.csv` committed make the
+   release commit.
 3. Pass B: `make signoff` at the release commit in a new fresh clone, its
-   build folder its own and empty, with the lock's source folder beside it (the folder whose `lock/` the
-   `lock` check compares with the project's copies). Both
-   configurations must give SIGNOFF PASS with `rebuilt` passed, and
-   `signoff run --release` runs there on each.
+   build folder its own and empty, with the lock's source folder beside it
+   (the folder whose `lock/` the `lock` check compares with the project's
+   copies). It must give SIGNOFF PASS with `rebuilt` and `record` passed,
+   and `signoff run --release` runs there.
 4. If pass B fails `rebuilt`, `python3 scripts/compare_builds.py` on the two
    flow folders names the first stage where they part; that stage is fixed
    and both passes are run again.
@@ -85,92 +80,95 @@ on an older build:
 | 1.1 | `a6d692c` | the 1.1 pass (`make signoff` at `d1a41f2` from an empty build folder); on its build at `a6d692c`, the ECO stage onwards redone, `make signoff` and `signoff run --release`; CI at `71df62c`. Fails `rebuilt` from a clean checkout | scan chains stitched by clock-gate group, which removes 8,851 of 1.0's 9,207 shift-only hold buffers; a flavour swap for slew in the ECO stage |
 | 1.2 | `cf538d9` | pass A (`make signoff` at `2998786` from an empty build folder) and pass B (`make signoff` at `cf538d9` in a new fresh clone from an empty build folder); `signoff run --release` on pass B's build; CI at `cf538d9` | mirroring that repeats, so the release rebuilds; spare cells for metal-only changes; registers that feed an SRAM held by their pin; far clock sinks moved to a nearer leaf; slew margin 32%; the eight copies timed flat |
 | 1.3 | `afcc8fd` | pass A (`make signoff` at `b38f9a7` from an empty build folder) and pass B (`make signoff` at `afcc8fd` in a new fresh clone from an empty build folder); `signoff run --release` on both configurations on pass B's build; CI at `afcc8fd` | the stall-cycle counter saturates at all ones, a metal-only change on 35 spares (`eco/`) |
+| 1.4 | `2b4a92a` | pass A (`make signoff` at `04f5ecb` from an empty build folder); pass B (`make signoff` at `2b4a92a` in a new fresh clone from an empty build folder) not ended; CI at `7c50e8a` | look-ahead end counts; the stream-in compare on words held and in flight; the saturating counter in the RTL; a new layout |
 
-The commits after `afcc8fd` change only the README, the run records, the
-review table's CI entry for Q5 and the integration notes' naming of the
-release; no input of the flow or of sign-off
+The commits after `2b4a92a` change only the README, the run records and the
+documents' figures of the layout; no input of the flow or of sign-off
 changed.
 
 Figures of the final database, by the same counting (`runs/signoff.rst`;
 the 1.1 rebuild is `make signoff` at `bb71b49` from an empty build folder,
 `runs/rebuild.rst`):
 
-| Figure | 1.1 (`a6d692c`, 1.1 pass's build) | 1.1 rebuilt (`bb71b49`) | 1.2 (pass A, `2998786`) |
+| Figure | 1.1 rebuilt (`bb71b49`) | 1.2 (pass A, `2998786`) | 1.4 (pass A, `04f5ecb`) |
 |---|---|---|---|
-| Placed cells (spares), cell area (spares), utilization | 52,636, 8,665.2 um2, 55.4% | 52,678, 8,669.8 um2, 55.4% | 53,781 (858), 8,762.6 um2 (80.2), 55.7% |
-| Function's cells and cell area | 52,636, 8,665.2 um2 | 52,678, 8,669.8 um2 | 52,923, 8,682.4 um2 |
-| Hold buffers shift-only (within groups, boundaries, after `scan_in`), functional, all | 356 (101, 246, 9), 1,310, 1,666 | 366 (109, 248, 9), 1,329, 1,695 | 347 (89, 250, 8), 1,606, 1,953 |
-| Setup at SS / TT / FF | +22.7 / +195.8 / +240.3 ps | +23.6 / +196.1 / +239.4 ps | +20.8 / +170.3 / +222.5 ps |
-| Hold at SS / TT / FF, func and shift | +18.4 / +12.0 / +7.1 ps | +15.3 / +10.1 / +4.6 ps | +19.4 / +13.4 / +6.3 ps |
-| Hold in the flat top of eight copies, SS / TT / FF | not run | +21.0 / +12.0 / +6.6 ps | +30.3 / +17.6 / +8.4 ps |
-| Clock arrival, skew, port registers, clock-pin slew at SS | 284.6, 79.8, 42.5, 58.6 ps | 286.1, 84.8, 48.0, 56.1 ps | 280.2, 92.1, 53.2, 34.9 ps |
-| Wire, vias, router violations | 487.3 mm, 616,774, 0 | 487.4 mm, 617,137, 0 | 471.0 mm, 617,815, 0 |
-| Scan wire, flop to flop, on the placement | 49.6 mm | 49.6 mm | 44.5 mm |
-| Power on the workload (TT), clock, SRAMs | 51.3, 4.5, 35.9 mW | 51.28, 4.52, 35.88 mW | 51.34, 4.63, 35.88 mW |
-| Static IR drop at offsets a and b | 2.18%, 1.82% | 2.18%, 1.82% | 2.19%, 1.83% |
-| Sign-off verdict | PASS, 30 passed | FAIL on `rebuilt` only | pass A: FAIL on `rebuilt` only (1.1's views committed); pass B: PASS, 30 passed |
+| Placed cells (spares), cell area (spares), utilization | 52,678, 8,669.8 um2, 55.4% | 53,781 (858), 8,762.6 um2 (80.2), 55.7% | 53,803 (858), 8,789.2 um2 (80.2), 55.8% |
+| Function's cells and cell area | 52,678, 8,669.8 um2 | 52,923, 8,682.4 um2 | 52,945, 8,709.0 um2 |
+| Hold buffers shift-only (within groups, boundaries, after `scan_in`), functional, all | 366 (109, 248, 9), 1,329, 1,695 | 347 (89, 250, 8), 1,606, 1,953 | 370 (136, 224, 10), 1,508, 1,878 |
+| Setup at SS / TT / FF | +23.6 / +196.1 / +239.4 ps | +20.8 / +170.3 / +222.5 ps | +15.3 / +171.0 / +222.6 ps |
+| Hold at SS / TT / FF, func and shift | +15.3 / +10.1 / +4.6 ps | +19.4 / +13.4 / +6.3 ps | +8.1 / +8.3 / +3.0 ps |
+| Hold in the flat top of eight copies, SS / TT / FF | +21.0 / +12.0 / +6.6 ps | +30.3 / +17.6 / +8.4 ps | +29.2 / +15.0 / +5.4 ps |
+| Clock arrival, skew, port registers, clock-pin slew at SS | 286.1, 84.8, 48.0, 56.1 ps | 280.2, 92.1, 53.2, 34.9 ps | 278.8, 78.4, 33.6, 31.4 ps |
+| Wire, vias, router violations | 487.4 mm, 617,137, 0 | 471.0 mm, 617,815, 0 | 498.5 mm, 622,078, 0 |
+| Power on the workload (TT), clock, SRAMs | 51.28, 4.52, 35.88 mW | 51.34, 4.63, 35.88 mW | 51.15, 4.42, 35.88 mW |
+| Static IR drop at offsets a and b | 2.18%, 1.82% | 2.19%, 1.83% | 2.19%, 1.81% |
+| Sign-off verdict | FAIL on `rebuilt` only | pass A: FAIL on `rebuilt` only (1.1's views committed); pass B: PASS, 30 passed | pass A: FAIL on `rebuilt` and `record` only (1.2's views and record committed); pass B: not ended |
 
 Stage times, with each host's CPU model (`build/flow/*_runtime.txt`; 4
 threads for each stage but detailed routing, 14 there):
 
-| Stage | 1.1 pass (Intel Xeon, 2.0 GHz) | 1.1 rebuilt (AMD EPYC, under load) | 1.2 pass A (AMD EPYC) | 1.2 pass B (AMD EPYC) |
+| Stage | 1.1 rebuilt (AMD EPYC, under load) | 1.2 pass A (AMD EPYC) | 1.2 pass B (AMD EPYC) | 1.4 pass A (AMD EPYC) |
 |---|---|---|---|---|
-| Placement, tree, global route | 1,082, 2,766, 1,510 s | 404, 1,113, 1,009 s | 376, 690, 447 s | 478, 689, 457 s |
-| Detailed route | 8,325 s (5 rounds) | 5,114 s | 3,767 s (7 rounds) | 3,859 s (7 rounds) |
-| ECO, finishing, views | 405, 336, 378 s | 241, 177, 239 s | 192, 149, 189 s | 229, 184, 217 s |
-| Whole sign-off run, IR at offset b, own checks | 2,065, 612, 139 s | 713, 342, 82 s | 994, 360, 90 s | 1,042, 464, 93 s |
-| `make signoff` in all | 17,907 s | 9,585 s | 7,355 s | 7,834 s |
+| Placement, tree, global route | 404, 1,113, 1,009 s | 376, 690, 447 s | 478, 689, 457 s | 537, 2,463, 660 s |
+| Detailed route | 5,114 s | 3,767 s (7 rounds) | 3,859 s (7 rounds) | 4,426 s (7 rounds) |
+| ECO, finishing, views | 241, 177, 239 s | 192, 149, 189 s | 229, 184, 217 s | 237, 172, 212 s |
+| Whole sign-off run, IR at offset b, own checks | 713, 342, 82 s | 994, 360, 90 s | 1,042, 464, 93 s | 1,217, 395, 69 s |
+| `make signoff` in all | 9,585 s | 7,355 s | 7,834 s | about 10,510 s |
 
 Release 1.3's pass A took about 9,950 s and its pass B 8,621 s, the ECO,
-its views and its sign-off runs included (`runs/signoff.rst`).
+its views and its sign-off runs included (`runs/signoff.rst`). The 1.1
+pass on an Intel Xeon host took 17,907 s.
 
-Setup at SS fell 1.9 ps from 1.1's pass, within the 5 ps allowed; its worst
-path now ends on bank 6's write gate (`runs/signoff.rst`). The functional hold
-buffers rose by 277 against the 1.1 rebuild, with the registers that the guides moved to their SRAM
-pins (`runs/signoff.rst`). The 858 spares are counted apart wherever cells
-are counted.
+Setup at SS fell 5.5 ps from 1.2 to +15.3 ps; the worst path starts, as in
+1.2, at the second output stream's write pointer, and the end counts do not
+lie on it. Hold at FF fell from +6.3 to +3.0 ps, on a path from the link-out
+queue to bank 7's enable register (`runs/signoff.rst`). The tree stage of 1.4's
+pass A took 2,463 s, most of it in setup repair. The 858 spares are counted
+apart wherever cells are counted.
 
-![routed vc_cluster, release 1.2](runs/final.png)
+![routed vc_cluster, release 1.4](runs/final.png)
 
 ## Targets against results
 
 Each figure names the run that made it and the commit of the flow that the run
 used; the run records are in `runs/`. SRAM timing rests on typical-only views,
 and SRAM power on the limits' figures, so both are estimates. "Pass A" is
-`make signoff` at `2998786` in a fresh clone with an empty build folder;
-"pass B" is `make signoff` at `cf538d9` in another. The figures of 1.0 and
-1.1 are in `runs/signoff.rst`.
+`make signoff` at `04f5ecb` in a fresh clone with an empty build folder;
+"pass B" is `make signoff` at `2b4a92a` in another. The figures of 1.0 to 1.2
+are in `runs/signoff.rst`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS from a clean checkout, `rebuilt` included | SIGNOFF PASS, 30 passed, `rebuilt` among them; release run SIGNOFF PASS, 30 passed | pass B at `cf538d9` |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +20.8 ps setup slack (extracted); +170.3 at TT, +222.5 at FF | pass A |
-| Hold at SS, TT and FF, 8 ps uncertainty | met, alone and in the flat top of eight copies | +19.4 / +13.4 / +6.3 ps alone (func and shift); +30.3 / +17.6 / +8.4 ps flat | pass A; `make flat-top` on its build |
-| Standard cells | about 50,000 (at most 100,000) | 48,349 after synthesis, 53,781 placed at the end, 858 of them spares | pass A |
-| Spare cells | about 1% to 2% of the cells, every cell within about 30 um of a cluster | 858 (1.6%), 39 clusters; nearest cluster at most 35.0 um, 25.9 um at the 99th percentile | own check `spares`, pass A |
+| Sign-off verdict | SIGNOFF PASS from a clean checkout, `rebuilt` included | pass A: SIGNOFF FAIL on `rebuilt` and `record` only, which compare with 1.2's views and record; pass B not ended | pass B at `2b4a92a` |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +15.3 ps setup slack (extracted); +171.0 at TT, +222.6 at FF | pass A |
+| Hold at SS, TT and FF, 8 ps uncertainty | met, alone and in the flat top of eight copies | +8.1 / +8.3 / +3.0 ps alone (func and shift); +29.2 / +15.0 / +5.4 ps flat | pass A; `make flat-top` on its build |
+| Standard cells | about 50,000 (at most 100,000) | 48,156 after synthesis, 53,803 placed at the end, 858 of them spares | pass A |
+| Spare cells | about 1% to 2% of the cells, every cell within about 30 um of a cluster | 858 (1.6%), 39 clusters; nearest cluster at most 35.8 um, 25.8 um at the 99th percentile | own check `spares`, pass A |
 | Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass A (goal passes) |
 | Outline | die 27,800 to 28,075 um2, aspect 1.15 to 1.25 | die 183.06 x 153.36 um (28,074 um2), aspect 1.194; core 178.74 x 149.04 um | pass A (goals pass); own checks |
 | Starting utilization | 52% | 52.0% | own checks, pass A |
-| Final utilization | | 55.7% (8,763 um2 of cells, 80 of them spares) | pass A |
-| SLVT share | at most 35% | 7.4% of the function's 52,923 cells (3,907 SLVT) | own checks, pass A |
-| Workload stalls (colour conversion) | under 2% of cycles | 3 of 3,914 cycles (0.08%) | pass A (goal passes) |
-| Issue rate | at least 0.98 words per cycle | 0.999 | pass A (goal passes) |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 100% | pass A; CI at `cf538d9` |
+| Final utilization | | 55.8% (8,789 um2 of cells, 80 of them spares) | pass A |
+| SLVT share | at most 35% | 6.7% of the function's 52,945 cells (3,563 SLVT) | own checks, pass A |
+| Workload stalls (colour conversion) | under 2% of cycles | 0 of 3,911 cycles | pass A (goal passes) |
+| Issue rate | at least 0.98 words per cycle | 1.000 | pass A (goal passes) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass, lines and branches 100%, mutants 30 of 30 and 19 of 20 | pass A; CI at `7c50e8a` |
 | Gate simulation, equivalence, RTL match | pass | pass | pass A |
-| Clock tree | about 250 ps insertion, port registers within 5% of the period | 280.2 ps mean at SS, skew 92.1 ps, port registers 53.2 ps from the mean | pass A |
-| Clock-pin slew | at most 60 ps (50 ps aimed at) | 34.9 ps (sign-off's `clock_slew_ps`) | pass A |
+| Clock tree | about 250 ps insertion, port registers within 5% of the period | 278.8 ps mean at SS, skew 78.4 ps, port registers 33.6 ps from the mean | pass A |
+| Clock-pin slew | at most 60 ps (50 ps aimed at) | 31.4 ps (sign-off's `clock_slew_ps`) | pass A |
 | Slew at SS, port buffers | Liberty's 320 ps, a buffer at every port | met with no ECO swap; every port buffered | pass A |
-| Shift-only hold buffers | at most 1,000 | 347, no lockup latch | `scripts/hold_buffers.tcl` on pass A's final database |
+| Shift-only hold buffers | at most 1,000 | 370, no lockup latch | `scripts/hold_buffers.tcl` on pass A's final database |
 | Global route | no overflow | no overflow on M2 to M7 | pass A |
-| Detailed route, DRC, LVS | clean | 0 router violations; deck and LVS pass; 471.0 mm of wire, 617,815 vias | pass A |
-| Static IR drop | at most 3% per rail, both offsets | 2.19% at offset a, 1.83% at offset b | pass A |
-| Power on the workload (TT) | recorded | 51.3 mW (SRAMs 35.9 mW, clock 4.6 mW) | pass A |
-| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes, pass B's views byte-equal to pass A's | pass B |
+| Detailed route, DRC, LVS | clean | 0 router violations; deck and LVS pass; 498.5 mm of wire, 622,078 vias | pass A |
+| Static IR drop | at most 3% per rail, both offsets | 2.19% at offset a, 1.81% at offset b | pass A |
+| Power on the workload (TT) | recorded | 51.1 mW (SRAMs 35.9 mW, clock 4.4 mW) | pass A |
+| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` of pass B not yet run | pass A; pass B |
 | Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass A |
 
 ### Release 1.3 (`vc_cluster_eco1`)
 
-Figures from the ECO's first build (`make eco1` at `fddf1ae`, with
+Release 1.3 is a metal-only change on 1.2's layout, which release 1.4
+replaces; its stage and targets (`make eco1`, `make eco-views` and the other
+`eco-` targets) run at `afcc8fd`. Figures from the ECO's first build (`make eco1` at `fddf1ae`, with
 `eco/write.tcl` as at the commit that records it) and `signoff run
 signoff/vc_cluster_eco1.toml --record` on it (`runs/eco1.rst`); passes A and
 B of the release, `make signoff` at `b38f9a7` and at `afcc8fd` from empty
@@ -199,6 +197,61 @@ read-back of the views by a top level of eight clusters (`make read-views`),
 the flat timing of eight copies (`make flat-top`), and the integration notes
 (`doc/integration.rst`). Releases 1.0 and 1.1 are described in
 `runs/signoff.rst`.
+
+Closed for 1.4 (not yet signed off, pass B at `2b4a92a` running):
+- look-ahead end counts: instruction bits 220 to 213 carry, for each
+  stream, the `si_end` discards or `so_end` pads in the word and the next
+  two; an SO buffer requests when its free entries are fewer than the count
+  plus the end count, and an SI buffer when its words held and in flight
+  are fewer (`rtl/vc_stream_in.sv`, `rtl/vc_stream_out.sv`, `rtl/vc_ir.sv`;
+  the specification, the interface, findings E1 to E5 of the design review);
+- release 1.3's saturating stall counter in `rtl/vc_config.sv`, with its
+  tests in the project's testbench (`test=random`, `test=ring`), which fail
+  with the counter wrapping;
+- the streams run's tests of pads and discards in every word, of streams of
+  one to five words ended back to back under random stalls and a slow link,
+  and of ends left out of the end counts, on every stream; they fail on the
+  RTL of release 1.3 (`runs/end-counts.rst`); the forced stalls of the
+  streams, units and ring runs now follow their segment's setup;
+- the model and the generator set exact end counts, and the cases are
+  regenerated: exchange and link unchanged, fir changed in words 907 to 909
+  and 922 to 924 (end counts only);
+- `make signoff` and CI no longer build release 1.3's ECO; `eco/` runs at
+  `afcc8fd`;
+- the documents: the link-out queue and its order, the scan chains of the
+  delivered layout, ring access latency, the exchange receive register
+  after a core reset, regions of 2,048 words, a slower or stopped clock, and
+  the bits outside the register fields.
+
+Open at 1.4:
+- pass B and `signoff run --release` on its build, and the comparison of
+  the builds of passes A and B (`scripts/compare_builds.py`);
+- hold at FF is +3.0 ps alone (1.2: +6.3 ps), on a path from the link-out
+  queue to bank 7's enable register, with the stream-link inputs at +3.1 ps;
+  the ECO stage found no miss, and its hold buffers with their kept wires
+  have still not run inside a whole pass;
+- setup at SS is +15.3 ps, 5.5 ps under 1.2's, on the same kind of path from
+  the second output stream's write pointer;
+- the tree stage took 2,463 s in pass A, against 690 s in 1.2's, most of it
+  in setup repair from -171.7 ps; the cause was not traced;
+- the spare fabric's reach: cells beside the outer SRAMs lie up to 35.8 um
+  from a cluster, within the stage's 36 um but over the 30 um aimed at;
+- one mutant survives, `accepting` stuck at 1 in SO1's word slot 1
+  (`rtl/vc_stream_out.sv:52`); it is believed to change no output, but the
+  tool did not prove it (`doc/verification.rst`);
+- the exchange run's forced stalls come before its segment's setup, so the
+  testbench drops them and its last program runs without injected stalls;
+  the exchange case was left as it was;
+- the testbench cannot send a ring write at a chosen core cycle, so no test
+  shows which of a write to register 9 and a stall in the same cycle wins;
+  release 1.3's patched testbench had commands for it, which the project's
+  testbench does not have;
+- the stream-in compare on words held and in flight rests on the argument in
+  the interface document, the testbench and a review's cycle model; it has
+  not been proved;
+- the documents do not give the `clk` period below which a ring access takes
+  a sixth ring cycle, and no run slowed or stopped a clock;
+- `eco/` runs only at `afcc8fd`: its patches do not apply to the RTL of 1.4.
 
 Closed for 1.2, and signed off at `cf538d9`:
 - the rebuild: `optimize_mirroring` ordered its ties by the heap addresses of
@@ -231,8 +284,8 @@ Closed for 1.2, and signed off at `cf538d9`:
   (`make check-fault-eco-slew`);
 - CI time by step (`runs/ci.rst`); CI passed at `cf538d9` in 774 s.
 
-`signoff/pending` is empty. RTL freeze stands at `a7100bf`; no change to
-`rtl/`, `tb/`, `tests/cases/` or `constraints/` was needed for 1.2.
+`signoff/pending` is empty. No change to `rtl/`, `tb/`, `tests/cases/` or
+`constraints/` was needed for 1.2; release 1.4's RTL is that of `04f5ecb`.
 
 Closed for 1.3, and signed off at `afcc8fd`:
 - the release: pass A at `b38f9a7` and pass B at `afcc8fd`, each `make
@@ -254,7 +307,7 @@ Closed for 1.3, and signed off at `afcc8fd`:
   CI (passed at `fddf1ae` in 724 s); the plan's review findings Q1 to Q5 and
   the updates of T1 to T4 and T9 in `doc/design_review.rst`.
 
-Open at 1.3:
+Open at 1.3, in `eco/` at `afcc8fd`:
 - pass A's build went with the replaced host, so `scripts/compare_builds.py`
   was not run between passes A and B; pass B was compared with the committed
   views and spare list and with pass A's recorded figures, and the digests of
@@ -272,40 +325,32 @@ Open at 1.3:
   tidied after the runs, its output byte-equal on 1.2's database;
 - the views rule and the kept-wire put-back are repeated in `eco/` from the
   Makefile and `flow/eco.tcl`, which stay frozen with 1.2's flow;
-- the testbench cannot tell a write that also counts its own cycle's stall
-  from a correct write one cycle earlier (found by the test patch's author);
-  stalls forced before a segment's setup in four existing cases are dropped,
-  which the test patch leaves as it is, since mending it changes existing
-  tests.
+- the patched testbench cannot tell a write that also counts its own
+  cycle's stall from a correct write one cycle earlier (found by the test
+  patch's author).
 
-Open at release 1.2, none of them judged by sign-off:
+Open since release 1.2, none of them judged by sign-off:
 - the flat top takes the top's wires and clock as ideal, which is why no
   internal endpoint moved; a top with its own tree gives each copy's clock
-  pin a slew and an arrival of its own, and the block's +6.3 ps of hold at FF
+  pin a slew and an arrival of its own, and the block's +3.0 ps of hold at FF
   leaves little for that (`doc/integration.rst`); the Liberty views overstate
   output hold by 25 to 78 ps against flat timing, so the top must take hold
   at the outputs from flat timing;
-- the spare fabric's reach is judged at 36 um: the cells beside the outer
-  SRAMs lie up to 35.0 um from a cluster; the review's findings T1 to T4 and
-  T9 (a mix sized by count, two clusters within 30 um not met at the SRF
-  row's ends, no slack reserved for a metal-only change, no spare flops, no
-  metal-only change run) stand as listed;
-- the functional hold buffers rose from 1,310 to 1,606 with the registers that
-  the guides moved to their SRAM pins, the IR's inputs and the second link
-  input's FIFO taking most; the cause was not traced further;
-- the clock skew rose from 79.8 to 92.1 ps at SS and the port registers sit
-  53.2 ps from the mean, against 55.6 ps allowed (5% of the period);
-- setup at SS is +20.8 ps, 1.9 ps under 1.1's;
-- the ECO's hold buffers with their kept wires have still not run inside a
-  whole pass: pass A's ECO found nothing to mend;
+- the review's findings T1 to T4 and T9 on the spare fabric (a mix sized by
+  count, two clusters within 30 um not met at the SRF row's ends, no slack
+  reserved for a metal-only change, no spare flops) stand as listed; the
+  missing spare flops are why release 1.4 needed a new layout;
+- the functional hold buffers rose with the registers that the guides moved
+  to their SRAM pins (1,310 in the 1.1 rebuild, 1,606 in 1.2, 1,508 in 1.4);
+  the cause was not traced further;
 - the grid stage no longer runs its own grid check, which placement and
   finishing repeat on the same straps, so a broken grid stops the flow about
   seven minutes later than before (`runs/ci.rst`);
 - in `shift` the flat top leaves the scan enable free, because OpenSTA passes
   no edge through a clock gate whose test enable is held at 1;
-- pass A ran beside the flat top of the 1.1 rebuild and, at its end, its own
-  record run, and pass B beside CI at `cf538d9` and the flat top of pass A's
-  build; a 1.2 pass took about two hours on this host.
+- a pass took about two hours on this host for 1.2 and about three for
+  1.4's pass A, which ran beside CI, coverage and mutant runs and its record
+  run.
 
 ## Layout of the repository
 
@@ -320,8 +365,8 @@ Open at release 1.2, none of them judged by sign-off:
 | `flow/` | synthesis, floorplan, power grid, placement and later stages |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `views/` | the hand-off LEF and Liberty views, generated by `make commit-views`; 1.3's in `views/eco1/` (`make commit-eco-views`) |
-| `eco/` | release 1.3's metal-only change: RTL and test patches, the ECO stage and its checks, the list of used spares |
+| `views/` | the hand-off LEF and Liberty views, generated by `make commit-views`; 1.3's in `views/eco1/` |
+| `eco/` | release 1.3's metal-only change: RTL and test patches, the ECO stage, its checks and sign-off configuration, the list of used spares; these run at `afcc8fd` (`make eco1` and its targets there) and are no part of `make signoff` or CI |
 | `doc/` | specification, interface, design review, verification, integration |
 | `runs/` | run table and records |
 
@@ -336,13 +381,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `4a28191`, the records of
-release 1.3, in 608 s, at `afcc8fd`, the release commit of 1.3, in 725 s
-beside pass B, at `f208e0b` in 813 s and at `fddf1ae`, with the ECO
-configuration's bench, coverage and mutants, in 724 s, and at `4bf5509`, the records of
-release 1.2, in 764 s, at `cf538d9`, the release commit of 1.2, in 774 s on
-an AMD EPYC host, and at `5770295` in 1,288 s
-beside the 1.2 scratch run and the rebuild of 1.1. On the slower Intel Xeon
+It passed in a fresh clone with an empty HOME at `7c50e8a`, with the end
+counts and their tests, in 983 s beside release 1.4's pass A, at
+`4a28191`, the records of release 1.3, in 608 s, at `afcc8fd`, the release
+commit of 1.3, in 725 s beside pass B, at `fddf1ae`, with the ECO
+configuration's bench, coverage and mutants, in 724 s, at `cf538d9`, the
+release commit of 1.2, in 774 s on an AMD EPYC host, and at `5770295` in
+1,288 s beside the 1.2 scratch run and the rebuild of 1.1. From release 1.4
+CI no longer runs the ECO configuration. On the slower Intel Xeon
 host of 1.1 it took 1,514 to 1,868 s (`runs/excerpts/ci_d7f6aa3.txt`,
 `runs/excerpts/ci_71df62c.txt`, `runs/excerpts/ci_478bd23.txt`). It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the
 flow through placement with the floorplan check and its bad-input
@@ -358,8 +404,8 @@ hand-off views (LEF, Liberty and SPEF at SS, TT and FF, both modes' SDC), reads
 the views back as a top level of eight clusters (`make read-views`), then runs
 the whole `signoff run signoff/vc_cluster.toml`, the IR check again with the
 bump grid at its second offset (`-D feed=b`), and `make own-checks`. Pass A of
-1.2 took 123 minutes on an AMD EPYC host, 63 of them in detailed routing on 14
-threads (`ROUTE_THREADS`); each stage and each step of `make signoff` writes its time
+1.4 took about 175 minutes on an AMD EPYC host, 74 of them in detailed
+routing on 14 threads (`ROUTE_THREADS`); each stage and each step of `make signoff` writes its time
 to `build/flow/*_runtime.txt`. `make clock-probe` lists, after the views
 stage, the leaf nets with the slowest clock-pin slew and the earliest and
 latest registers with their clock paths (`runs/clock.rst`). `make correlation` and `make margins` then measure the
