@@ -8,7 +8,7 @@ packet, not from a strap.
 The views in ``views/``, the tables of clock insertion, port margins and
 static drop, and the figures in the text come from release 1.4: the build of
 pass A (``make signoff`` at ``04f5ecb`` in a fresh clone from an empty build
-folder), whose views the release commits and which pass B rebuilds from the
+folder), whose views the release commits and which pass B rebuilt from the
 release commit (``runs/signoff.rst``). Its views stage wrote
 the views, ``make read-views``
 read them back at SS, TT and FF (``build/checks/views/*.log``), and its whole

@@ -137,7 +137,11 @@ pass A (``runs/signoff.rst``, Release 1.4: pass A):
 The worst setup path does not pass through the end counts: it starts at
 SO1's write pointer, as in 1.2.
 The record of the run (``runs/excerpts/signoff_passA_1.4.txt``) gives its
-stage times and verdict lines.
+stage times and verdict lines. Pass B, ``make signoff`` at the release commit
+``2b4a92a`` in a new fresh clone with an empty build folder, gave ``SIGNOFF
+PASS vc_cluster: 30 passed`` with every database byte-equal to pass A's, and
+``signoff run --release`` on its build SIGNOFF PASS, 30 passed
+(``runs/signoff.rst``).
 
 Not run or open
 ---------------

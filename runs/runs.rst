@@ -907,6 +907,19 @@ Sign-off runs of the session, each with its own output folder:
      - whole sign-off run
      - SIGNOFF PASS, 29 passed, beside pass A's whole run;
        ``runs/signoff.csv`` committed in ``2b4a92a``
+   * - CI at ``c271f74``, the README of release 1.4 before pass B ended
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside pass B
+     - pass in 815 s (``runs/excerpts/ci_c271f74.txt``)
+   * - release 1.4, pass B: ``make signoff`` at ``2b4a92a`` in a new fresh
+       clone with an empty build folder (AMD EPYC)
+     - as pass A
+     - 8,928 s; detailed route 3,704 s on 14 threads (seven rounds); SIGNOFF
+       PASS, 30 passed, ``rebuilt`` and ``record`` among them; IR 1.81% at
+       offset b and every own check pass; every figure equal to pass A's and
+       every database byte-equal (``runs/excerpts/compare_1.4.txt``)
+   * - ``signoff run --release`` on pass B's build
+     - whole sign-off run
+     - SIGNOFF PASS, 30 passed, beside pass B's whole run
    * - ``make flat-top`` on pass A's build, from a checkout of ``d52b7e9``
      - flat top of eight copies, SS, TT and FF, both modes
      - pass; worst hold 29.2 / 15.0 / 5.4 ps at SS / TT / FF, worst setup
@@ -935,5 +948,9 @@ of pass B, the release run and the comparison of the two builds
 and record runs of pass A (``signoff_passA_1.3.txt``), the stage times,
 verdicts, routing rounds, release runs and database digests of pass B
 (``signoff_passB_1.3.txt``), and CI at ``afcc8fd`` and ``4a28191`` (``ci_afcc8fd.txt``,
-``ci_4a28191.txt``). They are copied from
+``ci_4a28191.txt``); for release 1.4 the stage times, verdicts, record run
+and hold-buffer lines of pass A (``signoff_passA_1.4.txt``), those of pass B
+with the release run and database digests (``signoff_passB_1.4.txt``), the
+comparison of the two builds (``compare_1.4.txt``) and CI at ``c271f74``
+(``ci_c271f74.txt``). They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

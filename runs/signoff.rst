@@ -1029,3 +1029,30 @@ pointer, which selects the drain data and the bank across the block; the
 end counts do not lie on it. The worst hold at FF, +3.0 ps, is from
 ``u_stream.u_link_out.g_entry[2].stored[14]_reg`` to bank 7's
 ``enable_q_reg``; the stream-link inputs follow at +3.1 ps.
+
+Release 1.4: pass B and the release run
+---------------------------------------
+
+``make signoff`` at the release commit ``2b4a92a`` in a new fresh clone, with
+a build folder of its own, empty, and the lock's source folder beside it, ran
+uninterrupted from 01:33 to 04:02 UTC (8,928 s), beside the flat top on pass
+A's build for its first half hour, CI at ``c271f74`` during its global route
+and the start of detailed routing, and the release run from read-back on: synthesis 104 s, floorplan 4 s, grid
+2 s, placement 430 s, tree and repair 1,954 s, global route and repair 479 s
+(4 threads each), detailed route 3,704 s on 14 threads (the same seven rounds
+as pass A), extraction and ECO 230 s, finishing 167 s, views 232 s, read-back
+5 s, the whole sign-off run 1,103 s, IR at offset b 404 s and the own checks
+96 s (``runs/excerpts/signoff_passB_1.4.txt``).
+
+Its whole run gave ``SIGNOFF PASS vc_cluster: 30 passed; not applicable:
+frozen, antenna, levels, faults``, with ``rebuilt`` (4 of 4 items) and
+``record`` passed; IR at offset b passed at 1.81%, and every own check
+passed. Every figure of its ``report.json`` equals pass A's.
+``scripts/compare_builds.py`` on the two flow folders found every stamp and
+database equal, from ``synth.v`` to ``final.odb``, ``final.v`` and
+``final.def``; ``route.spef`` differs only in its date line, and two logs
+only in times (``runs/excerpts/compare_1.4.txt``). ``signoff run
+signoff/vc_cluster.toml --release --out build/signoff/release`` on pass B's
+build (03:35 to 03:53, beside its whole run) gave ``SIGNOFF PASS vc_cluster:
+30 passed``, with ``release`` true in its ``report.json``. Release 1.4 is
+therefore commit ``2b4a92a``.

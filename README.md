@@ -20,9 +20,12 @@ counter is in the RTL (`runs/end-counts.rst`). Pass A, `make signoff` at
 vc_cluster (not signed off): 28 passed; failed: rebuilt, record`, since the
 views and record committed then were release 1.2's, with IR at offset b and
 every own check passing; its views and the figures of `signoff run --record`
-on its build (SIGNOFF PASS, 29 passed) make the release commit. Pass B, `make signoff` at `2b4a92a` in a new fresh clone with an empty
-build folder, started at that commit and has not ended at the commit of
-this README; until it gives SIGNOFF PASS, release 1.4 is not signed off.
+on its build (SIGNOFF PASS, 29 passed) make the release commit. Pass B,
+`make signoff` at `2b4a92a` in a new fresh clone with an empty build folder,
+gave `SIGNOFF PASS vc_cluster: 30 passed`, with `rebuilt` and `record`
+passed, IR at offset b and every own check passing, every figure equal to
+pass A's and every database byte-equal to it (`scripts/compare_builds.py`);
+`signoff run --release` on its build gave SIGNOFF PASS, 30 passed.
 
 Release 1.3 (`afcc8fd`) made the saturating counter in metal on 35 of 1.2's
 spare cells. Its ECO stage, patches and sign-off configuration stay in `eco/`
@@ -80,11 +83,11 @@ on an older build:
 | 1.1 | `a6d692c` | the 1.1 pass (`make signoff` at `d1a41f2` from an empty build folder); on its build at `a6d692c`, the ECO stage onwards redone, `make signoff` and `signoff run --release`; CI at `71df62c`. Fails `rebuilt` from a clean checkout | scan chains stitched by clock-gate group, which removes 8,851 of 1.0's 9,207 shift-only hold buffers; a flavour swap for slew in the ECO stage |
 | 1.2 | `cf538d9` | pass A (`make signoff` at `2998786` from an empty build folder) and pass B (`make signoff` at `cf538d9` in a new fresh clone from an empty build folder); `signoff run --release` on pass B's build; CI at `cf538d9` | mirroring that repeats, so the release rebuilds; spare cells for metal-only changes; registers that feed an SRAM held by their pin; far clock sinks moved to a nearer leaf; slew margin 32%; the eight copies timed flat |
 | 1.3 | `afcc8fd` | pass A (`make signoff` at `b38f9a7` from an empty build folder) and pass B (`make signoff` at `afcc8fd` in a new fresh clone from an empty build folder); `signoff run --release` on both configurations on pass B's build; CI at `afcc8fd` | the stall-cycle counter saturates at all ones, a metal-only change on 35 spares (`eco/`) |
-| 1.4 | `2b4a92a` | pass A (`make signoff` at `04f5ecb` from an empty build folder); pass B (`make signoff` at `2b4a92a` in a new fresh clone from an empty build folder) not ended; CI at `7c50e8a` | look-ahead end counts; the stream-in compare on words held and in flight; the saturating counter in the RTL; a new layout |
+| 1.4 | `2b4a92a` | pass A (`make signoff` at `04f5ecb` from an empty build folder); pass B (`make signoff` at `2b4a92a` in a new fresh clone from an empty build folder); `signoff run --release` on pass B's build; CI at `c271f74` | look-ahead end counts; the stream-in compare on words held and in flight; the saturating counter in the RTL; a new layout |
 
 The commits after `2b4a92a` change only the README, the run records and the
-documents' figures of the layout; no input of the flow or of sign-off
-changed.
+integration notes' figures and tables of the layout; no input of the flow or
+of sign-off changed.
 
 Figures of the final database, by the same counting (`runs/signoff.rst`;
 the 1.1 rebuild is `make signoff` at `bb71b49` from an empty build folder,
@@ -102,18 +105,18 @@ the 1.1 rebuild is `make signoff` at `bb71b49` from an empty build folder,
 | Wire, vias, router violations | 487.4 mm, 617,137, 0 | 471.0 mm, 617,815, 0 | 498.5 mm, 622,078, 0 |
 | Power on the workload (TT), clock, SRAMs | 51.28, 4.52, 35.88 mW | 51.34, 4.63, 35.88 mW | 51.15, 4.42, 35.88 mW |
 | Static IR drop at offsets a and b | 2.18%, 1.82% | 2.19%, 1.83% | 2.19%, 1.81% |
-| Sign-off verdict | FAIL on `rebuilt` only | pass A: FAIL on `rebuilt` only (1.1's views committed); pass B: PASS, 30 passed | pass A: FAIL on `rebuilt` and `record` only (1.2's views and record committed); pass B: not ended |
+| Sign-off verdict | FAIL on `rebuilt` only | pass A: FAIL on `rebuilt` only (1.1's views committed); pass B: PASS, 30 passed | pass A: FAIL on `rebuilt` and `record` only (1.2's views and record committed); pass B: PASS, 30 passed |
 
 Stage times, with each host's CPU model (`build/flow/*_runtime.txt`; 4
 threads for each stage but detailed routing, 14 there):
 
-| Stage | 1.1 rebuilt (AMD EPYC, under load) | 1.2 pass A (AMD EPYC) | 1.2 pass B (AMD EPYC) | 1.4 pass A (AMD EPYC) |
-|---|---|---|---|---|
-| Placement, tree, global route | 404, 1,113, 1,009 s | 376, 690, 447 s | 478, 689, 457 s | 537, 2,463, 660 s |
-| Detailed route | 5,114 s | 3,767 s (7 rounds) | 3,859 s (7 rounds) | 4,426 s (7 rounds) |
-| ECO, finishing, views | 241, 177, 239 s | 192, 149, 189 s | 229, 184, 217 s | 237, 172, 212 s |
-| Whole sign-off run, IR at offset b, own checks | 713, 342, 82 s | 994, 360, 90 s | 1,042, 464, 93 s | 1,217, 395, 69 s |
-| `make signoff` in all | 9,585 s | 7,355 s | 7,834 s | about 10,510 s |
+| Stage | 1.1 rebuilt (AMD EPYC, under load) | 1.2 pass A (AMD EPYC) | 1.2 pass B (AMD EPYC) | 1.4 pass A (AMD EPYC) | 1.4 pass B (AMD EPYC) |
+|---|---|---|---|---|---|
+| Placement, tree, global route | 404, 1,113, 1,009 s | 376, 690, 447 s | 478, 689, 457 s | 537, 2,463, 660 s | 430, 1,954, 479 s |
+| Detailed route | 5,114 s | 3,767 s (7 rounds) | 3,859 s (7 rounds) | 4,426 s (7 rounds) | 3,704 s (7 rounds) |
+| ECO, finishing, views | 241, 177, 239 s | 192, 149, 189 s | 229, 184, 217 s | 237, 172, 212 s | 230, 167, 232 s |
+| Whole sign-off run, IR at offset b, own checks | 713, 342, 82 s | 994, 360, 90 s | 1,042, 464, 93 s | 1,217, 395, 69 s | 1,103, 404, 96 s |
+| `make signoff` in all | 9,585 s | 7,355 s | 7,834 s | about 10,510 s | 8,928 s |
 
 Release 1.3's pass A took about 9,950 s and its pass B 8,621 s, the ECO,
 its views and its sign-off runs included (`runs/signoff.rst`). The 1.1
@@ -139,7 +142,7 @@ are in `runs/signoff.rst`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS from a clean checkout, `rebuilt` included | pass A: SIGNOFF FAIL on `rebuilt` and `record` only, which compare with 1.2's views and record; pass B not ended | pass B at `2b4a92a` |
+| Sign-off verdict | SIGNOFF PASS from a clean checkout, `rebuilt` included | SIGNOFF PASS, 30 passed, `rebuilt` and `record` among them; release run SIGNOFF PASS, 30 passed | pass B at `2b4a92a` |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +15.3 ps setup slack (extracted); +171.0 at TT, +222.6 at FF | pass A |
 | Hold at SS, TT and FF, 8 ps uncertainty | met, alone and in the flat top of eight copies | +8.1 / +8.3 / +3.0 ps alone (func and shift); +29.2 / +15.0 / +5.4 ps flat | pass A; `make flat-top` on its build |
 | Standard cells | about 50,000 (at most 100,000) | 48,156 after synthesis, 53,803 placed at the end, 858 of them spares | pass A |
@@ -161,7 +164,7 @@ are in `runs/signoff.rst`.
 | Detailed route, DRC, LVS | clean | 0 router violations; deck and LVS pass; 498.5 mm of wire, 622,078 vias | pass A |
 | Static IR drop | at most 3% per rail, both offsets | 2.19% at offset a, 1.81% at offset b | pass A |
 | Power on the workload (TT) | recorded | 51.1 mW (SRAMs 35.9 mW, clock 4.4 mW) | pass A |
-| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` of pass B not yet run | pass A; pass B |
+| Hand-off views | rebuilt equal to the committed ones; every port group within its budget at the top | read-back passes at SS, TT and FF; `rebuilt` passes, pass B's views byte-equal to pass A's | pass A; pass B |
 | Scan shift through every chain at 100 MHz, four-state reset | pass | pass on the final netlist (9 chains); four-state reset passes | own checks, pass A |
 
 ### Release 1.3 (`vc_cluster_eco1`)
@@ -198,7 +201,11 @@ the flat timing of eight copies (`make flat-top`), and the integration notes
 (`doc/integration.rst`). Releases 1.0 and 1.1 are described in
 `runs/signoff.rst`.
 
-Closed for 1.4 (not yet signed off, pass B at `2b4a92a` running):
+Closed for 1.4, and signed off at `2b4a92a`:
+- the release: pass A at `04f5ecb` and pass B at `2b4a92a`, each `make
+  signoff` from an empty build folder, gave the same figures and byte-equal
+  databases, pass B SIGNOFF PASS with `rebuilt` and `record` passed, and
+  `signoff run --release` SIGNOFF PASS (`runs/signoff.rst`);
 - look-ahead end counts: instruction bits 220 to 213 carry, for each
   stream, the `si_end` discards or `so_end` pads in the word and the next
   two; an SO buffer requests when its free entries are fewer than the count
@@ -224,8 +231,6 @@ Closed for 1.4 (not yet signed off, pass B at `2b4a92a` running):
   the bits outside the register fields.
 
 Open at 1.4:
-- pass B and `signoff run --release` on its build, and the comparison of
-  the builds of passes A and B (`scripts/compare_builds.py`);
 - hold at FF is +3.0 ps alone (1.2: +6.3 ps), on a path from the link-out
   queue to bank 7's enable register, with the stream-link inputs at +3.1 ps;
   the ECO stage found no miss, and its hold buffers with their kept wires
@@ -348,9 +353,9 @@ Open since release 1.2, none of them judged by sign-off:
   seven minutes later than before (`runs/ci.rst`);
 - in `shift` the flat top leaves the scan enable free, because OpenSTA passes
   no edge through a clock gate whose test enable is held at 1;
-- a pass took about two hours on this host for 1.2 and about three for
-  1.4's pass A, which ran beside CI, coverage and mutant runs and its record
-  run.
+- a pass took about two hours on this host for 1.2, and 10,510 and 8,928 s
+  for 1.4's passes A and B, which ran beside CI, coverage and mutant runs,
+  the record and release runs and the flat top.
 
 ## Layout of the repository
 
@@ -381,8 +386,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `7c50e8a`, with the end
-counts and their tests, in 983 s beside release 1.4's pass A, at
+It passed in a fresh clone with an empty HOME at `c271f74`, the README of
+release 1.4 before pass B ended, in 815 s beside pass B
+(`runs/excerpts/ci_c271f74.txt`), at `7c50e8a`, with the end counts and
+their tests, in 983 s beside release 1.4's pass A, at
 `4a28191`, the records of release 1.3, in 608 s, at `afcc8fd`, the release
 commit of 1.3, in 725 s beside pass B, at `fddf1ae`, with the ECO
 configuration's bench, coverage and mutants, in 724 s, at `cf538d9`, the
