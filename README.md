@@ -125,8 +125,8 @@ pass on an Intel Xeon host took 17,907 s.
 Setup at SS fell 5.5 ps from 1.2 to +15.3 ps; the worst path starts, as in
 1.2, at the second output stream's write pointer, and the end counts do not
 lie on it. Hold at FF fell from +6.3 to +3.0 ps, on a path from the link-out
-queue to bank 7's enable register (`runs/signoff.rst`). The tree stage of 1.4's
-pass A took 2,463 s, most of it in setup repair. The 858 spares are counted
+queue to bank 7's enable register (`runs/signoff.rst`). The tree stage of 1.4
+took 2,463 and 1,954 s in passes A and B, most of it in setup repair. The 858 spares are counted
 apart wherever cells are counted.
 
 ![routed vc_cluster, release 1.4](runs/final.png)
@@ -237,8 +237,9 @@ Open at 1.4:
   have still not run inside a whole pass;
 - setup at SS is +15.3 ps, 5.5 ps under 1.2's, on the same kind of path from
   the second output stream's write pointer;
-- the tree stage took 2,463 s in pass A, against 690 s in 1.2's, most of it
-  in setup repair from -171.7 ps; the cause was not traced;
+- the tree stage took 2,463 and 1,954 s in passes A and B, against 690 s in
+  1.2's pass A, most of it in setup repair from -171.7 ps; the cause was not
+  traced;
 - the spare fabric's reach: cells beside the outer SRAMs lie up to 35.8 um
   from a cluster, within the stage's 36 um but over the 30 um aimed at;
 - one mutant survives, `accepting` stuck at 1 in SO1's word slot 1
