@@ -80,6 +80,9 @@ before a pad always leaves the entry that the pad takes.
 Tests
 -----
 
+The bench and mutant lines of the runs below are in
+``runs/excerpts/bench_end_counts_1.4.txt``.
+
 The streams run adds, on every stream: a pad or a discard in every word (an
 SO region of one link word with the receiver stopped, an SI sender at half
 rate); streams of one to five words ended back to back under random stalls
@@ -142,6 +145,30 @@ stage times and verdict lines. Pass B, ``make signoff`` at the release commit
 PASS vc_cluster: 30 passed`` with every database byte-equal to pass A's, and
 ``signoff run --release`` on its build SIGNOFF PASS, 30 passed
 (``runs/signoff.rst``).
+
+The first start
+---------------
+
+A first ``make signoff`` at ``c131050``, whose stream-in buffer still compared
+its words held alone, started from an empty build folder in a fresh clone and
+was stopped in global route when the review's finding E3 changed the RTL; its
+build folder was emptied for the restart. Its lines, as read from its logs
+before the stop:
+
+.. code-block:: text
+
+   synthesis took 124 s on 1 thread, AMD EPYC
+   placement took 523 s on 4 threads, AMD EPYC
+          0* | ... |    -138.479 |   -37250.4 |    -6897.8 |    523 | u_stream.g_bank\[7\].u_bank.u_write_gate.u_icg/ENA
+       final | ... |      42.556 |   -30322.8 |        0.0 |      0 | u_stream.g_in\[1\].u_in.head\[20\]_reg/D
+   [INFO RSZ-0032] Inserted 947 hold buffers.
+   clock tree and repair took 1078 s on 4 threads, AMD EPYC
+
+Pass A at ``04f5ecb`` began its tree stage's setup repair at -171.7 ps over
+915 endpoints and took 2,463 s, and pass B 1,954 s. The first start ran
+beside the testbench's coverage and mutant runs too, so the two RTL forms were
+not compared under the same load, and whether the in-flight compare caused
+the longer repair was not traced.
 
 Not run or open
 ---------------

@@ -889,6 +889,16 @@ Sign-off runs of the session, each with its own output folder:
    * - CI at ``4a28191``, the records of release 1.3
      - ``.ci/run`` in a fresh clone with an empty HOME, alone on the host
      - pass in 608 s (``runs/excerpts/ci_4a28191.txt``)
+   * - ``signoff run --only design,bench``: the cases of ``33f0ee4`` on the
+       RTL of ``132cde0``, and on that of ``c131050``
+     - bench
+     - fails as it must on ``132cde0`` (15 of 16 items; the streams run drops
+       a push); passes on ``c131050`` (``runs/excerpts/bench_end_counts_1.4.txt``)
+   * - release 1.4, first start: ``make signoff`` at ``c131050`` in a fresh
+       clone with an empty build folder
+     - global route, stopped
+     - tree repair from -138.5 ps to met, 947 hold buffers, 1,078 s; stopped
+       when finding E3 changed the stream-in compare (``runs/end-counts.rst``)
    * - CI at ``7c50e8a``, the end counts and their tests
      - ``.ci/run`` in a fresh clone with an empty HOME, beside release 1.4's
        pass A
@@ -907,6 +917,14 @@ Sign-off runs of the session, each with its own output folder:
      - whole sign-off run
      - SIGNOFF PASS, 29 passed, beside pass A's whole run;
        ``runs/signoff.csv`` committed in ``2b4a92a``
+   * - ``signoff run --only design,bench``: the cases of ``7c50e8a`` with the
+       counter wrapping (``eco/rtl.patch`` reversed)
+     - bench
+     - fails as it must: 13 of 16 items, both random runs and the ring run
+       read a wrapped register 9
+   * - ``signoff run --only coverage,mutants`` on the cases of ``fd94eef``
+     - coverage, mutants
+     - pass: lines and branches 100%, mutants 30 of 30 and 19 of 20
    * - CI at ``c271f74``, the README of release 1.4 before pass B ended
      - ``.ci/run`` in a fresh clone with an empty HOME, beside pass B
      - pass in 815 s (``runs/excerpts/ci_c271f74.txt``)
@@ -920,6 +938,9 @@ Sign-off runs of the session, each with its own output folder:
    * - ``signoff run --release`` on pass B's build
      - whole sign-off run
      - SIGNOFF PASS, 30 passed, beside pass B's whole run
+   * - CI at ``73765e3``, the records of release 1.4
+     - ``.ci/run`` in a fresh clone with an empty HOME, alone on the host
+     - pass in 822 s (``runs/excerpts/ci_73765e3.txt``)
    * - ``make flat-top`` on pass A's build, from a checkout of ``d52b7e9``
      - flat top of eight copies, SS, TT and FF, both modes
      - pass; worst hold 29.2 / 15.0 / 5.4 ps at SS / TT / FF, worst setup
@@ -951,6 +972,8 @@ verdicts, routing rounds, release runs and database digests of pass B
 ``ci_4a28191.txt``); for release 1.4 the stage times, verdicts, record run
 and hold-buffer lines of pass A (``signoff_passA_1.4.txt``), those of pass B
 with the release run and database digests (``signoff_passB_1.4.txt``), the
-comparison of the two builds (``compare_1.4.txt``) and CI at ``c271f74``
-(``ci_c271f74.txt``). They are copied from
+comparison of the two builds (``compare_1.4.txt``), the flat top
+(``flat_top_1.4.txt``), the bench and mutant runs of the new tests
+(``bench_end_counts_1.4.txt``) and CI at ``c271f74`` and ``73765e3``
+(``ci_c271f74.txt``, ``ci_73765e3.txt``). They are copied from
 ``build/flow``, the sign-off output folders and the CI log of the named runs.

@@ -144,7 +144,7 @@ are in `runs/signoff.rst`.
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS from a clean checkout, `rebuilt` included | SIGNOFF PASS, 30 passed, `rebuilt` and `record` among them; release run SIGNOFF PASS, 30 passed | pass B at `2b4a92a` |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps | +15.3 ps setup slack (extracted); +171.0 at TT, +222.6 at FF | pass A |
-| Hold at SS, TT and FF, 8 ps uncertainty | met, alone and in the flat top of eight copies | +8.1 / +8.3 / +3.0 ps alone (func and shift); +29.2 / +15.0 / +5.4 ps flat | pass A; `make flat-top` on its build |
+| Hold at SS, TT and FF, 8 ps uncertainty | met, alone and in the flat top of eight copies | +8.1 / +8.3 / +3.0 ps alone (func and shift); +29.2 / +15.0 / +5.4 ps flat | pass A; `make flat-top` on its build (`runs/excerpts/flat_top_1.4.txt`) |
 | Standard cells | about 50,000 (at most 100,000) | 48,156 after synthesis, 53,803 placed at the end, 858 of them spares | pass A |
 | Spare cells | about 1% to 2% of the cells, every cell within about 30 um of a cluster | 858 (1.6%), 39 clusters; nearest cluster at most 35.8 um, 25.8 um at the 99th percentile | own check `spares`, pass A |
 | Macro area | 5,969 um2 | 5,969.04 um2 (9 SRAMs) | pass A (goal passes) |
@@ -238,8 +238,9 @@ Open at 1.4:
 - setup at SS is +15.3 ps, 5.5 ps under 1.2's, on the same kind of path from
   the second output stream's write pointer;
 - the tree stage took 2,463 and 1,954 s in passes A and B, against 690 s in
-  1.2's pass A, most of it in setup repair from -171.7 ps; the cause was not
-  traced;
+  1.2's pass A and 1,078 s in a first start with the stream-in compare on
+  words held alone, most of it in setup repair from -171.7 ps (-138.5 ps in
+  that start); the cause was not traced (`runs/end-counts.rst`);
 - the spare fabric's reach: cells beside the outer SRAMs lie up to 35.8 um
   from a cluster, within the stage's 36 um but over the 30 um aimed at;
 - one mutant survives, `accepting` stuck at 1 in SO1's word slot 1
@@ -387,7 +388,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It passed in a fresh clone with an empty HOME at `c271f74`, the README of
+It passed in a fresh clone with an empty HOME at `73765e3`, the records of
+release 1.4, in 822 s (`runs/excerpts/ci_73765e3.txt`), at `c271f74`, the README of
 release 1.4 before pass B ended, in 815 s beside pass B
 (`runs/excerpts/ci_c271f74.txt`), at `7c50e8a`, with the end counts and
 their tests, in 983 s beside release 1.4's pass A, at
